@@ -20,7 +20,7 @@ clk            in    1     the only clock, 1,066 MHz in function, 100 MHz in shi
 rst_n          in    1     reset, active low, synchronized inside
 up_slice_id    in    3     strap, the slice's value of address bits [8:6]
 scan_en        in    1     scan shift enable, low in function
-scan_in        in    40    scan chain inputs (32 bank chains, then 8 hub chains)
+scan_in        in    40    scan chain inputs: bit 4b+c is chain c of bank b, bits 32 to 39 the hub's
 scan_out       out   40    scan chain outputs, low until the chains are stitched
 ============== ===== ===== ===================================================
 
@@ -241,7 +241,7 @@ deactivate p ACTIVE and not walking                      p DRAINING, mask moves 
 reassign   p ACTIVE, q INACTIVE or ACTIVE, p and q       p's mask loses M, q's pending mask       q's mask gains M, q ACTIVE
            not walking, q not p, M nonzero and within    gains M, walk queued
            p's mask
-set        always                                        priority set, B at once                  none
+set        always                                        priority set, B at once in ID order      none
 priority
 ========== ============================================= ======================================== ===================================
 
@@ -260,26 +260,25 @@ A configuration read is a single beat with AxUSER[7:4] = 1. Address bits
 [17:12] select the register, and the value is in ``up_rdata[63:0]``, the
 rest zero. Registers 18 to 63 read as zero.
 
-========= ========= ===============================================================
-register  name      bits
-========= ========= ===============================================================
-0 to 15   descriptor [15:0] way mask, [31:16] pending mask, [33:32] priority,
-          of that   [35:34] state (0 INACTIVE, 1 ACTIVE, 2 DRAINING, 3 ACTIVATING)
-          partition
-16        status    [0] walker 0 busy, [4:1] its partition p, [10:5] its set,
-                    [11] walker 1 busy, [15:12] its p, [21:16] its set,
-                    [22] tag initialization running
-17        errors    [7:0] uncorrectable tag errors, [15:8] uncorrectable data errors,
-                    [23:16] memory error responses (all saturate at 255),
-                    [26:24] bank, [32:27] set and [36:33] way of the last tag error
-========= ========= ===============================================================
+============ =========== ============================================================
+register     name        bits
+============ =========== ============================================================
+0 to 15      descriptor  [15:0] way mask, [31:16] pending mask, [33:32] priority,
+                         [35:34] state (0 INACTIVE, 1 ACTIVE, 2 DRAINING, 3 ACTIVATING)
+16           status      [0] walker 0 busy, [4:1] its partition p, [10:5] its set,
+                         [11] walker 1 busy, [15:12] its p, [21:16] its set,
+                         [22] tag initialization running
+17           errors      [7:0] uncorrectable tag errors, [15:8] uncorrectable data
+                         errors, [23:16] memory error responses (all saturate at 255),
+                         [26:24] bank, [32:27] set and [36:33] way of the last tag error
+============ =========== ============================================================
 
 Reset
 -----
 
 The slice, the NoC port and the memory controller share one reset. While
-``rst_n`` is low, and for the 64 cycles after it in which the banks
-initialize their tag rows, every ready output (``up_awready``,
+``rst_n`` is low, and after it until the banks have initialized their tag
+rows (64 to 80 cycles after ``rst_n`` rises), every ready output (``up_awready``,
 ``up_wready``, ``up_arready``, ``dn_rready``, ``dn_bready``) and every
 valid output is low. Transfers in flight when ``rst_n`` falls are dropped
 at both ends of each link. After reset every descriptor is INACTIVE with
@@ -344,37 +343,37 @@ din_strb           32    write data strobes (ones for a fill)
 Outbound data and status to the hub
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================== ===== ====================================================
-port               bits  meaning
-================== ===== ====================================================
-dout_valid         1     a read beat (hit or tag error) or a granted beat
-dout_resp          2     OKAY or SLVERR
-dout_data          256   zero when dout_valid is low, so a side can OR banks
-dout_strb          32    granted beats: write strobes; zero when idle
-sts_init           1     tag initialization running
-sts_hold           1     background work has waited too long; skip this bank
-sts_miss_valid     1     a read has missed (its data will come from memory)
-sts_miss_entry     6
-sts_done_valid     1     a write or walk step is complete
-sts_done_entry     6
-sts_done_resp      2
-sts_mreq_valid     1     a memory request
-sts_mreq_write     1     0 line read into a fill entry, 1 line write from an
-                         evict entry
-sts_mreq_buffer    2     the fill or evict entry
-sts_mreq_tag       18
-sts_mreq_set       6
-sts_mreq_first_beat 1    read: beat to fetch first
-sts_mreq_part      4     partition whose priority the request takes
-sts_mreq_entry     6     read: table entry that waits for the data, 63 when
-                         none does (a write's line fill)
-sts_fill_free      2     fill entries given back this cycle
-sts_evict_free     2     evict entries given back this cycle
-sts_error_valid    1     an uncorrectable error
-sts_error_kind     2     1 tag, 2 data
-sts_error_set      6
-sts_error_way      4
-================== ===== ====================================================
+==================== ===== ====================================================
+port                 bits  meaning
+==================== ===== ====================================================
+dout_valid           1     a read beat (hit or tag error) or a granted beat
+dout_resp            2     OKAY or SLVERR
+dout_data            256   zero when dout_valid is low, so a side can OR banks
+dout_strb            32    granted beats: write strobes; zero when idle
+sts_init             1     tag initialization running
+sts_hold             1     background work has waited too long; skip this bank
+sts_miss_valid       1     a read has missed (its data will come from memory)
+sts_miss_entry       6
+sts_done_valid       1     a write or walk step is complete
+sts_done_entry       6
+sts_done_resp        2
+sts_mreq_valid       1     a memory request
+sts_mreq_write       1     0 line read into a fill entry, 1 line write from an
+                           evict entry
+sts_mreq_buffer      2     the fill or evict entry
+sts_mreq_tag         18
+sts_mreq_set         6
+sts_mreq_first_beat  1     read: beat to fetch first
+sts_mreq_part        4     partition whose priority the request takes
+sts_mreq_entry       6     read: table entry that waits for the data, 63 when
+                           none does (a write's line fill)
+sts_fill_free        2     fill entries given back this cycle
+sts_evict_free       2     evict entries given back this cycle
+sts_error_valid      1     an uncorrectable error
+sts_error_kind       2     1 tag, 2 data
+sts_error_set        6
+sts_error_way        4
+==================== ===== ====================================================
 
 Timing of the bank ports
 ~~~~~~~~~~~~~~~~~~~~~~~~

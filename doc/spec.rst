@@ -1,0 +1,792 @@
+Larissa-SLC specification
+=========================
+
+Larissa-SLC is one 512 KB slice of the system-level cache of a laptop-class
+mobile SoC. Eight slices make the 4 MB cache. A slice sits between a router
+column of the NoC on its north side and the controller of two LPDDR5X-8533
+x16 channels on its south side. The two channels deliver 34.1 GB/s, which is
+one 32-byte beat per cycle at 1,066 MHz, so the slice runs at that clock and
+is built to return one 64-byte line every two cycles. It is implemented in
+ASAP7. After the base revision signs off at 1,066 MHz, timing ECO rounds on
+the routed databases take it to 1,110 MHz.
+
+The slice has two levels. ``slc_bank`` is a hardened partition that holds
+64 KB as 16 ways by 64 sets of 64-byte lines. It does the tag lookup, data ECC,
+the victim choice and the fill and evict buffering, and it is placed eight
+times as ``u_bank0`` to ``u_bank7``. ``slc_top`` is the slice itself. Its hub
+holds the two AXI4 ports, the accept stage with its hazard table, the sixteen
+partition descriptors and two walkers. A spine stage on each side carries
+requests and data between the hub and the four banks of that side.
+
+=============================== =============================================
+unit                            contents
+=============================== =============================================
+upstream port (``up_``)         AR and AW queues, a W buffer of 4 beats, an R
+                                buffer of 24 beats, a B buffer, request checks,
+                                configuration decode
+accept stage and hazard table   the one-cycle issue decision, waiting entries,
+                                the R slot schedule, per-bank issue slots and
+                                fill and evict credits
+partition table                 16 descriptors in flops, command legality
+walkers (2)                     set sweep and handoff of ways
+spine stage (one per side)      one register stage in each direction, at the
+                                junction of the inner and outer bank columns
+downstream port (``dn_``)       arbitration of bank line reads, writebacks and
+                                pass-through writes, memory data to the R
+                                buffer and to the banks
+reset and clock gate wrappers   two-flop synchronizer on ``rst_n``, ICG wrapper
+``slc_bank`` (8)                two tag SRAMs, sixteen data SRAMs, eight check
+                                SRAMs, PLRU state, fill and evict entries
+=============================== =============================================
+
+Ports and encodings are given in "Larissa-SLC interface", and the sizes in
+the package ``slc_pkg``.
+
+Address map
+-----------
+
+A request address has 36 bits. The NoC interleaves lines over the eight
+slices by bits [8:6], so a slice only sees lines whose bits [8:6] equal its
+strap ``up_slice_id``. Any other address is answered DECERR and touches
+nothing. Inside the slice, bits [11:9] pick the bank, so consecutive lines of
+one slice (addresses 512 bytes apart) go to consecutive banks.
+
+========= ==================================================
+bits      use
+========= ==================================================
+[35:18]   tag, 18 bits
+[17:12]   set, 64 sets
+[11:9]    bank
+[8:6]     slice, equal to ``up_slice_id``
+[5]       beat within the line
+[4:0]     byte within the beat
+========= ==================================================
+
+For example, address 0x6_AF35_1AE0 belongs to slice 3. It is beat 1 of a line
+in bank 5, set 17, with tag 0x1ABCD. The next line of the same slice is at
+0x6_AF35_1CE0, in bank 6.
+
+A tag entry has 32 bits: the tag, a valid bit, a dirty bit, the 4-bit
+partition ID of the owner, six SEC-DED check bits over those 24 bits, and two
+reserved bits written as zero (field positions are in ``slc_pkg``). Tag SRAM
+0 holds ways 0 to 7 of a set in one 256-bit row, way ``w`` in bits
+``[32*w+31:32*w]``, and tag SRAM 1 holds ways 8 to 15 the same way. The SRAMs
+have no bit mask, so a tag update writes back the whole row that the same
+request read.
+
+A line is two 256-bit beats. The sixteen data macros (256 words of 128 bits)
+form eight pairs. Pair ``p`` holds ways ``2p`` and ``2p+1``, the even macro
+bits [127:0] of a beat and the odd macro bits [255:128], at row
+``{way[0], set, beat}``. Each pair has a check macro (256 words of 32 bits) with the
+eight check bits of each 64-bit word, (72,64) SEC-DED. A read therefore opens
+one pair and its check macro. In the example above, if the line sits in way
+9, its beat 1 is row 163 of pair 4, and its tag entry is bits [63:32] of row
+17 of tag SRAM 1.
+
+Allocation policy
+-----------------
+
+A lookup compares all 16 ways, whatever partition owns them, so a hit is
+served from any way. A request allocates only when its partition
+(AxUSER[3:0]) is ACTIVE with a nonempty way mask, and then only within that
+mask. All other requests are non-allocating. A non-allocating read miss reads
+the line from memory without installing it, and a non-allocating write miss
+goes to memory with the requester's strobes. All descriptors are INACTIVE
+after reset, so the slice boots as a pass-through and software turns the
+cache on partition by partition.
+
+An allocating write miss first reads the whole line from memory, unless all
+64 byte strobes of the line are set. The victim is the pseudo-LRU choice
+among the ways of the mask (a 15-bit tree per set, in flops). The memory port
+therefore carries line reads, full-line writebacks and strobed pass-through
+writes, always as whole-line bursts.
+
+Partitions and configuration
+----------------------------
+
+The slice keeps sixteen partition descriptors. Each holds a 16-bit way mask,
+a 16-bit pending mask, a 2-bit priority (the QoS of the partition's memory
+traffic) and a state: INACTIVE, ACTIVE, DRAINING or ACTIVATING. A way is free
+when it is in no mask and no pending mask. Masks and pending masks of all
+partitions are disjoint, and a free way holds no valid line. Software changes
+the descriptors with configuration packets on the upstream port (opcode 1 in
+AxUSER[7:4]). The command word, the register map and the legality rules are
+in "Larissa-SLC interface", section Configuration.
+
+=========== ============================= =============================== ============================
+command     at acceptance                 walker on the swept ways        at handoff (B response)
+=========== ============================= =============================== ============================
+activate    p ACTIVATING, pending mask M, write back dirty lines,         p ACTIVE with mask M
+            non-allocating                invalidate
+deactivate  p DRAINING, its mask moves to write back dirty lines,         p INACTIVE, its ways free
+            pending, non-allocating       invalidate
+reassign    p's mask loses M, q's pending write back dirty lines,         q's mask gains M, q ACTIVE
+            mask gains M                  retag to q as clean
+=========== ============================= =============================== ============================
+
+Pending masks make the ways of a walk count as taken from acceptance to
+handoff. For example, while ways 8 to 11 move from p to q, an activate of r
+on ways 8 to 11 finds them in q's pending mask and is answered SLVERR. A
+command that names a partition or ways with a walk in flight or queued is
+refused the same way, and changes nothing.
+
+A command that needs a walk takes a hazard table entry marked as
+configuration, waits there for a free walker and is answered after the
+handoff. The walker sweeps sets 0 to 63 of the swept ways in all eight banks,
+one set at a time, while requests to other sets go on as usual. A walk step
+that finds an uncorrectable tag entry rewrites it invalid and logs it, like a
+request would, and the walk goes on. Errors met during a walk show in the
+error register. The command's B response is OKAY.
+
+Ordering and hazards
+--------------------
+
+The hub keeps order with one structure, the hazard table. A request takes an
+entry when the accept stage first sees it, and keeps it until its last
+response is in the R or B buffer. A request that can't issue yet waits in its
+entry while the queue behind it moves on, so hits to other sets are not held
+up behind a stalled request. Only a full table stops a queue.
+
+The table has ``8*FILL_EVICT_ENTRIES + 16`` entries (32 at the planned two
+fill and evict entries per bank). Each bank can have at most
+``FILL_EVICT_ENTRIES`` misses waiting for memory, which accounts for the
+first term. A hit holds its entry from acceptance to its last beat in the R
+output register, eleven cycles, and the accept stage takes at most one new
+request a cycle, so sixteen more entries cover the hit pipeline with a few
+left over for requests waiting on a set or a walker.
+
+=================== ==============================================================
+entry field         use
+=================== ==============================================================
+bank, set           the hazard match (rule 1 below)
+ID, direction       same-ID ordering
+predecessor         the youngest older entry of the same ID and direction
+state               waiting or issued
+kind                access, configuration, or error (matches no set)
+request             tag, beat, length, partition and W buffer place, kept while
+                    waiting
+=================== ==============================================================
+
+A configuration entry and an error entry (DECERR, SLVERR forms) match no set
+and do not go to a bank. They exist so that their responses keep their place
+in the order of their ID. A configuration write is decoded, and its legality
+checked, once its W beat is in the W buffer (rule 4 below). That frees the
+beat, so a command waiting for a walker holds no W buffer room.
+
+The accept decision
+~~~~~~~~~~~~~~~~~~~
+
+Each cycle the accept stage takes one registered candidate. It is the oldest
+waiting entry whose blocker has cleared, or else the older of the requests at
+the heads of the AR and AW queues. New requests enter the table in handshake
+order, and an AW is older than an AR that completed its handshake in the same
+cycle. In that cycle the stage decides whether the candidate issues. It
+issues unless one of these rules holds:
+
+1. An older entry, issued or waiting, has the same bank and set.
+2. A walker has claimed the candidate's set (in any bank).
+3. The bank's issue slot is taken (one request per bank every two cycles),
+   the bank has no free fill or evict entry to reserve, or the bank holds its
+   input (``sts_hold``).
+4. A read finds no free R output slot at a+9 and a+10, or no room in the R
+   buffer. A write finds its beats not all in the W buffer.
+5. Its same-ID, same-direction predecessor is waiting, or is a read that is
+   known to have missed and has not yet returned its data.
+
+The descriptor of the request's partition is read in the same cycle and sets
+the allocation mask that goes to the bank. The decision cannot be split over
+two cycles. A hit issued one cycle after a walker's claim could read or write
+a line between its writeback and its invalidate.
+
+Rule 1 is what makes the bank's read-modify-write of a tag row and of a
+partly written beat safe, because no second request to the set is in the bank
+at the same time. Note that it also makes single-beat reads of one line back
+to back wait for each other. We keep that, because the throughput target is
+stated for lines spread over the banks.
+
+Responses
+~~~~~~~~~
+
+A response leaves the R or B buffer only after the last response of its
+same-ID predecessor. Same-ID requests may therefore issue back to back, and a
+stream of hits under one ID runs at the full rate. The B buffer has one place
+per table entry, so a write response does not wait for room.
+
+R slots are cycles of the R output register. A read reserves its slots at a+9
+(and a+10 for two beats) when it issues, so hit beats cannot collide. Any
+other beat in the R buffer (memory data of a miss, a configuration read, an
+error response, or a hit beat held while ``up_rready`` was low) takes the
+earliest free slots once its predecessor has left, and the accept stage does
+not reserve a slot that is already taken. Memory data wins when both ask in
+the same cycle. Because hits reserve at most ten slots ahead, memory data
+cannot starve. With ``up_rready`` high and no older response of its ID
+pending, the last beat of a miss leaves the R port at most 13 cycles after
+the memory port's R handshake of its last beat.
+
+A read also reserves room for its beats in the R buffer when it issues, and
+the accept stage keeps two beats of room free for memory data. When a read
+misses, it gives its room back, unless an older read of the same ID is still
+waiting for memory data. In that case it keeps the room for its data. Without
+this exception the slice can lock up. Suppose read B of ID 1 misses, a
+younger read A of ID 1, issued before the hub learned of B's miss, also
+misses, and the rest of the buffer holds hits waiting behind B and behind a
+miss of ID 2. If A's data comes back first, it fills the two free beats and
+can't leave before B, while B's data has no room to enter. The memory port's
+R channel waits while the buffer is full.
+
+Fill and evict credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each issued request and walk step reserves one fill and one evict entry of
+its bank, counted in the hub. The bank gives back what it doesn't need when
+its tag check resolves, and the rest when the line is installed or written
+back (``sts_fill_free``, ``sts_evict_free``). A bank therefore sees no more
+misses than it has entries, and its fixed-slot pipeline does not have to wait
+or replay. A credit given back at tag check is in the hub's register at a+7,
+so it can serve the next request issued at a+8.
+
+Walkers
+~~~~~~~
+
+A walker claims a set only when the other walker does not hold it, because
+both would rewrite the same tag rows. From the claim on, the accept stage
+issues nothing to that set in any bank. The walker waits until no issued
+entry holds the set, sends the walk step to all eight banks, and releases the
+set when all eight have answered. A bank copies each dirty line of the swept
+ways into an evict entry before it rewrites the tag row. With more dirty
+lines than free evict entries, it copies them in turn as entries free, and
+rewrites the row after the last copy. The handoff waits for the write
+responses of all writebacks of the walk.
+
+Memory port
+~~~~~~~~~~~
+
+The memory controller keeps no order between reads and writes, so a bank
+never lets two transfers of one line overlap on the memory port. A miss or a
+writeback whose line has a writeback in flight waits for that write's B. The
+downstream port takes line requests from the banks in order of partition
+priority, highest first, and round robin over the banks within one priority.
+
+Pipeline and latency
+--------------------
+
+A read hit goes through the slice on fixed edges. Edge h is the AR handshake,
+where the request is registered. The accept stage decides in the next cycle,
+so a read issues at a = h+1.
+
+============ ============ =====================================================
+edge         where        event
+============ ============ =====================================================
+h            hub          AR handshake, request registered as candidate
+a = h+1      hub          issued, entry and R slots reserved
+a+1          spine        request in the spine register of the bank's side
+a+2          bank         B0, input register at the pins
+a+3          bank         tag read, both tag SRAMs and the PLRU row
+a+4          bank         tag check registered
+a+5          bank         data address, the pair's SRAMs read the first beat
+a+6          bank         raw beat, pair merge of data and check bits
+a+7          bank         corrected beat, SEC-DED, bank output register
+a+8          spine        OR of the four banks of the side
+a+9          hub          R output register, first beat valid on ``up_rdata``
+a+10         hub          second beat
+============ ============ =====================================================
+
+The bank's stages do this work:
+
+=============== =============================================================
+stage           work
+=============== =============================================================
+B0              input register at the pins
+tag read        both tag SRAMs and the set's PLRU row are read
+tag check       raw 16-way compare, syndrome and corrected row of each entry,
+                PLRU victim within the mask, all registered
+data address    hit way from the raw compare (or from a compare of the corrected
+                row when a syndrome was nonzero) to the pair's row address
+raw beat        pair merge of data and check bits, registered
+corrected beat  SEC-DED decode and correct, bank output register
+=============== =============================================================
+
+Splitting the tag check from the data address keeps the tag SRAM read out of
+the path that forms the data address. It also lets a corrected tag entry cost
+nothing, because the second compare runs from the registered corrected row in
+the cycle that follows.
+
+Latency. The first beat is valid at a+9 = h+10, so a read hit returns its
+first beat 10 cycles after its AR handshake. The specification's limit is 12
+cycles after acceptance. We hold the design to 12 after the handshake, which
+is stricter by the one cycle of the accept decision and still leaves two
+cycles for a stage that timing closure may call for. The figure holds while
+``up_rready`` is high and no older read of the same ID waits for memory. A
+hit that first waited in its entry returns its first beat nine cycles after
+it issues. The testbench's run ``latency`` measures it as
+``FIGURE hit_latency_cycles``.
+
+Throughput. A bank's data pair is busy for two cycles per line, one per beat,
+so a bank takes one request every two cycles. A bank also takes at most
+``FILL_EVICT_ENTRIES`` requests in any eight cycles, because a credit comes
+back eight cycles after issue. Even at one entry, eight banks accept one
+request a cycle. The accept stage issues one request a cycle. The R port
+returns one beat a cycle, which is one two-beat line every two cycles. The R
+port is the narrowest of these, so hits spread over the banks return one line
+every two cycles. The testbench's run ``workload`` measures this as
+``FIGURE cycles_per_line``.
+
+SRAM slots. The fixed slots of issued requests own the SRAMs, the tag SRAMs
+at a+3 and one data pair at a+5 and a+6. Since a bank takes a request at most
+every two cycles, alternate tag SRAM cycles and the pairs not in use are
+free. Installs, eviction reads, partial-beat writes, tag row writes, walk
+steps and the tag initialization after reset use those free slots. When such
+work has waited longer than a threshold set in the bank, the bank raises
+``sts_hold``, and the accept stage skips that bank until the work is done.
+
+================================ ===========================================
+request                          bank action after tag check
+================================ ===========================================
+read hit                         beats at a+7 and a+8, PLRU updated
+read miss                        line read into a fill entry, installed when
+                                 allocating, data to R from the memory port
+write hit, full beats            beats written in their slots, dirty set
+write hit, partial beat          old beat read in its slot, merged, written
+                                 in a free slot (the macros have no bit mask)
+write miss, allocating           line read unless all 64 strobes are set,
+                                 merged in the fill entry, installed dirty
+write miss, non-allocating       strobed write to memory from an evict entry
+victim dirty                     line copied to an evict entry, written back
+walk step                        dirty lines of the swept ways written back,
+                                 then the row rewritten
+================================ ===========================================
+
+Errors. A correctable tag error costs nothing, as above. An uncorrectable tag
+entry answers the request SLVERR, is rewritten invalid with fresh check bits,
+and is logged with its bank, set and way. A correctable data error is fixed
+on the way out. An uncorrectable data word returns SLVERR for its beat and is
+logged. An eviction that reads an uncorrectable word writes the line back as
+read and logs the error, because the memory port can't mark bad data.
+
+Reset
+-----
+
+The slice has one clock and one reset domain, and it shares its reset with
+the NoC port and the memory controller. There is no part that can be reset
+alone. All flops have a synchronous reset, because ASAP7's scan flops have no
+asynchronous one. ``rst_n`` passes a two-flop synchronizer in the hub, is
+fanned out through registered stages, and is registered once more at each
+bank's ``rst_n`` pin.
+
+=================== ======================================================
+edge                event
+=================== ======================================================
+r                   first edge with ``rst_n`` high at the pin
+r+1                 synchronized reset released in the hub
+r+2, r+3            hub and spine fan-out registers
+r+4                 bank reset register released, tag initialization starts
+r+4 to r+67         one set a cycle, both tag SRAMs written invalid with
+                    fresh check bits
+r+68 to r+71        ``sts_init`` low reaches the hub, readies rise
+=================== ======================================================
+
+While reset is asserted and while any bank reports ``sts_init``, all ready
+and valid outputs are low, so no port accepts or starts a transfer while the
+logic behind it is not ready. A bank holds ``sts_init`` high from reset until
+its last set is written. The count above comes out at about 71 cycles. The
+RTL may add one fan-out stage, so a testbench can expect the readies low for
+at least 64 cycles after ``rst_n`` rises and high within 80, at the same
+count after each reset.
+
+A reset in mid-traffic drops the transfers in flight at both ends of each
+link. The slice forgets its queues, its table, its buffers and all lines in
+the cache, dirty ones included, and the NoC and the memory controller drop
+their side of the same transfers. Software deactivates its partitions first
+when it needs their dirty data. After reset all descriptors are INACTIVE with
+zero masks and priority, so the first access, in the first cycle the readies
+are high, is a pass-through to memory.
+
+Clocking
+--------
+
+The slice has one clock, ``clk``. In mode ``func`` it runs at 938 ps (1,066
+MHz), and at 901 ps (1,110 MHz) after the ECO rounds. In mode ``shift`` it
+runs at 10 ns with ``scan_en`` high. Setup uncertainty is 3% of the period
+(28.1 ps at 938 ps) and hold uncertainty 8 ps. Setup is timed at SS, 0.63 V,
+100 C with 5% OCV, and hold at SS and FF.
+
+The clock enters at the north edge of the hub and runs down the hub to a root
+at the center of the spine channel. Two equal branches of about 456 um run
+along the channel to the two column junctions, where the four banks of a side
+have their clock pins and the spine stage sits. The hub's registers get a
+separate tree from the root, padded so that they arrive at the junction
+latency plus the bank's insertion delay. All registers of both levels then
+lie within 100 ps of each other, measured flat.
+
+============================ ==================
+segment                      delay at SS (est.)
+============================ ==================
+pin to root (about 174 um)   70 ps
+root to junction (456 um)    180 ps
+junction to a bank register  350 ps
+total insertion              about 600 ps
+============================ ==================
+
+Port budgets count from the mean clock arrival at the port's registers, so
+the 600 ps of insertion does not come out of them. OCV does. It acts on the
+branches that the launching and capturing clocks do not share. At a top-level
+port that is the whole insertion, and 5% of 600 ps costs about 30 ps of the
+budget. Between a spine register and a bank the clocks share the path down to
+the junction, and the cost is 5% of the bank's 350 ps on each side, about 35
+ps. Between the hub and a spine register they share only the root, about 50
+ps. The registers of each top-level port lie on one local branch, close to
+their mean arrival.
+
+Clock gates are ICG cells behind a wrapper. Their test enable is ``scan_en``,
+so all flops shift in mode ``shift``. The path from ``rst_n`` to the first
+synchronizer flop is the slice's only timing exception. It gets a maximum
+delay of one period and no hold check, because the pin is asynchronous.
+
+Scan
+----
+
+Full scan replaces each flop with a scan flop after the floorplan. Each bank
+has four chains, each brought to a top-level port pair of its own, and the
+top's flops (hub and spine stages) form eight more. Chain ``c`` of
+``u_bank<b>`` uses ``scan_in[4*b+c]`` and ``scan_out[4*b+c]``, and top chain
+``k`` uses ``scan_in[32+k]`` and ``scan_out[32+k]``. The chains are stitched
+by location after the first global placement. Until then the scan ports stand
+in the RTL with their outputs tied low. ``scan_en`` gets a buffer tree.
+
+No chain may exceed 3,000 flops at ``FILL_EVICT_ENTRIES`` = 4. The chain
+lengths follow from the flop estimate below.
+
+=============================================== =========== ========= =========
+bank flops                                      each        at 2      at 4
+=============================================== =========== ========= =========
+input register (B0)                             359         359       359
+request fields carried down the pipeline                    170       170
+PLRU rows (64 sets of 15)                                   960       960
+tag check (corrected rows 512, flags, victim)               570       570
+tag row write data                                          256       256
+write data, two beats with strobes                          576       576
+data address, raw and corrected beats                       567       567
+output and status registers                                 109       109
+control, walk, initialization, error log                    100       100
+fill entries (line, strobes, address)           621         1,242     2,484
+evict entries (line, address)                   543         1,086     2,172
+total                                                       5,995     8,323
+per chain (four)                                            1,499     2,081
+=============================================== =========== ========= =========
+
+=========================================== =========== ========= =========
+top flops                                   each        at 2      at 4
+=========================================== =========== ========= =========
+AR and AW queues (two each)                 67          268       268
+W buffer (4 beats)                          289         1,156     1,156
+R buffer (24 beats)                         267         6,408     6,408
+R output register                                       268       268
+B buffer (one place per entry)              10          320       480
+hazard table (32 or 48 entries)             65          2,080     3,120
+slot schedule, issue slots, credits                     80        80
+partition descriptors (16)                  36          576       576
+walkers, status and error registers                     140       140
+hub registers toward the sides                          742       742
+spine stages (both directions, two sides)               1,920     1,920
+hub registers of the banks' status                      592       592
+downstream port registers                               690       690
+reset synchronizer and fan-out                          20        20
+total                                                   15,260    16,460
+per chain (eight)                                       1,908     2,058
+=========================================== =========== ========= =========
+
+The longest chain is about 2,080 flops, 30% below the limit, so the estimate
+can grow by 40% before a chain needs splitting. At 10 ns a full load of the
+longest chain takes about 21 us. These are estimates and are replaced by the
+scan-inserted netlist's counts.
+
+Floorplan
+---------
+
+The slice is a strip about 1,740 by 348 um (5:1) between the NoC's router
+column (north) and the memory controller (south). The hub is a column 100 um
+wide at the center. The banks stand in two rows of four, west and east of the
+hub, with a spine channel 48 um wide between the rows. The two banks of a row
+on one side are separated by a plain channel of 12 um.
+
+====================================================== ==============
+dimension                                              um
+====================================================== ==============
+bank (outline, R0)                                     400 x 150
+width, 8 + 400 + 12 + 400 + 100 + 400 + 12 + 400 + 8   1,740
+height, 150 + 48 + 150                                 348
+hub column                                             x 820 to 920
+west junction (between columns)                        x 414, y 174
+east junction                                          x 1,326, y 174
+====================================================== ==============
+
+Bank size. The bank's macros take 28,393 um2: sixteen data macros of 16.72 by
+84 um (22,472 um2), two tag macros of 33.25 by 46.8 um (3,112 um2) and eight
+check macros of 8.36 by 42 um (2,809 um2). Its cells take about 4,200 um2 at
+two fill and evict entries (6,000 scan flops at about 0.36 um2 and 20,000
+other cells at about 0.1 um2). Together that is 54% of 400 by 150 um. The
+sixteen data macros in one row need 16 x 16.72 = 268 um plus eight pair
+channels of 10 um and seven gaps of about 5.6 um, which sets the width at 400
+um. The height is the 84 um of the data row plus a band of about 64 um for
+the tag macros and the logic. At four entries the cells grow to about 5,200
+um2 and the bank to 56% in the same outline.
+
+Bank floorplan. Positions here are in the bank's frame (R0), with the pins at
+the east end of the south edge. The sixteen data macros stand in one row
+along the far (north) edge. Each pair is mirrored so that the pins of both
+macros face a shared channel of about 10 um. The band between the data row
+and the pins holds the logic, the tag SRAMs at the east end nearest the pins,
+and the check macros, each below its pair's channel where the tag SRAMs leave
+room and beside them otherwise. Macros block M1 to M4 only, so the bank
+routes over them on M5 and M6.
+
+The bank has 735 signal pins. On M5 at every third track (0.144 um), they
+fill about 106 um of the south edge from its east end.
+
+Placement of the banks. Each bank is turned so that its pin corner lies at
+its side's junction. The four pin fields of a side then surround the spine
+stage, each starting within 6 um of the junction in x and 24 um in y.
+
+========== ====== ====== ====== ============= ================= ==============
+bank       side   column row    orientation   lower left (um)   pin corner
+========== ====== ====== ====== ============= ================= ==============
+u_bank0    west   inner  north  MY            420, 198          420, 198
+u_bank1    west   inner  south  R180          420, 0            420, 150
+u_bank2    west   outer  north  R0            8, 198            408, 198
+u_bank3    west   outer  south  MX            8, 0              408, 150
+u_bank4    east   inner  north  R0            920, 198          1,320, 198
+u_bank5    east   inner  south  MX            920, 0            1,320, 150
+u_bank6    east   outer  north  MY            1,332, 198        1,332, 198
+u_bank7    east   outer  south  R180          1,332, 0          1,332, 150
+========== ====== ====== ====== ============= ================= ==============
+
+Nets through the channel. Between the hub and the spine stage, each side's
+segment of the spine channel (about 406 um) carries only that side's nets.
+
+============================================= ======
+group, per side                               nets
+============================================= ======
+request fields shared by the four banks       61
+inbound data shared by the four banks         294
+valids, four per bank                         16
+reset and scan enable                         2
+outbound data, ORed in the spine stage        291
+status, 74 per bank                           296
+scan chains, eight per bank                   32
+total                                         992
+============================================= ======
+
+The channel's 48 um hold 1,000 M4 tracks and 750 M6 tracks. After the clock
+trunk, the repeaters and the power vias about three quarters remain, roughly
+1,300 tracks, so the segment is about 76% full. The top's global route with
+the bank abstract must show no overflow there.
+
+Top-level pins. The upstream port, ``clk`` and ``rst_n`` (713 pins) lie on
+the north edge of the hub column and the memory port and scan pins (767) on
+its south edge, both inside the middle third of the strip. Pins alternate
+between M5 and M7 at about 0.25 um per layer, so 767 pins take about 96 um.
+That pin count sets the hub's width. No signal pin lies on a short edge.
+
+Power grid
+----------
+
+Each bank has M1 rails, M5 and M6 straps over the macros' M4 supply pins, and
+brings its supplies out on its M6 straps. The top has rails of its own in the
+hub and the channels, drops M7 straps onto the banks' M6 pins wherever they
+cross, and carries an M8 and M9 mesh. The mesh is fed at bumps on M9. Signals
+stay on M1 to M6 in the banks and M1 to M7 in the top.
+
+The static drop is limited to 3% per rail in total at 0.63 V, which is
+18.9 mV. Because the drops of the two levels add, the bank gets 1.0%
+(6.3 mV, from its M6 pins to its cells and macros) and the top 2.0%
+(12.6 mV, from the bumps to the banks' pins and to the hub's cells).
+
+Power estimate. The macro powers are given figures. For the standard cells
+we take about 1 uW per flop (the Liberty clock-pin energy at SS is about
+0.8 fJ a cycle, which is 0.85 uW at 1,066 MHz, plus data), about 0.13 uW per
+other cell at 15% activity, and 40% on top for the clock tree and long
+wires. All figures here are estimates until the workload's power run.
+
+=================================== ========= ========= ==========
+item                                count     each      mW
+=================================== ========= ========= ==========
+data macros (256x128)               16        2.0       32.0
+tag macros (64x256)                 2         1.5       3.0
+check macros (256x32)               8         0.6       4.8
+standard cells (estimate)           26,000              12.0
+bank total                                              51.8
+eight banks                                             414.4
+top cells (estimate)                25,000              18.0
+slice                                                   432
+=================================== ========= ========= ==========
+
+The bank's cells put about 12 mW into about 20,000 um2 of logic, 0.6 mW per
+1,000 um2. Over a whole bank the load is 51.8 mW in 60,000 um2, or
+1.37 uA/um2 at 0.63 V, and that is the densest part of the strip. The slice
+draws about 686 mA per rail.
+
+Bump pitch. Each net's bumps sit on a grid of 100 um along the strip and 116
+um across it (three rows at y = 58, 174 and 290 um). VDD is at x = 45 + 100i
+and VSS at x = 95 + 100i (i = 0 to 16) in the outer rows, and the two are
+swapped in the middle row. That makes 51 bumps per net, a checkerboard with
+neighbors of opposite nets 50 um apart along a row.
+
+A bump over a bank feeds its 100 by 116 um cell, 11,600 um2 at 1.37 uA/um2,
+which is 15.9 mA. The mesh straps of one net, 2 um wide every 10 um on M8 and
+on M9, form a sheet of about 1.8 ohm per square (0.36 ohm per square for a
+strap, from the kit's extraction rules, times 10/2). For a bump of radius r0
+= 12 um at the center of a round cell of the same area (radius R = 61 um),
+the drop to the cell's edge is I x Rs / (2 pi) x (ln(R / r0) - 1/2) = 15.9 mA
+x 1.8 ohm / 6.28 x 1.13, about 5.2 mV.
+
+======================== ============ ========== ==================
+bump grid (per net)      bumps        mA each    mesh drop (mV)
+======================== ============ ========== ==================
+150 x 174 um             24           35.8       15.7
+100 x 116 um             51           15.9       5.2
+50 x 58 um               204          4.0        0.6
+======================== ============ ========== ==================
+
+The coarser grid alone exceeds the top's 12.6 mV. The finer one quadruples
+the bumps for a drop we don't need. We take 100 by 116 um, and the top's
+share then divides as below.
+
+============================================= ==========
+part of the top's drop                        mV (est.)
+============================================= ==========
+M8 and M9 mesh from the bumps                 5.2
+M7 straps and vias onto the banks' M6 pins    0.3
+hub rails and via stacks                      1.0
+margin                                        6.1
+top share (2.0%)                              12.6
+============================================= ==========
+
+The margin covers cell power up to about twice the estimate. The M7 figure
+assumes M8 straps every 10 um, so that no current runs more than 5 um along
+M7 before it reaches a bank's M6 pin.
+
+Budgets
+-------
+
+Cells. The bank's budget below is the trial estimate. The top's cells, first
+estimated at 16,000, come out nearer 25,000 from the flop count, since the R
+buffer alone holds 6,408 flops. That is still inside the top's size limit of
+32,000 cells. About 4,000 repeaters in the spine channel come on top of it
+after placement.
+
+================================ ======= ====================================== =======
+bank unit                        cells   top unit                               cells
+================================ ======= ====================================== =======
+tag path                         4,000   upstream port with R and W buffers     12,000
+PLRU                             2,500   accept stage and hazard table          3,500
+ECC                              3,000   descriptors and walkers                1,500
+data registers and merge         5,000   spine stages                           4,000
+fill and evict buffers           7,000   hub registers toward the sides         2,000
+control and walk                 4,500   downstream port                        2,000
+total                            26,000  total                                  25,000
+================================ ======= ====================================== =======
+
+Port budgets. The share of the period outside each boundary is given, and the
+inside gets the rest less the setup uncertainty and the OCV of the unshared
+clock branches.
+
+========================= ========== =========== =========== =================
+boundary                  outside    outside ps  inside ps   inside after
+                                                             clocking (ps)
+========================= ========== =========== =========== =================
+upstream (``up_*``)       45%        422         516         458
+memory port (``dn_*``)    40%        375         563         505
+bank inputs               65%        610         328         283
+bank outputs              55%        516         422         377
+========================= ========== =========== =========== =================
+
+The bank's budgets follow from the spine stage. The spine register stands at
+the junction beside all four pin fields of its side, so the top's part of
+each bank path is a short hop of at most about 120 um. The 450 um between the
+hub and the spine stage is a separate cycle inside the top and does not
+appear in a bank budget. We estimate each boundary path at SS as follows.
+
+============================================ ========= ======= ========
+spine register to bank input register        est. ps   level   budget
+============================================ ========= ======= ========
+spine clock to output                        45        top
+route to four pin fields, one buffer         70        top
+OCV on the spine register's branch           17        top
+top part                                     132       top     610
+pin to input register                        30        bank
+setup, OCV on the bank's tree, uncertainty   70        bank
+bank part                                    100       bank    328
+============================================ ========= ======= ========
+
+============================================ ========= ======= ========
+bank output register to spine register       est. ps   level   budget
+============================================ ========= ======= ========
+clock to output, OCV on the bank's tree      62        bank
+register to pin (up to about 150 um)         60        bank
+bank part                                    122       bank    422
+route from four pin fields                   50        top
+OR of four banks                             25        top
+setup, OCV, uncertainty                      70        top
+top part                                     145       top     516
+============================================ ========= ======= ========
+
+Each side keeps at least three times its estimate, so either level can close
+on its own, and the flat timing of the hierarchy checks the sum. Inputs lean
+to the top (65%) because the bank registers them at the pins, where its side
+is the shortest hop in the design. Outputs come from the corrected-beat and
+status registers, which sit beside the decode and control logic rather than
+at the pins, so the bank keeps 45% there and the top's 55% still covers the
+OR of four banks.
+
+One-cycle paths to watch. These are where closure will be decided. SRAM
+figures come from a typical-only view, which sign-off derates by 10%.
+
+================================================ ==================================
+path                                             what it holds
+================================================ ==================================
+accept decision                                  32 to 48 set compares, two walker
+                                                 sets, descriptor read, slots,
+                                                 credits and R buffer room
+tag SRAM to compare and syndrome                 240 ps of SRAM output, then
+                                                 compare, syndrome and correction
+registered hit to data SRAM address              hit way to the row address of
+                                                 16 macros across 400 um
+data SRAM to raw beat                            240 ps of SRAM output, then the
+                                                 merge of eight pairs
+hub to spine stage                               about 450 um of buffered wire
+spine stage to R output register                 about 600 um, merge of the two
+                                                 sides and the R buffer bypass
+PLRU read and victim choice                      64-way row select and a masked
+                                                 tree walk
+================================================ ==================================
+
+SLVT. At most 32% of the cells of each level may be SLVT.
+
+1,110 MHz. The ECO rounds may change at most 3% of each level's instances,
+and one bank ECO serves all eight placements. The base revision is therefore
+repaired with 37 ps of setup margin (938 less 901 ps), so that the paths that
+need work at 901 ps are few.
+
+Decisions from the protocol models
+----------------------------------
+
+The models' findings and the rules their writer had to decide are recorded in
+"Larissa-SLC protocol models".
+
+Implementation decisions
+------------------------
+
+``FILL_EVICT_ENTRIES`` is planned at 2 and may lie between 1 and 4. It is
+chosen after the first synthesis, from the bank's area and the miss overlap
+it buys (section Floorplan gives the bank's fill at 4). Hit throughput does
+not depend on it.
+
+These rules are settled in this specification:
+
+* a read that misses behind an older same-ID read still waiting for memory
+  keeps its R buffer room (section Responses)
+* the B buffer has one place per table entry (section Responses)
+* a walk goes on past an uncorrectable tag entry, and the command's B is OKAY
+  (section Partitions and configuration)
+* the scan port order, bank chains first (section Scan)
+* the bump grid (section Power grid)
