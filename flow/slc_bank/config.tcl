@@ -1,0 +1,47 @@
+# slc_bank layout settings, by stage (um unless named)
+
+set DESIGN_NAME slc_bank
+
+# cells
+# DFFHQx4 has no scan twin, and the other flops and latches but DFFHQN have a reset or an edge
+# that the design does not use. Only the ICG that the clock gate wrapper names may be used.
+set DONT_USE_CELLS {
+    DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+}
+
+# largest SLVT share of all cells, percent
+set SLVT_SHARE_MAX 32
+
+# synthesis
+# Scan flops come in by the swap after the floorplan.
+set SYNTH_DONT_USE_CELLS {SDFH*}
+
+# floorplan
+# The die height is 556 rows of 0.27 um. Widths are rounded up to 1.728 um, where the site
+# (0.054) and the M4, M5 and M6 track pitches (0.048, 0.064) meet, so that mirrored copies of
+# the bank stay on the top level's grids.
+set DIE_HEIGHT 150.12
+set DIE_WIDTH_STEP 1.728
+set CORE_MARGIN 1.08
+
+# cells, taps and macros over the core, percent
+set CORE_UTILIZATION 54
+set UTILIZATION_TOLERANCE 3
+
+set MACRO_HALO 2.0
+set MACRO_BAND_GAP 8.1
+set PIN_EDGE bottom
+set PIN_SPAN 160
+set IO_PLACER_V M5
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set TAPCELL_DISTANCE 25
+
+# scan
+set SCAN_CHAINS 4
+set SCAN_CHAIN_MAX 3000
+
+# placement
+set PLACE_DENSITY 0.60
+set PORT_BUFFER BUFx2_ASAP7_75t_R

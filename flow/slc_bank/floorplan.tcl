@@ -1,0 +1,118 @@
+# slc_bank floorplan: outline, macros, pins, taps, power grid and scan flops
+
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/macros.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+# netlist
+read_views
+read_verilog $::env(NETLIST)
+link_design $DESIGN_NAME
+read_constraints $::env(SDC_FILE)
+set_wire_parasitics
+
+swap_scan_flops scan_en
+
+# outline
+# The height is that of the top level's bank rows. The width brings the scan netlist's cells, the
+# macros and about 1% for taps to the utilization of the settings, unless DIE_WIDTH fixes it.
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_height [expr {$DIE_HEIGHT - 2 * $CORE_MARGIN}]
+set tap_share 0.01
+set core_width [expr {($macro_area + $cell_area) * (1 + $tap_share) / ($CORE_UTILIZATION / 100.0) / $core_height}]
+set die_width [expr {ceil(($core_width + 2 * $CORE_MARGIN) / $DIE_WIDTH_STEP) * $DIE_WIDTH_STEP}]
+if {[info exists DIE_WIDTH]} {
+    set die_width $DIE_WIDTH
+}
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, die %.3f x %.3f um" $macro_area $cell_area $die_width $DIE_HEIGHT]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $DIE_HEIGHT] \
+    -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_width - $CORE_MARGIN}] [expr {$DIE_HEIGHT - $CORE_MARGIN}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# data macros
+# Sixteen macros stand in one row along the north edge, two to a pair. The first macro of a pair is
+# mirrored (MY), so the pins of both face the channel between them, where the pair's logic sits. Pairs
+# stand back to back and the channels share what is left of the width.
+set data [macros_of fakeram_256x128]
+set data_width [macro_width [lindex $data 0]]
+set data_height [macro_height [lindex $data 0]]
+set pairs [expr {[llength $data] / 2}]
+set channel [expr {($core_right - $core_left - [llength $data] * $data_width) / $pairs}]
+set data_bottom [expr {$core_top - $data_height}]
+set pair_left {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x [expr {$core_left + $pair * (2 * $data_width + $channel)}]
+    lappend pair_left $x
+    put_macro [lindex $data [expr {2 * $pair}]] $x $data_bottom MY
+    put_macro [lindex $data [expr {2 * $pair + 1}]] [expr {$x + $data_width + $channel}] $data_bottom R0
+}
+set data_bottom [ord::dbu_to_microns [[[lindex $data 0] getBBox] yMin]]
+
+# tag macros
+# Both tag macros face one channel at the east end of the southern band, next to the pins that feed
+# their address. A gap below the data row keeps the mouths of the eastern data channels open.
+set tags [macros_of fakeram7_64x256]
+set tag_width [macro_width [lindex $tags 0]]
+set tag_height [macro_height [lindex $tags 0]]
+set tag_top [expr {$data_bottom - $MACRO_BAND_GAP}]
+set tag_left [expr {$core_right - 2 * $tag_width - $channel}]
+put_macro [lindex $tags 0] $tag_left [expr {$tag_top - $tag_height}] MY
+put_macro [lindex $tags 1] [expr {$core_right - $tag_width}] [expr {$tag_top - $tag_height}] R0
+
+# check macros
+# Each pair's check macro stands under the pair's first macro, mirrored so that its pins face the
+# same channel. Those that would meet the tag macros move west, side by side.
+set checks [macros_of fakeram7_256x32]
+set check_width [macro_width [lindex $checks 0]]
+set check_height [macro_height [lindex $checks 0]]
+set limit [expr {$tag_left - 2 * $MACRO_HALO}]
+for {set pair [expr {[llength $checks] - 1}]} {$pair >= 0} {incr pair -1} {
+    set x [expr {[lindex $pair_left $pair] + $data_width - $check_width}]
+    set x [expr {min($x, $limit - $check_width)}]
+    put_macro [lindex $checks $pair] $x [expr {$tag_top - $check_height}] MY
+    set limit [expr {$x - 2 * $MACRO_HALO}]
+}
+
+check_macros {R0 MY}
+
+# pins
+# Every port sits at the east end of the south edge, where the hub's spine meets the bank.
+set ports [lmap port [[ord::get_db_block] getBTerms] {$port getName}]
+set pins_right [expr {$die_width - $CORE_MARGIN}]
+set pins_left [expr {$pins_right - $PIN_SPAN}]
+set_io_pin_constraint -pin_names $ports -region $PIN_EDGE:$pins_left-$pins_right
+place_pins -hor_layers M4 -ver_layers $IO_PLACER_V
+
+# taps
+tapcell -distance $TAPCELL_DISTANCE \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# power grid
+source $::env(FLOW_DIR)/pdn.tcl
+pdngen
+
+# checks
+check_supplies floorplan
+check_constraints $build/floorplan_checks.rpt
+
+save_stage 2_floorplan
