@@ -57,12 +57,12 @@
       "+test=workload",
       "+test=latency",
       "+test=misses",
+      "+test=ordering",
+      "+test=walks",
+      "+test=errors",
+      "+test=reset",
       "+test=forms",
       "+test=config",
-      "+test=walks",
-      "+test=streams",
-      "+test=ecc",
-      "+test=reset",
       "+test=random"
     ]
   },

@@ -1,0 +1,45 @@
+# slc_top layout settings, by stage (um unless named)
+
+set DESIGN_NAME slc_top
+
+# cells
+# As in the bank: no DFFHQx4 (no scan twin), no other flop or latch with a reset or an edge that the
+# design does not use, and only the ICG that the clock gate wrapper names.
+set DONT_USE_CELLS {
+    DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+}
+
+# SLVT cells, at most this share of all cells
+set SLVT_SHARE_MAX 32
+
+# synthesis
+# Scan flops come in by the swap after the floorplan.
+set SYNTH_DONT_USE_CELLS {SDFH*}
+
+# floorplan
+set STRIP_WIDTH 1740.0
+set EDGE_MARGIN 8.0
+set SPINE_HEIGHT 48.0
+set BANK_CHANNEL_MAX 12.0
+set HUB_HALO_SITES 112
+set BANK_HALO_ROWS 2
+set ROW_MIN_WIDTH 10.0
+set TAPCELL_DISTANCE 20
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set IO_PLACER_H M4
+set IO_PLACER_V {M5 M7}
+
+# scan
+set SCAN_FIRST_CHAIN 32
+set SCAN_CHAINS 8
+set SCAN_CHAIN_MAX 3000
+
+# placement
+set PLACE_DENSITY 0.55
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+
+# global route
+set ROUTING_ADJUSTMENT 0.25
+set ROUTE_SKIP_FANOUT 1000

@@ -1,0 +1,33 @@
+# slc_top power grid: rails on M1 and M2, M7 straps over rows and banks, an M8 and M9 mesh under the bumps
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis (values of the extraction rules).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, with pins on M9 where the bumps land
+# The mesh straps are 2 um wide, one of each net every 10 um. VDD's M9 straps are centred on x = 5 + 10i
+# and VSS's on x = 10i, so that every bump of the bump grid covers straps of its own net.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# Default V8 arrays break the deck's cut spacing on the wide M8 and M9 straps.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# banks: the M7 straps land on the banks' M6 supply pins
+# Default V6 arrays stand 34 nm apart, and the deck wants 45.
+define_pdn_grid -name bank -macro -cells slc_bank -voltage_domains CORE -halo 0
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen -failed_via_report $build/pdn_failed_vias.rpt

@@ -1,0 +1,72 @@
+# slc_top placement: hub scan chains, timing-driven global placement, repair and legalization
+
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/macros.tcl
+source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+load_stage 2_floorplan
+read_constraints $::env(SDC_FILE)
+
+# first placement, for the chain order
+global_placement -density $PLACE_DENSITY
+set first_stage ""
+foreach iterm [[[ord::get_db_block] findNet rst_n] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} { set first_stage [[$iterm getInst] getName] }
+}
+stitch_top_chains $SCAN_FIRST_CHAIN $SCAN_CHAINS 10.0 $SCAN_CHAIN_MAX $first_stage $build/scan_chains.txt
+
+# port buffers
+# Port buffering leaves out scan_en, which case analysis holds in this mode. It gets a buffer of its
+# own, and repair then builds its tree on the inner net.
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+insert_buffer -net scan_en -buffer_cell $PORT_BUFFER -buffer_name scan_en_port -net_name scan_en_buffered
+
+# timing-driven placement
+global_placement -timing_driven -routability_driven -skip_initial_place -density $PLACE_DENSITY
+estimate_parasitics -placement
+
+# The hub and spine regions have done their work once the stages stand at the junctions. Repair puts new
+# cells into their driver's region, and legalization would then drag repeaters across the strip.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+# repair
+repair_design
+detailed_placement
+estimate_parasitics -placement
+set unrepaired [format "before timing repair: wns %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
+puts $unrepaired
+
+# Without pin swaps the gates keep the connections of synthesis, which keeps the equivalence check short.
+repair_timing -setup -skip_pin_swap
+detailed_placement
+global_connect
+
+# checks
+check_placement
+check_macros {R0 MX MY R180}
+check_supplies
+check_constraints $build/place_checks.rpt
+
+# reports
+estimate_parasitics -placement
+set report $build/place_timing.rpt
+set file [open $report w]
+puts $file $unrepaired
+close $file
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format summary -digits 1 \
+    > $build/place_paths.rpt
+report_design_area
+
+save_stage 3_place
+write_verilog -remove_cells {TAPCELL*} $build/3_place.v

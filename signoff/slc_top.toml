@@ -1,0 +1,69 @@
+include = ["signoff/slc_top.limits.toml", "signoff/slc_top.bumps.toml"]
+design = "designs/slc_top.json"
+
+[files]
+synth = "build/slc_top/synth.v"
+def = "build/slc_top/6_final.def"
+gds = "build/slc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_top.shift.sdc"]
+
+# Port budgets beside the specification's. In function mode the tester holds the scan pins, so they
+# get a tenth of the period outside. In shift mode every port gives the tester a quarter of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = ["up_*", "dn_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# The bank's views are the placeholder of flow/slc_top/bank_abstract.py until its own abstract is
+# written; the GDS follows with the routed bank.
+[[macro]]
+name = "slc_bank"
+lef = "build/slc_top/abstract/slc_bank.lef"
+lib = { slow = "build/slc_top/abstract/slc_bank_ss.lib", typical = "build/slc_top/abstract/slc_bank_tt.lib", fast = "build/slc_top/abstract/slc_bank_ff.lib" }
+
+# The SRAMs sit inside the banks. Their views are the kit's, typical only, and the models are the
+# project's own, because the kit's ORs a write into the row and ships none for the 64x256.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["sim/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["sim/sram/fakeram7_256x32.sv"]
+
+# rst_n is shared with the NoC and the memory controller and arrives at any time.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, taken by the two-flop synchronizer in the hub"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the hub's eight chains are stitched after the first placement"
