@@ -1,0 +1,35 @@
+// Behavioural model of the fakeram7_64x256 macro, with the fault hook of sram_fault_pkg
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  localparam int BITS = 256;
+  localparam int DEPTH = 64;
+
+  logic [BITS-1:0] memory [DEPTH];
+
+  // A write replaces the whole row. The read output after a write cycle is
+  // left undefined, so that nothing can come to depend on it.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else if (sram_fault_pkg::armed && sram_fault_pkg::kind == "fakeram7_64x256" && sram_fault_pkg::row == int'(addr_in)) begin
+        // the flipped bits stay in the array, and the first instance to read disarms the hook
+        rd_out <= memory[addr_in] ^ sram_fault_pkg::flip[BITS-1:0];
+        memory[addr_in] <= memory[addr_in] ^ sram_fault_pkg::flip[BITS-1:0];
+        sram_fault_pkg::armed = 0;
+        sram_fault_pkg::injected = sram_fault_pkg::injected + 1;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
