@@ -1,0 +1,1881 @@
+// Accept stage and hazard table
+//
+// Every request takes a table entry when we first see it. Each cycle one registered
+// candidate (the new request at the queue head, a waiting entry whose blocker has
+// gone, or a walk step) is checked against the older entries, the walkers' sets, the
+// bank credits and the R slot schedule, and it either issues at the next edge or
+// waits in its entry. Entries stay until their response has left the slice, so the
+// table also keeps the per-ID response order and steers the R and B outputs.
+module slc_accept
+  import slc_pkg::*;
+#(
+  parameter int LINES = 12
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   run,
+
+  // request queue head
+  input  logic                   new_valid,
+  input  logic                   new_valid_next,
+  input  logic                   new_write,
+  input  logic                   new_config,
+  input  logic                   new_error,
+  input  logic [1:0]             new_resp,
+  input  logic [7:0]             new_len,
+  input  logic [ID_BITS-1:0]     new_id,
+  input  logic [TAG_BITS-1:0]    new_tag,
+  input  logic [SET_BITS-1:0]    new_set,
+  input  logic [2:0]             new_bank,
+  input  logic [PART_BITS-1:0]   new_part,
+  input  logic                   new_first_beat,
+  input  logic                   new_two_beats,
+  input  logic [3:0]             new_wseq,
+  input  logic                   new_w_complete,
+  output logic                   new_take,
+
+  // W buffer
+  input  logic [3:0]             wbuf_valid,
+  input  logic [1:0]             wbuf_tag [4],
+  input  logic                   wbuf_stored,
+  output logic [1:0]             command_slot,
+  output logic                   command_consume,
+  output logic                   wsend_valid,
+  output logic                   wsend_side,
+  output logic [2:0]             wsend_bank,
+  output logic [1:0]             wsend_seq,
+  output logic                   wsend_two_beats,
+  output logic                   wsend_first_beat,
+
+  // partition table
+  output logic                   command_valid,
+  input  logic [1:0]             command_resp,
+  input  logic                   command_walk,
+  input  logic [1:0]             command_code,
+  input  logic [PART_BITS-1:0]   command_p,
+  input  logic [PART_BITS-1:0]   command_q,
+  output logic                   register_read,
+  output logic [5:0]             register_number,
+  input  logic [WAYS-1:0]        alloc_mask [PARTITIONS],
+
+  // walkers
+  input  logic [1:0]             walk_claimed,
+  input  logic [SET_BITS-1:0]    walk_set [2],
+  input  logic [1:0]             walk_step,
+  input  logic [1:0]             walk_reserve,
+  input  logic [WAYS-1:0]        walk_ways [2],
+  input  logic [1:0]             walk_retag,
+  input  logic [PART_BITS-1:0]   walk_part [2],
+  input  logic [1:0]             walk_idle,
+  input  logic [1:0]             walk_release,
+  input  logic [1:0]             walk_handoff,
+  input  logic [ENTRY_BITS-1:0]  walk_entry [2],
+  output logic [1:0]             walk_step_taken,
+  output logic [1:0]             walk_set_busy,
+  output logic [BANKS-1:0]       walk_bank_done [2],
+  output logic [1:0]             walk_start,
+  output logic [ENTRY_BITS-1:0]  walk_start_entry,
+  output logic [1:0]             walk_start_command,
+  output logic [PART_BITS-1:0]   walk_start_p,
+  output logic [PART_BITS-1:0]   walk_start_q,
+
+  // bank status from the spines
+  input  logic [BANKS-1:0]       sts_hold,
+  input  logic [BANKS-1:0]       sts_miss_valid,
+  input  logic [ENTRY_BITS-1:0]  sts_miss_entry [BANKS],
+  input  logic [BANKS-1:0]       sts_done_valid,
+  input  logic [ENTRY_BITS-1:0]  sts_done_entry [BANKS],
+  input  logic [1:0]             sts_done_resp [BANKS],
+  input  logic [1:0]             sts_fill_free [BANKS],
+  input  logic [1:0]             sts_evict_free [BANKS],
+
+  // line reads that the downstream port has taken from the banks
+  input  logic [BANKS-1:0]       fill_valid,
+  input  logic [BUFFER_BITS-1:0] fill_buffer [BANKS],
+  input  logic [ENTRY_BITS-1:0]  fill_entry [BANKS],
+  input  logic [BANKS-1:0]       fill_first_beat,
+
+  // requests to the banks
+  output logic [BANKS-1:0]       req_valid,
+  output logic [1:0]             req_op,
+  output logic [SET_BITS-1:0]    req_set,
+  output logic [TAG_BITS-1:0]    req_tag,
+  output logic [PART_BITS-1:0]   req_part,
+  output logic [WAYS-1:0]        req_ways,
+  output logic                   req_retag,
+  output logic [ENTRY_BITS-1:0]  req_entry,
+  output logic                   req_first_beat,
+  output logic                   req_two_beats,
+
+  // outbound side buses at the hub
+  input  logic [1:0]             side_dout_valid,
+  input  logic [1:0]             side_dout_resp [2],
+  output logic [1:0]             grant_free,
+
+  // memory read data entering and at the head of the downstream R queue
+  input  logic                   mem_push,
+  input  logic [DN_ID_BITS-1:0]  mem_push_id,
+  input  logic                   mem_valid,
+  input  logic [2:0]             mem_bank,
+  input  logic [1:0]             mem_resp,
+  input  logic                   mem_last,
+  output logic                   mem_pop,
+  output logic                   fill_send,
+  output logic                   fill_side,
+  output logic [2:0]             fill_bank,
+  output logic                   fill_beat,
+
+  // R junction, R buffer and R output register
+  output logic [3:0]             junction_select,
+  output logic                   junction_write,
+  output logic [$clog2(LINES)-1:0] junction_line,
+  output logic                   junction_half,
+  output logic                   out_load,
+  output logic [1:0]             out_select,
+  output logic [$clog2(LINES)-1:0] out_line,
+  output logic                   out_half,
+  output logic [ID_BITS-1:0]     out_id,
+  output logic [1:0]             out_resp,
+  output logic                   out_last,
+  input  logic                   r_out_valid,
+  input  logic                   up_rready,
+
+  // B output register
+  output logic                   b_load,
+  output logic [ID_BITS-1:0]     b_id,
+  output logic [1:0]             b_resp,
+  input  logic                   b_out_valid,
+  input  logic                   up_bready
+);
+
+  localparam int N = TABLE_ENTRIES;
+  localparam int INDEX_BITS = $clog2(TABLE_ENTRIES);
+  localparam int LINE_BITS = $clog2(LINES);
+  localparam int CREDIT_BITS = $clog2(FILL_EVICT_ENTRIES + 1);
+  localparam int FILL_BITS = (FILL_EVICT_ENTRIES > 1) ? $clog2(FILL_EVICT_ENTRIES) : 1;
+  localparam int FILLS = 1 << FILL_BITS;
+  localparam int WINDOW = 12;
+
+  localparam logic [1:0] TABLE_WAITING = 2'd0;
+  localparam logic [1:0] TABLE_ISSUED = 2'd1;
+  localparam logic [1:0] TABLE_DONE = 2'd2;
+  localparam logic [1:0] TABLE_WALK = 2'd3;
+
+  localparam logic [1:0] WAKE_SET = 2'd0;
+  localparam logic [1:0] WAKE_PRED = 2'd1;
+  localparam logic [1:0] WAKE_WALKER = 2'd2;
+  localparam logic [1:0] WAKE_WDATA = 2'd3;
+
+  localparam logic [1:0] LOCK_DIRECT = 2'd0;
+  localparam logic [1:0] LOCK_DRAIN = 2'd1;
+  localparam logic [1:0] LOCK_ERROR = 2'd2;
+
+  localparam int SLOT_READ_FIRST = 10;
+  localparam int SLOT_CONFIG = 2;
+  localparam int SLOT_WRITE_FIRST = 2;
+  localparam int SLOT_GRANT_FIRST = 6;
+  localparam int SLOT_CLAIM = 12;
+
+  // ------------------------------------------------------------------
+  // the hub's input registers for bank status
+  // ------------------------------------------------------------------
+
+  logic [BANKS-1:0]      status_hold;
+  logic [BANKS-1:0]      status_miss_valid;
+  logic [ENTRY_BITS-1:0] status_miss_entry [BANKS];
+  logic [BANKS-1:0]      status_done_valid;
+  logic [ENTRY_BITS-1:0] status_done_entry [BANKS];
+  logic [1:0]            status_done_resp [BANKS];
+  logic [1:0]            status_fill_free [BANKS];
+  logic [1:0]            status_evict_free [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_hold <= '0;
+      status_miss_valid <= '0;
+      status_done_valid <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        status_fill_free[b] <= '0;
+        status_evict_free[b] <= '0;
+      end
+    end else begin
+      status_hold <= sts_hold;
+      status_miss_valid <= sts_miss_valid;
+      status_done_valid <= sts_done_valid;
+      status_fill_free <= sts_fill_free;
+      status_evict_free <= sts_evict_free;
+    end
+    status_miss_entry <= sts_miss_entry;
+    status_done_entry <= sts_done_entry;
+    status_done_resp <= sts_done_resp;
+  end
+
+  // ------------------------------------------------------------------
+  // table entries
+  // ------------------------------------------------------------------
+
+  logic [N-1:0]            ent_valid;
+  logic [1:0]              ent_state [N];
+  logic [N-1:0]            ent_write;
+  logic [N-1:0]            ent_config;
+  logic [N-1:0]            ent_error;
+  logic [ID_BITS-1:0]      ent_id [N];
+  logic [2:0]              ent_bank [N];
+  logic [SET_BITS-1:0]     ent_set [N];
+  logic [TAG_BITS-1:0]     ent_tag [N];
+  logic [PART_BITS-1:0]    ent_part [N];
+  logic [N-1:0]            ent_first_beat;
+  logic [N-1:0]            ent_two_beats;
+  logic [3:0]              ent_wseq [N];
+  logic [1:0]              ent_resp [N];
+  logic [N-1:0]            ent_missed;
+  logic [INDEX_BITS-1:0]   ent_id_pred [N];
+  logic [N-1:0]            ent_id_pred_valid;
+  logic [N-1:0]            ent_id_tail;
+  logic [INDEX_BITS-1:0]   ent_set_pred [N];
+  logic [N-1:0]            ent_set_pred_valid;
+  logic [N-1:0]            ent_set_tail;
+  logic [N-1:0]            ent_sleep;
+  logic [1:0]              ent_wake [N];
+
+  logic [N-1:0] ent_access;
+  logic [N-1:0] ent_active;
+  logic [N-1:0] ent_blocks;
+  logic [N-1:0] ent_issued_access;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      ent_access[i] = ent_valid[i] && !ent_config[i] && !ent_error[i];
+      ent_active[i] = ent_access[i] && (ent_state[i] == TABLE_WAITING || ent_state[i] == TABLE_ISSUED);
+      ent_blocks[i] = ent_valid[i] && (ent_state[i] == TABLE_WAITING || (ent_state[i] == TABLE_ISSUED && ent_missed[i]));
+      ent_issued_access[i] = ent_access[i] && ent_state[i] == TABLE_ISSUED;
+    end
+  end
+
+  function automatic logic [INDEX_BITS-1:0] encode_entry(input logic [N-1:0] onehot);
+    logic [INDEX_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < N; i++) begin
+      if (onehot[i]) begin
+        index = index | INDEX_BITS'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [N-1:0] decode_entry(input logic valid, input logic [ENTRY_BITS-1:0] entry);
+    logic [N-1:0] onehot;
+    onehot = '0;
+    for (int i = 0; i < N; i++) begin
+      onehot[i] = valid && entry == ENTRY_BITS'(i);
+    end
+    return onehot;
+  endfunction
+
+  // responses leaving, allocations and the next candidate, used throughout
+  logic                  r_free;
+  logic [INDEX_BITS-1:0] r_free_index;
+  logic                  b_free;
+  logic [INDEX_BITS-1:0] b_free_index;
+  logic [N-1:0]          alloc_now;
+  logic                  new_id_pred_valid;
+  logic                  choose_retry;
+
+  // ------------------------------------------------------------------
+  // candidate
+  // ------------------------------------------------------------------
+
+  logic                  cand_walk_q;
+  logic                  cand_walker_q;
+  logic                  cand_new_q;
+  logic                  cand_retry_q;
+  logic                  retry_valid_q;
+  logic [INDEX_BITS-1:0] retry_index_q;
+  logic                  retry_write_q;
+  logic                  retry_config_q;
+  logic [2:0]            retry_bank_q;
+  logic [SET_BITS-1:0]   retry_set_q;
+  logic [TAG_BITS-1:0]   retry_tag_q;
+  logic [PART_BITS-1:0]  retry_part_q;
+  logic                  retry_first_beat_q;
+  logic                  retry_two_beats_q;
+  logic [3:0]            retry_wseq_q;
+  logic [INDEX_BITS-1:0] retry_id_pred_q;
+  logic                  retry_id_pred_valid_q;
+  logic [INDEX_BITS-1:0] retry_set_pred_q;
+  logic                  retry_set_pred_valid_q;
+  logic [ID_BITS-1:0]    retry_id_q;
+  logic                  new_passed_q;
+
+  logic                  c_write;
+  logic                  c_config;
+  logic                  c_error;
+  logic [2:0]            c_bank;
+  logic [SET_BITS-1:0]   c_set;
+  logic [TAG_BITS-1:0]   c_tag;
+  logic [PART_BITS-1:0]  c_part;
+  logic                  c_first_beat;
+  logic                  c_two_beats;
+  logic [3:0]            c_wseq;
+  logic                  c_side;
+  logic                  c_access;
+
+  always_comb begin
+    if (cand_new_q) begin
+      c_write = new_write;
+      c_config = new_config;
+      c_error = new_error;
+      c_bank = new_bank;
+      c_set = new_set;
+      c_tag = new_tag;
+      c_part = new_part;
+      c_first_beat = new_first_beat;
+      c_two_beats = new_two_beats;
+      c_wseq = new_wseq;
+    end else begin
+      c_write = retry_write_q;
+      c_config = retry_config_q;
+      c_error = 1'b0;
+      c_bank = retry_bank_q;
+      c_set = retry_set_q;
+      c_tag = retry_tag_q;
+      c_part = retry_part_q;
+      c_first_beat = retry_first_beat_q;
+      c_two_beats = retry_two_beats_q;
+      c_wseq = retry_wseq_q;
+    end
+    c_side = c_bank[2];
+    c_access = !c_config && !c_error;
+  end
+
+  // older entries against a new request
+  logic [N-1:0] new_same_set;
+  logic [N-1:0] new_same_id;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      new_same_set[i] = ent_access[i] && ent_bank[i] == new_bank && ent_set[i] == new_set;
+      new_same_id[i] = ent_valid[i] && ent_id[i] == new_id && ent_write[i] == new_write;
+    end
+  end
+
+  logic [N-1:0]          new_set_pred;
+  logic [N-1:0]          new_id_pred;
+  logic                  set_blocked;
+  logic                  pred_blocked;
+  logic [INDEX_BITS-1:0] c_id_pred;
+  logic                  c_id_pred_valid;
+  logic [INDEX_BITS-1:0] c_set_pred;
+
+  assign new_set_pred = new_same_set & ent_active & ent_set_tail;
+  assign new_id_pred = new_same_id & ent_id_tail;
+
+  // a predecessor that left last cycle may still stand in the retry payload
+  logic                  r_free_q;
+  logic [INDEX_BITS-1:0] r_free_index_q;
+  logic                  b_free_q;
+  logic [INDEX_BITS-1:0] b_free_index_q;
+  logic                  retry_id_pred_live;
+  logic                  retry_set_pred_live;
+
+  always_comb begin
+    retry_id_pred_live = retry_id_pred_valid_q;
+    if (retry_write_q && b_free_q && b_free_index_q == retry_id_pred_q) begin
+      retry_id_pred_live = 1'b0;
+    end
+    if (!retry_write_q && r_free_q && r_free_index_q == retry_id_pred_q) begin
+      retry_id_pred_live = 1'b0;
+    end
+    retry_set_pred_live = retry_set_pred_valid_q;
+    if ((b_free_q && b_free_index_q == retry_set_pred_q) || (r_free_q && r_free_index_q == retry_set_pred_q)) begin
+      retry_set_pred_live = 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (cand_new_q) begin
+      set_blocked = |(new_same_set & ent_active);
+      pred_blocked = |(new_id_pred & ent_blocks);
+      c_id_pred = encode_entry(new_id_pred);
+      c_id_pred_valid = |new_id_pred;
+      c_set_pred = encode_entry(new_set_pred);
+    end else begin
+      set_blocked = retry_set_pred_live && ent_active[retry_set_pred_q];
+      pred_blocked = retry_id_pred_live && ent_blocks[retry_id_pred_q];
+      c_id_pred = retry_id_pred_q;
+      c_id_pred_valid = retry_id_pred_live;
+      c_set_pred = retry_set_pred_q;
+    end
+  end
+
+  logic walker_blocked;
+
+  assign walker_blocked = (walk_claimed[0] && walk_set[0] == c_set) || (walk_claimed[1] && walk_set[1] == c_set);
+
+  // ------------------------------------------------------------------
+  // slot schedule, index k is the edge k cycles ahead
+  // ------------------------------------------------------------------
+
+  logic [WINDOW:1]         rs_arrive;
+  logic [WINDOW:1]         rs_config;
+  logic [WINDOW:1]         rs_side;
+  logic [2:0]              rs_bank [WINDOW+1];
+  logic [INDEX_BITS-1:0]   rs_entry [WINDOW+1];
+  logic [LINE_BITS-1:0]    rs_line [WINDOW+1];
+  logic [WINDOW:1]         rs_second;
+  logic [WINDOW:1]         rs_last;
+  logic [WINDOW:1]         rs_mem;
+  logic [WINDOW:1]         rs_mem_side;
+  logic [WINDOW:1]         rs_drain;
+  logic [WINDOW:1]         in_write [2];
+  logic [WINDOW:1]         side_out [2];
+
+  logic read_slots_free;
+  logic config_slot_free;
+  logic inbound_free;
+
+  always_comb begin
+    read_slots_free = !rs_arrive[SLOT_READ_FIRST] && !rs_mem[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST];
+    if (c_two_beats) begin
+      read_slots_free = read_slots_free && !rs_arrive[SLOT_READ_FIRST+1] && !rs_mem[SLOT_READ_FIRST+1]
+                        && !rs_drain[SLOT_READ_FIRST+1];
+    end
+    config_slot_free = !rs_arrive[SLOT_CONFIG] && !rs_mem[SLOT_CONFIG] && !rs_drain[SLOT_CONFIG];
+    inbound_free = !in_write[c_side][SLOT_WRITE_FIRST] && !in_write[c_side][SLOT_WRITE_FIRST+1];
+    if (rs_mem[SLOT_WRITE_FIRST] && rs_mem_side[SLOT_WRITE_FIRST] == c_side) begin
+      inbound_free = 1'b0;
+    end
+    if (rs_mem[SLOT_WRITE_FIRST+1] && rs_mem_side[SLOT_WRITE_FIRST+1] == c_side) begin
+      inbound_free = 1'b0;
+    end
+  end
+
+  assign grant_free[0] = !side_out[0][SLOT_GRANT_FIRST] && !side_out[0][SLOT_GRANT_FIRST+1];
+  assign grant_free[1] = !side_out[1][SLOT_GRANT_FIRST] && !side_out[1][SLOT_GRANT_FIRST+1];
+
+  // write beats waiting in the W buffer
+  logic wdata_present;
+  logic [3:0] c_wseq_second;
+
+  assign c_wseq_second = c_wseq + 4'd1;
+
+  always_comb begin
+    wdata_present = wbuf_valid[c_wseq[1:0]] && wbuf_tag[c_wseq[1:0]] == c_wseq[3:2];
+    if (c_two_beats) begin
+      wdata_present = wdata_present && wbuf_valid[c_wseq_second[1:0]] && wbuf_tag[c_wseq_second[1:0]] == c_wseq_second[3:2];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // bank readiness, registered the cycle before
+  // ------------------------------------------------------------------
+
+  logic [CREDIT_BITS-1:0] fill_credit [BANKS];
+  logic [CREDIT_BITS-1:0] evict_credit [BANKS];
+  logic [BANKS-1:0]       bank_ready_q;
+  logic [BANKS-1:0]       bank_walk_ready_q;
+
+  // ------------------------------------------------------------------
+  // R buffer lines
+  // ------------------------------------------------------------------
+
+  logic [LINES-1:0]      line_valid;
+  logic [INDEX_BITS-1:0] line_entry [LINES];
+  logic [ID_BITS-1:0]    line_id [LINES];
+  logic [INDEX_BITS-1:0] line_pred [LINES];
+  logic [LINES-1:0]      line_pred_valid;
+  logic [LINES-1:0]      line_two_beats;
+  logic [LINES-1:0]      line_in_first;
+  logic [LINES-1:0]      line_in_second;
+  logic [LINES-1:0]      line_started;
+  logic [LINES-1:0]      line_done;
+  logic [1:0]            line_resp_first [LINES];
+  logic [1:0]            line_resp_second [LINES];
+  logic                  free_line_valid_q;
+  logic [LINE_BITS-1:0]  free_line_q;
+
+  logic free_valid_q;
+  logic [INDEX_BITS-1:0] free_index_q;
+
+  // ------------------------------------------------------------------
+  // decision
+  // ------------------------------------------------------------------
+
+  logic take_new;
+  logic issue_access;
+  logic issue_read;
+  logic issue_write;
+  logic issue_walk;
+  logic execute_config_read;
+  logic execute_config_write;
+  logic candidate_fails;
+  logic go_sleep;
+  logic [1:0] sleep_wake;
+  logic [INDEX_BITS-1:0] c_entry;
+
+  logic all_banks_ready;
+
+  assign all_banks_ready = &bank_walk_ready_q;
+  assign c_entry = cand_new_q ? free_index_q : retry_index_q;
+
+  always_comb begin
+    take_new = 1'b0;
+    if (cand_new_q && new_valid && free_valid_q && run) begin
+      take_new = !(c_write && (new_config || new_error)) || new_w_complete;
+    end
+  end
+
+  assign new_take = take_new;
+
+  logic candidate_live;
+
+  assign candidate_live = take_new || (cand_retry_q && retry_valid_q && run);
+
+  always_comb begin
+    issue_access = 1'b0;
+    if (candidate_live && c_access && !set_blocked && !walker_blocked && bank_ready_q[c_bank] && !pred_blocked) begin
+      if (c_write) begin
+        issue_access = wdata_present && inbound_free;
+      end else begin
+        issue_access = read_slots_free && free_line_valid_q;
+      end
+    end
+    issue_read = issue_access && !c_write;
+    issue_write = issue_access && c_write;
+    execute_config_read = candidate_live && c_config && !c_write && config_slot_free && free_line_valid_q;
+    execute_config_write = take_new && c_config && c_write;
+    issue_walk = cand_walk_q && all_banks_ready && run;
+  end
+
+  assign walk_step_taken[0] = issue_walk && !cand_walker_q;
+  assign walk_step_taken[1] = issue_walk && cand_walker_q;
+
+  // the reason a failing request sleeps on; wake events are registered, so an event
+  // of this cycle still reaches an entry that falls asleep at this edge
+  logic [BANKS-1:0]      bank_done_now;
+  logic                  memory_done_now;
+  logic [INDEX_BITS-1:0] memory_done_index;
+
+  always_comb begin
+    candidate_fails = candidate_live && !c_error && !issue_access && !execute_config_read && !execute_config_write;
+    go_sleep = 1'b0;
+    sleep_wake = WAKE_SET;
+    if (candidate_fails && c_access) begin
+      if (walker_blocked) begin
+        go_sleep = 1'b1;
+        sleep_wake = WAKE_WALKER;
+      end else if (set_blocked) begin
+        go_sleep = 1'b1;
+        sleep_wake = WAKE_SET;
+      end else if (pred_blocked) begin
+        go_sleep = 1'b1;
+        sleep_wake = WAKE_PRED;
+      end else if (c_write && !wdata_present) begin
+        go_sleep = 1'b1;
+        sleep_wake = WAKE_WDATA;
+      end
+    end
+  end
+
+  logic issue_broadcast;
+  logic [N-1:0] successor_of_retry;
+
+  assign issue_broadcast = cand_retry_q && retry_valid_q && (issue_access || execute_config_read);
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      successor_of_retry[i] = ent_id_pred_valid[i] && ent_id_pred[i] == retry_index_q;
+    end
+  end
+
+  logic [BANKS-1:0]      bank_done_q;
+  logic                  memory_done_q;
+  logic [INDEX_BITS-1:0] memory_done_index_q;
+  logic                  issue_broadcast_q;
+  logic [INDEX_BITS-1:0] issue_index_q;
+  logic                  walk_release_q;
+  logic                  wbuf_stored_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_done_q <= '0;
+      memory_done_q <= 1'b0;
+      issue_broadcast_q <= 1'b0;
+      walk_release_q <= 1'b0;
+      wbuf_stored_q <= 1'b0;
+      r_free_q <= 1'b0;
+      b_free_q <= 1'b0;
+    end else begin
+      bank_done_q <= bank_done_now;
+      memory_done_q <= memory_done_now;
+      issue_broadcast_q <= issue_broadcast;
+      walk_release_q <= |walk_release;
+      wbuf_stored_q <= wbuf_stored;
+      r_free_q <= r_free;
+      b_free_q <= b_free;
+    end
+    memory_done_index_q <= memory_done_index;
+    issue_index_q <= retry_index_q;
+    r_free_index_q <= r_free_index;
+    b_free_index_q <= b_free_index;
+  end
+
+  // configuration interface
+  assign command_valid = execute_config_write;
+  assign command_slot = c_wseq[1:0];
+  assign command_consume = execute_config_write;
+  assign register_read = execute_config_read;
+  assign register_number = c_set;
+
+  // ------------------------------------------------------------------
+  // responses leaving: frees and the R output sequencing
+  // ------------------------------------------------------------------
+
+  logic                  out_free;
+  logic [INDEX_BITS-1:0] out_entry_q;
+  logic                  out_last_q;
+  logic [LINE_BITS-1:0]  out_line_q;
+  logic                  out_lined_q;
+  logic [INDEX_BITS-1:0] b_entry_q;
+
+  assign out_free = !r_out_valid || up_rready;
+  assign r_free = r_out_valid && up_rready && out_last_q;
+  assign r_free_index = out_entry_q;
+  assign b_free = b_out_valid && up_bready;
+  assign b_free_index = b_entry_q;
+
+  // the R output register's present beat is its entry's last and leaves now
+  logic pred_leaving;
+
+  assign pred_leaving = r_out_valid && up_rready && out_last_q;
+
+  // predecessors that leave this cycle
+  logic [N-1:0] id_pred_clear;
+  logic [N-1:0] set_pred_clear;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      if (ent_write[i]) begin
+        id_pred_clear[i] = b_free && b_free_index == ent_id_pred[i];
+      end else begin
+        id_pred_clear[i] = r_free && r_free_index == ent_id_pred[i];
+      end
+      set_pred_clear[i] = (b_free && b_free_index == ent_set_pred[i]) || (r_free && r_free_index == ent_set_pred[i]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // junction: the beat that reaches the R output register or the R buffer
+  // ------------------------------------------------------------------
+
+  logic                  lock_valid_q;
+  logic [1:0]            lock_kind_q;
+  logic [INDEX_BITS-1:0] lock_entry_q;
+  logic [LINE_BITS-1:0]  lock_line_q;
+  logic                  lock_half_q;
+  logic [7:0]            lock_count_q;
+  logic [1:0]            lock_resp_q;
+
+  // memory beats: the fill map is read as a beat enters the R queue, and the
+  // result waits in a copy of that queue, so the head's decision starts from registers
+  logic [INDEX_BITS-1:0] fm_entry [BANKS][FILLS];
+  logic                  fm_wait [BANKS][FILLS];
+  logic                  fm_first [BANKS][FILLS];
+  logic                  fm_count [BANKS][FILLS];
+
+  logic [2:0]            push_bank;
+  logic [FILL_BITS-1:0]  push_fill;
+  logic [INDEX_BITS-1:0] push_entry;
+  logic                  push_waits;
+  logic                  push_count;
+  logic                  push_wanted;
+  logic [LINE_BITS-1:0]  push_line;
+
+  assign push_bank = mem_push_id[DN_ID_BITS-1 -: 3];
+  assign push_fill = FILL_BITS'(mem_push_id[BUFFER_BITS-1:0]);
+
+  always_comb begin
+    push_entry = fm_entry[push_bank][push_fill];
+    push_waits = fm_wait[push_bank][push_fill];
+    push_count = fm_count[push_bank][push_fill];
+    push_wanted = push_waits && (!push_count || ent_two_beats[push_entry]);
+    push_line = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (line_valid[l] && line_entry[l] == push_entry) begin
+        push_line = push_line | LINE_BITS'(l);
+      end
+    end
+  end
+
+  logic [INDEX_BITS-1:0] mq_entry [2];
+  logic [1:0]            mq_waits;
+  logic [1:0]            mq_wanted;
+  logic [1:0]            mq_count;
+  logic [1:0]            mq_beat;
+  logic [LINE_BITS-1:0]  mq_line [2];
+  logic                  mq_head;
+  logic [1:0]            mq_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mq_head <= 1'b0;
+      mq_fill <= '0;
+    end else begin
+      mq_fill <= mq_fill + 2'(mem_push) - 2'(mem_pop);
+      if (mem_pop) begin
+        mq_head <= !mq_head;
+      end
+    end
+    if (mem_push) begin
+      mq_entry[mq_head ^ mq_fill[0]] <= push_entry;
+      mq_waits[mq_head ^ mq_fill[0]] <= push_waits;
+      mq_wanted[mq_head ^ mq_fill[0]] <= push_wanted;
+      mq_count[mq_head ^ mq_fill[0]] <= push_count;
+      mq_beat[mq_head ^ mq_fill[0]] <= fm_first[push_bank][push_fill] ^ push_count;
+      mq_line[mq_head ^ mq_fill[0]] <= push_line;
+    end
+  end
+
+  logic [INDEX_BITS-1:0] mem_entry;
+  logic                  mem_waits;
+  logic                  mem_count;
+  logic                  mem_wanted;
+  logic                  mem_side;
+  logic                  mem_go;
+  logic                  mem_claim;
+  logic [LINE_BITS-1:0]  mem_line;
+
+  assign mem_side = mem_bank[2];
+
+  always_comb begin
+    mem_entry = mq_entry[mq_head];
+    mem_waits = mq_waits[mq_head];
+    mem_count = mq_count[mq_head];
+    mem_wanted = mq_wanted[mq_head];
+    mem_line = mq_line[mq_head];
+    mem_go = mem_valid && !in_write[mem_side][1] && (!mem_wanted || !rs_arrive[1]);
+    mem_claim = mem_valid && !mem_go && !(|rs_mem);
+  end
+
+  assign mem_pop = mem_go;
+  assign fill_send = mem_go;
+  assign fill_side = mem_side;
+  assign fill_bank = mem_bank;
+  assign fill_beat = mq_beat[mq_head];
+
+  assign memory_done_now = mem_go && mem_last && mem_waits;
+  assign memory_done_index = mem_entry;
+
+  // arriving hit or configuration beat
+  logic                  arrive_present;
+  logic [1:0]            arrive_resp;
+  logic                  arrive_eligible;
+  logic                  arrive_direct;
+  logic                  arrive_to_buffer;
+  logic [LINE_BITS-1:0]  arrive_line;
+  logic [INDEX_BITS-1:0] arrive_entry;
+
+  assign arrive_line = rs_line[1];
+  assign arrive_entry = rs_entry[1];
+
+  // the predecessor of the line that arrives next, read a cycle early
+  logic                  arrive_pred_valid_q;
+  logic [INDEX_BITS-1:0] arrive_pred_q;
+
+  always_ff @(posedge clk) begin
+    if (execute_config_read) begin
+      arrive_pred_valid_q <= new_id_pred_valid;
+      arrive_pred_q <= c_id_pred;
+    end else begin
+      arrive_pred_valid_q <= line_pred_valid[rs_line[2]] && !(r_free && r_free_index == line_pred[rs_line[2]]);
+      arrive_pred_q <= line_pred[rs_line[2]];
+    end
+  end
+
+  always_comb begin
+    if (rs_config[1]) begin
+      arrive_present = rs_arrive[1];
+      arrive_resp = RESP_OKAY;
+    end else begin
+      arrive_present = rs_arrive[1] && side_dout_valid[rs_side[1]];
+      arrive_resp = side_dout_resp[rs_side[1]];
+    end
+    arrive_eligible = !arrive_pred_valid_q || (pred_leaving && out_entry_q == arrive_pred_q);
+    if (rs_second[1]) begin
+      arrive_direct = arrive_present && out_free && lock_valid_q && lock_kind_q == LOCK_DIRECT
+                      && lock_entry_q == arrive_entry;
+    end else begin
+      arrive_direct = arrive_present && out_free && !lock_valid_q && arrive_eligible;
+    end
+    arrive_to_buffer = arrive_present && !arrive_direct;
+  end
+
+  // the R buffer's next response, picked the cycle before
+  logic                  drain_valid_q;
+  logic [LINE_BITS-1:0]  drain_line_q;
+  logic                  err_valid_q;
+  logic [INDEX_BITS-1:0] err_index_q;
+  logic [ID_BITS-1:0]    err_id_q;
+  logic [1:0]            err_resp_q;
+  logic [7:0]            err_len_q;
+  logic [ID_BITS-1:0]    lock_id_q;
+  logic                  drain_start;
+  logic                  err_start;
+  logic                  lock_continue;
+  logic                  buffer_claim;
+
+  always_comb begin
+    lock_continue = lock_valid_q && out_free && (lock_kind_q == LOCK_ERROR || (lock_kind_q == LOCK_DRAIN
+                    && (lock_half_q ? line_in_second[lock_line_q] : line_in_first[lock_line_q])));
+    drain_start = drain_valid_q && !lock_valid_q && out_free && !arrive_direct && line_valid[drain_line_q]
+                  && !line_pred_valid[drain_line_q];
+    err_start = err_valid_q && !lock_valid_q && out_free && !arrive_direct && !drain_start;
+    buffer_claim = (drain_valid_q || err_valid_q) && !drain_start && !err_start && !lock_valid_q && !(|rs_drain);
+  end
+
+  // junction and output register controls
+  always_comb begin
+    junction_select = '0;
+    junction_write = 1'b0;
+    junction_line = arrive_line;
+    junction_half = rs_second[1];
+    if (rs_arrive[1]) begin
+      if (rs_config[1]) begin
+        junction_select[3] = 1'b1;
+      end else begin
+        junction_select[{1'b0, rs_side[1]}] = 1'b1;
+      end
+      junction_write = arrive_to_buffer;
+    end else if (mem_go && mem_wanted) begin
+      junction_select[2] = 1'b1;
+      junction_write = 1'b1;
+      junction_line = mem_line;
+      junction_half = mem_count;
+    end
+  end
+
+  logic [INDEX_BITS-1:0] out_entry_next;
+  logic                  out_last_next;
+  logic [LINE_BITS-1:0]  out_line_next;
+  logic                  out_lined_next;
+
+  always_comb begin
+    out_load = 1'b0;
+    out_select = '0;
+    out_line = lock_line_q;
+    out_half = lock_half_q;
+    out_resp = RESP_OKAY;
+    out_last_next = 1'b1;
+    out_entry_next = out_entry_q;
+    out_line_next = lock_line_q;
+    out_lined_next = 1'b1;
+    if (arrive_direct) begin
+      out_load = 1'b1;
+      out_select[0] = 1'b1;
+      out_resp = arrive_resp;
+      out_last_next = rs_last[1];
+      out_entry_next = arrive_entry;
+      out_line_next = arrive_line;
+    end else if (lock_continue) begin
+      out_load = 1'b1;
+      out_entry_next = lock_entry_q;
+      if (lock_kind_q == LOCK_ERROR) begin
+        out_resp = lock_resp_q;
+        out_last_next = lock_count_q == 8'd0;
+        out_lined_next = 1'b0;
+      end else begin
+        out_select[1] = 1'b1;
+        out_resp = lock_half_q ? line_resp_second[lock_line_q] : line_resp_first[lock_line_q];
+        out_last_next = lock_half_q || !line_two_beats[lock_line_q];
+      end
+    end else if (drain_start) begin
+      out_load = 1'b1;
+      out_select[1] = 1'b1;
+      out_line = drain_line_q;
+      out_half = 1'b0;
+      out_resp = line_resp_first[drain_line_q];
+      out_last_next = !line_two_beats[drain_line_q];
+      out_entry_next = line_entry[drain_line_q];
+      out_line_next = drain_line_q;
+    end else if (err_start) begin
+      out_load = 1'b1;
+      out_resp = err_resp_q;
+      out_last_next = err_len_q == 8'd0;
+      out_entry_next = err_index_q;
+      out_lined_next = 1'b0;
+    end
+    out_last = out_last_next;
+    if (arrive_direct) begin
+      out_id = line_id[arrive_line];
+    end else if (lock_continue) begin
+      out_id = lock_id_q;
+    end else if (drain_start) begin
+      out_id = line_id[drain_line_q];
+    end else begin
+      out_id = err_id_q;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // per-bank events
+  // ------------------------------------------------------------------
+
+  logic [N-1:0] miss_now;
+  logic [N-1:0] write_done_now;
+  logic [1:0]   write_done_resp [N];
+  logic         hit_done_now;
+  logic         hit_last_arrives;
+
+  assign hit_last_arrives = rs_arrive[1] && !rs_config[1] && arrive_present && rs_last[1];
+  assign hit_done_now = hit_last_arrives;
+
+  always_comb begin
+    miss_now = '0;
+    write_done_now = '0;
+    bank_done_now = '0;
+    // only an entry's own bank reports it done
+    for (int i = 0; i < N; i++) begin
+      write_done_resp[i] = status_done_resp[ent_bank[i]];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      miss_now = miss_now | decode_entry(status_miss_valid[b], status_miss_entry[b]);
+      write_done_now = write_done_now | decode_entry(status_done_valid[b], status_done_entry[b]);
+      if (status_done_valid[b] && status_done_entry[b] < ENTRY_BITS'(N)) begin
+        bank_done_now[b] = 1'b1;
+      end
+    end
+    if (hit_done_now) begin
+      bank_done_now[rs_bank[1]] = 1'b1;
+    end
+    if (memory_done_now) begin
+      bank_done_now[mem_bank] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        walk_bank_done[k][b] = status_done_valid[b] && status_done_entry[b] == (k == 0 ? ENTRY_WALKER0 : ENTRY_WALKER1);
+      end
+    end
+  end
+
+  // an issued access of the walker's set, in any bank
+  always_comb begin
+    walk_set_busy = '0;
+    for (int i = 0; i < N; i++) begin
+      if (ent_issued_access[i] && ent_set[i] == walk_set[0]) begin
+        walk_set_busy[0] = 1'b1;
+      end
+      if (ent_issued_access[i] && ent_set[i] == walk_set[1]) begin
+        walk_set_busy[1] = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // retry, error, drain, B and walker picks
+  // ------------------------------------------------------------------
+
+  // waiting entries that may be retried; each entry's bank readiness is registered
+  // the cycle before, so the pick starts from registers
+  logic [N-1:0] entry_bank_ok_q;
+  logic [N-1:0] retry_request;
+  logic [N-1:0] retry_grant;
+  logic [INDEX_BITS-1:0] retry_grant_index;
+  logic retry_grant_valid;
+  logic [N-1:0] current_retry;
+  logic [BANKS-1:0] bank_ready_next;
+
+  always_comb begin
+    current_retry = '0;
+    if (cand_retry_q && retry_valid_q) begin
+      current_retry[retry_index_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (alloc_now[i]) begin
+        entry_bank_ok_q[i] <= bank_ready_next[new_bank];
+      end else begin
+        entry_bank_ok_q[i] <= bank_ready_next[ent_bank[i]];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      retry_request[i] = ent_valid[i] && ent_state[i] == TABLE_WAITING && !ent_sleep[i] && !current_retry[i]
+                         && (ent_config[i] || entry_bank_ok_q[i]);
+    end
+  end
+
+  slc_arbiter #(
+    .REQUESTS(N)
+  ) u_retry_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (retry_request),
+    .advance    (choose_retry),
+    .grant_valid(retry_grant_valid),
+    .grant      (retry_grant),
+    .grant_index(retry_grant_index)
+  );
+
+  logic [N-1:0] err_request;
+  logic [N-1:0] err_grant;
+  logic [INDEX_BITS-1:0] err_grant_index;
+  logic err_grant_valid;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      err_request[i] = ent_valid[i] && ent_error[i] && !ent_write[i] && !ent_id_pred_valid[i];
+    end
+    if (lock_valid_q && lock_kind_q == LOCK_ERROR) begin
+      err_request[lock_entry_q] = 1'b0;
+    end
+    if (r_out_valid) begin
+      err_request[out_entry_q] = 1'b0;
+    end
+    if (err_valid_q) begin
+      err_request[err_index_q] = 1'b0;
+    end
+  end
+
+  slc_arbiter #(
+    .REQUESTS(N)
+  ) u_error_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (err_request),
+    .advance    (err_start),
+    .grant_valid(err_grant_valid),
+    .grant      (err_grant),
+    .grant_index(err_grant_index)
+  );
+
+  logic [LINES-1:0] drain_request;
+  logic [LINES-1:0] drain_grant;
+  logic [LINES-1:0] drain_onehot_q;
+  logic [LINE_BITS-1:0] drain_grant_index;
+  logic drain_grant_valid;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      drain_request[l] = line_valid[l] && line_done[l] && !line_started[l] && !line_pred_valid[l];
+    end
+    if (drain_valid_q) begin
+      drain_request[drain_line_q] = 1'b0;
+    end
+  end
+
+  slc_arbiter #(
+    .REQUESTS(LINES)
+  ) u_drain_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (drain_request),
+    .advance    (drain_start),
+    .grant_valid(drain_grant_valid),
+    .grant      (drain_grant),
+    .grant_index(drain_grant_index)
+  );
+
+  logic [N-1:0] b_request;
+  logic [N-1:0] b_grant;
+  logic [INDEX_BITS-1:0] b_grant_index;
+  logic b_grant_valid;
+  logic b_free_slot;
+
+  assign b_free_slot = !b_out_valid || up_bready;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      b_request[i] = ent_valid[i] && ent_write[i] && ent_state[i] == TABLE_DONE && !ent_id_pred_valid[i];
+    end
+    if (b_out_valid) begin
+      b_request[b_entry_q] = 1'b0;
+    end
+  end
+
+  slc_arbiter #(
+    .REQUESTS(N)
+  ) u_b_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (b_request),
+    .advance    (b_load),
+    .grant_valid(b_grant_valid),
+    .grant      (b_grant),
+    .grant_index(b_grant_index)
+  );
+
+  assign b_load = b_free_slot && b_grant_valid;
+  always_comb begin
+    b_id = '0;
+    b_resp = '0;
+    for (int i = 0; i < N; i++) begin
+      b_id = b_id | ({ID_BITS{b_grant[i]}} & ent_id[i]);
+      b_resp = b_resp | ({2{b_grant[i]}} & ent_resp[i]);
+    end
+  end
+
+  // a queued command goes to an idle walker, walker 0 first
+  logic [N-1:0] walk_queued;
+  logic [N-1:0] walk_pick;
+  logic [INDEX_BITS-1:0] walk_pick_index;
+  logic walk_pick_valid;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      walk_queued[i] = ent_valid[i] && ent_state[i] == TABLE_WALK;
+    end
+  end
+
+  slc_arbiter #(
+    .REQUESTS(N)
+  ) u_walk_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (walk_queued),
+    .advance    (|walk_start),
+    .grant_valid(walk_pick_valid),
+    .grant      (walk_pick),
+    .grant_index(walk_pick_index)
+  );
+
+  always_comb begin
+    walk_start = '0;
+    if (walk_pick_valid && run) begin
+      if (walk_idle[0]) begin
+        walk_start[0] = 1'b1;
+      end else if (walk_idle[1]) begin
+        walk_start[1] = 1'b1;
+      end
+    end
+  end
+
+  assign walk_start_entry = ENTRY_BITS'(walk_pick_index);
+
+  always_comb begin
+    walk_start_command = '0;
+    walk_start_p = '0;
+    walk_start_q = '0;
+    for (int i = 0; i < N; i++) begin
+      walk_start_command = walk_start_command | ({2{walk_pick[i]}} & ent_tag[i][1:0]);
+      walk_start_p = walk_start_p | ({PART_BITS{walk_pick[i]}} & ent_part[i]);
+      walk_start_q = walk_start_q | ({PART_BITS{walk_pick[i]}} & ent_set[i][PART_BITS-1:0]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // next candidate
+  // ------------------------------------------------------------------
+
+  logic walk_wanted;
+  logic walk_wanted_walker;
+  logic choose_walk;
+  logic choose_new;
+  logic new_turn;
+
+  // waiting entries go first, but a new request that was passed over goes next
+  assign new_turn = new_passed_q;
+
+  always_comb begin
+    walk_wanted = (walk_step[0] && !walk_step_taken[0]) || (walk_step[1] && !walk_step_taken[1]);
+    walk_wanted_walker = !(walk_step[0] && !walk_step_taken[0]);
+    choose_walk = walk_wanted;
+    choose_retry = 1'b0;
+    choose_new = 1'b0;
+    if (!walk_wanted) begin
+      if (retry_grant_valid && !(new_valid_next && new_turn)) begin
+        choose_retry = 1'b1;
+      end else begin
+        choose_new = new_valid_next;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // registers
+  // ------------------------------------------------------------------
+
+  // candidate and retry payload
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_walk_q <= 1'b0;
+      cand_walker_q <= 1'b0;
+      cand_new_q <= 1'b0;
+      cand_retry_q <= 1'b0;
+      retry_valid_q <= 1'b0;
+      new_passed_q <= 1'b0;
+    end else begin
+      cand_walk_q <= choose_walk;
+      cand_walker_q <= walk_wanted_walker;
+      cand_new_q <= choose_new;
+      cand_retry_q <= choose_retry;
+      retry_valid_q <= retry_grant_valid;
+      if (choose_new) begin
+        new_passed_q <= 1'b0;
+      end else if (choose_retry && new_valid_next) begin
+        new_passed_q <= 1'b1;
+      end
+    end
+  end
+
+  // the granted entry's payload, ORed over the one-hot grant
+  logic [2:0]            pick_bank;
+  logic [SET_BITS-1:0]   pick_set;
+  logic [TAG_BITS-1:0]   pick_tag;
+  logic [PART_BITS-1:0]  pick_part;
+  logic [3:0]            pick_wseq;
+  logic [INDEX_BITS-1:0] pick_id_pred;
+  logic [INDEX_BITS-1:0] pick_set_pred;
+  logic [ID_BITS-1:0]    pick_id;
+
+  always_comb begin
+    pick_bank = '0;
+    pick_set = '0;
+    pick_tag = '0;
+    pick_part = '0;
+    pick_wseq = '0;
+    pick_id_pred = '0;
+    pick_set_pred = '0;
+    pick_id = '0;
+    for (int i = 0; i < N; i++) begin
+      pick_id = pick_id | ({ID_BITS{retry_grant[i]}} & ent_id[i]);
+      pick_bank = pick_bank | ({3{retry_grant[i]}} & ent_bank[i]);
+      pick_set = pick_set | ({SET_BITS{retry_grant[i]}} & ent_set[i]);
+      pick_tag = pick_tag | ({TAG_BITS{retry_grant[i]}} & ent_tag[i]);
+      pick_part = pick_part | ({PART_BITS{retry_grant[i]}} & ent_part[i]);
+      pick_wseq = pick_wseq | ({4{retry_grant[i]}} & ent_wseq[i]);
+      pick_id_pred = pick_id_pred | ({INDEX_BITS{retry_grant[i]}} & ent_id_pred[i]);
+      pick_set_pred = pick_set_pred | ({INDEX_BITS{retry_grant[i]}} & ent_set_pred[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_index_q <= retry_grant_index;
+    retry_write_q <= |(retry_grant & ent_write);
+    retry_config_q <= |(retry_grant & ent_config);
+    retry_first_beat_q <= |(retry_grant & ent_first_beat);
+    retry_two_beats_q <= |(retry_grant & ent_two_beats);
+    retry_id_pred_valid_q <= |(retry_grant & ent_id_pred_valid);
+    retry_set_pred_valid_q <= |(retry_grant & ent_set_pred_valid);
+    retry_bank_q <= pick_bank;
+    retry_set_q <= pick_set;
+    retry_tag_q <= pick_tag;
+    retry_part_q <= pick_part;
+    retry_wseq_q <= pick_wseq;
+    retry_id_pred_q <= pick_id_pred;
+    retry_set_pred_q <= pick_set_pred;
+    retry_id_q <= pick_id;
+  end
+
+  // table entries
+  logic [N-1:0] candidate_now;
+  logic         new_set_pred_valid;
+
+  always_comb begin
+    alloc_now = '0;
+    if (take_new) begin
+      alloc_now[free_index_q] = 1'b1;
+    end
+    candidate_now = '0;
+    if (candidate_live) begin
+      candidate_now[c_entry] = 1'b1;
+    end
+    new_id_pred_valid = c_id_pred_valid;
+    if (r_free && !c_write && r_free_index == c_id_pred) begin
+      new_id_pred_valid = 1'b0;
+    end
+    if (b_free && c_write && b_free_index == c_id_pred) begin
+      new_id_pred_valid = 1'b0;
+    end
+    new_set_pred_valid = set_blocked;
+  end
+
+  logic [1:0] new_state;
+
+  always_comb begin
+    if (c_error) begin
+      new_state = TABLE_DONE;
+    end else if (execute_config_write) begin
+      new_state = command_walk ? TABLE_WALK : TABLE_DONE;
+    end else if (execute_config_read) begin
+      new_state = TABLE_DONE;
+    end else if (issue_access) begin
+      new_state = TABLE_ISSUED;
+    end else begin
+      new_state = TABLE_WAITING;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (!rst_n) begin
+        ent_valid[i] <= 1'b0;
+        ent_state[i] <= TABLE_WAITING;
+        ent_sleep[i] <= 1'b0;
+        ent_id_tail[i] <= 1'b0;
+        ent_set_tail[i] <= 1'b0;
+        ent_id_pred_valid[i] <= 1'b0;
+        ent_set_pred_valid[i] <= 1'b0;
+        ent_missed[i] <= 1'b0;
+      end else begin
+        // the chains of younger requests
+        if (take_new && new_same_id[i]) begin
+          ent_id_tail[i] <= 1'b0;
+        end
+        if (take_new && c_access && new_same_set[i]) begin
+          ent_set_tail[i] <= 1'b0;
+        end
+
+        // predecessors that leave
+        if (id_pred_clear[i]) begin
+          ent_id_pred_valid[i] <= 1'b0;
+        end
+        if (set_pred_clear[i]) begin
+          ent_set_pred_valid[i] <= 1'b0;
+        end
+
+        // waking; the successor of a retry that issues wakes at once
+        if (ent_sleep[i] && issue_broadcast && successor_of_retry[i]) begin
+          ent_sleep[i] <= 1'b0;
+        end
+        if (ent_sleep[i]) begin
+          case (ent_wake[i])
+            WAKE_SET: begin
+              if (bank_done_q[ent_bank[i]] || !ent_set_pred_valid[i]) begin
+                ent_sleep[i] <= 1'b0;
+              end
+            end
+            WAKE_PRED: begin
+              if ((issue_broadcast_q && issue_index_q == ent_id_pred[i])
+                  || (memory_done_q && memory_done_index_q == ent_id_pred[i])
+                  || !ent_id_pred_valid[i]) begin
+                ent_sleep[i] <= 1'b0;
+              end
+            end
+            WAKE_WALKER: begin
+              if (walk_release_q) begin
+                ent_sleep[i] <= 1'b0;
+              end
+            end
+            default: begin
+              if (wbuf_stored_q) begin
+                ent_sleep[i] <= 1'b0;
+              end
+            end
+          endcase
+        end
+
+        // bank and walker events
+        if (miss_now[i]) begin
+          ent_missed[i] <= 1'b1;
+        end
+        if (write_done_now[i] && ent_write[i]) begin
+          ent_state[i] <= TABLE_DONE;
+          ent_resp[i] <= write_done_resp[i];
+        end
+        if ((walk_handoff[0] && walk_entry[0] == ENTRY_BITS'(i)) || (walk_handoff[1] && walk_entry[1] == ENTRY_BITS'(i))) begin
+          ent_state[i] <= TABLE_DONE;
+          ent_resp[i] <= RESP_OKAY;
+        end
+        if (walk_start != 2'b00 && walk_pick_index == INDEX_BITS'(i)) begin
+          ent_state[i] <= TABLE_ISSUED;
+        end
+        if (hit_done_now && rs_entry[1] == INDEX_BITS'(i)) begin
+          ent_state[i] <= TABLE_DONE;
+        end
+        if (memory_done_now && memory_done_index == INDEX_BITS'(i)) begin
+          ent_state[i] <= TABLE_DONE;
+        end
+
+        // the candidate
+        if (candidate_now[i]) begin
+          ent_state[i] <= new_state;
+          ent_sleep[i] <= go_sleep;
+          ent_wake[i] <= sleep_wake;
+          if (c_error) begin
+            ent_resp[i] <= new_resp;
+          end
+          if (execute_config_write) begin
+            ent_resp[i] <= command_resp;
+          end
+        end
+        if (alloc_now[i]) begin
+          ent_valid[i] <= 1'b1;
+          ent_missed[i] <= 1'b0;
+          ent_id_tail[i] <= 1'b1;
+          ent_set_tail[i] <= c_access;
+          ent_id_pred_valid[i] <= new_id_pred_valid;
+          ent_set_pred_valid[i] <= new_set_pred_valid;
+        end
+
+        // the response has left
+        if ((r_free && r_free_index == INDEX_BITS'(i)) || (b_free && b_free_index == INDEX_BITS'(i))) begin
+          ent_valid[i] <= 1'b0;
+          ent_state[i] <= TABLE_WAITING;
+          ent_sleep[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (alloc_now[i]) begin
+        ent_write[i] <= new_write;
+        ent_config[i] <= new_config;
+        ent_error[i] <= new_error;
+        ent_id[i] <= new_id;
+        ent_bank[i] <= new_bank;
+        ent_set[i] <= new_set;
+        ent_tag[i] <= new_tag;
+        ent_part[i] <= new_part;
+        if (new_error) begin
+          ent_tag[i] <= TAG_BITS'(new_len);
+        end
+        if (execute_config_write) begin
+          ent_tag[i] <= TAG_BITS'(command_code);
+          ent_part[i] <= command_p;
+          ent_set[i] <= SET_BITS'(command_q);
+        end
+        ent_first_beat[i] <= new_first_beat;
+        ent_two_beats[i] <= new_two_beats;
+        ent_wseq[i] <= new_wseq;
+        ent_id_pred[i] <= c_id_pred;
+        ent_set_pred[i] <= c_set_pred;
+      end
+    end
+  end
+
+  // free entry and free R buffer line for the next allocation
+  logic [N-1:0]     ent_valid_next;
+  logic [LINES-1:0] line_valid_next;
+
+  always_comb begin
+    ent_valid_next = ent_valid | alloc_now;
+    if (r_free) begin
+      ent_valid_next[r_free_index] = 1'b0;
+    end
+    if (b_free) begin
+      ent_valid_next[b_free_index] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b0;
+      free_index_q <= '0;
+      free_line_valid_q <= 1'b0;
+      free_line_q <= '0;
+    end else begin
+      free_valid_q <= 1'b0;
+      free_index_q <= '0;
+      for (int i = N - 1; i >= 0; i--) begin
+        if (!ent_valid_next[i]) begin
+          free_valid_q <= 1'b1;
+          free_index_q <= INDEX_BITS'(i);
+        end
+      end
+      free_line_valid_q <= 1'b0;
+      free_line_q <= '0;
+      for (int l = LINES - 1; l >= 0; l--) begin
+        if (!line_valid_next[l]) begin
+          free_line_valid_q <= 1'b1;
+          free_line_q <= LINE_BITS'(l);
+        end
+      end
+    end
+  end
+
+  // R buffer lines
+  logic line_alloc;
+
+  assign line_alloc = issue_read || execute_config_read;
+
+  always_comb begin
+    line_valid_next = line_valid;
+    if (line_alloc) begin
+      line_valid_next[free_line_q] = 1'b1;
+    end
+    if (r_free && out_lined_q) begin
+      line_valid_next[out_line_q] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINES; l++) begin
+      if (!rst_n) begin
+        line_valid[l] <= 1'b0;
+        line_started[l] <= 1'b0;
+        line_done[l] <= 1'b0;
+        line_in_first[l] <= 1'b0;
+        line_in_second[l] <= 1'b0;
+        line_pred_valid[l] <= 1'b0;
+      end else begin
+        line_valid[l] <= line_valid_next[l];
+        if (line_pred_valid[l] && r_free && r_free_index == line_pred[l]) begin
+          line_pred_valid[l] <= 1'b0;
+        end
+        if (junction_write && junction_line == LINE_BITS'(l)) begin
+          if (junction_half) begin
+            line_in_second[l] <= 1'b1;
+            line_resp_second[l] <= junction_select[2] ? mem_resp : arrive_resp;
+          end else begin
+            line_in_first[l] <= 1'b1;
+            line_resp_first[l] <= junction_select[2] ? mem_resp : arrive_resp;
+          end
+        end
+        // a line may drain once its read is over, which for a miss is the fill's last beat
+        if (rs_arrive[1] && arrive_present && rs_last[1] && arrive_line == LINE_BITS'(l)) begin
+          line_done[l] <= 1'b1;
+        end
+        if (memory_done_now && mem_line == LINE_BITS'(l)) begin
+          line_done[l] <= 1'b1;
+        end
+        if (out_load && out_select[0] && arrive_line == LINE_BITS'(l) && !rs_second[1]) begin
+          line_started[l] <= 1'b1;
+        end
+        if (drain_start && drain_onehot_q[l]) begin
+          line_started[l] <= 1'b1;
+        end
+        if (line_alloc && free_line_q == LINE_BITS'(l)) begin
+          line_started[l] <= 1'b0;
+          line_done[l] <= 1'b0;
+          line_in_first[l] <= 1'b0;
+          line_in_second[l] <= 1'b0;
+          line_entry[l] <= c_entry;
+          line_id[l] <= cand_new_q ? new_id : retry_id_q;
+          line_two_beats[l] <= c_two_beats && !c_config;
+          line_pred[l] <= c_id_pred;
+          line_pred_valid[l] <= new_id_pred_valid;
+        end
+      end
+    end
+  end
+
+  // R output sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_valid_q <= 1'b0;
+      lock_kind_q <= LOCK_DIRECT;
+      lock_count_q <= '0;
+      out_entry_q <= '0;
+      out_last_q <= 1'b0;
+      out_lined_q <= 1'b0;
+      out_line_q <= '0;
+      drain_valid_q <= 1'b0;
+      err_valid_q <= 1'b0;
+      b_entry_q <= '0;
+    end else begin
+      if (out_load) begin
+        out_entry_q <= out_entry_next;
+        out_last_q <= out_last_next;
+        out_line_q <= out_line_next;
+        out_lined_q <= out_lined_next;
+      end
+      if (b_load) begin
+        b_entry_q <= b_grant_index;
+      end
+
+      // lock on a response until its last beat is in the output register
+      if (arrive_direct && !rs_second[1] && !rs_last[1]) begin
+        lock_valid_q <= 1'b1;
+        lock_kind_q <= LOCK_DIRECT;
+        lock_entry_q <= arrive_entry;
+        lock_id_q <= line_id[arrive_line];
+        lock_line_q <= arrive_line;
+        lock_half_q <= 1'b1;
+      end else if (lock_valid_q && lock_kind_q == LOCK_DIRECT && rs_arrive[1] && rs_second[1]
+                   && arrive_entry == lock_entry_q) begin
+        if (arrive_direct) begin
+          lock_valid_q <= 1'b0;
+        end else begin
+          lock_kind_q <= LOCK_DRAIN;
+        end
+      end else if (lock_continue) begin
+        if (lock_kind_q == LOCK_ERROR) begin
+          lock_count_q <= lock_count_q - 8'd1;
+          if (lock_count_q == 8'd0) begin
+            lock_valid_q <= 1'b0;
+          end
+        end else if (lock_half_q || !line_two_beats[lock_line_q]) begin
+          lock_valid_q <= 1'b0;
+        end else begin
+          lock_half_q <= 1'b1;
+        end
+      end else if (drain_start && line_two_beats[drain_line_q]) begin
+        lock_valid_q <= 1'b1;
+        lock_kind_q <= LOCK_DRAIN;
+        lock_entry_q <= line_entry[drain_line_q];
+        lock_id_q <= line_id[drain_line_q];
+        lock_line_q <= drain_line_q;
+        lock_half_q <= 1'b1;
+      end else if (err_start && err_len_q != 8'd0) begin
+        lock_valid_q <= 1'b1;
+        lock_kind_q <= LOCK_ERROR;
+        lock_entry_q <= err_index_q;
+        lock_id_q <= err_id_q;
+        lock_count_q <= err_len_q - 8'd1;
+        lock_resp_q <= err_resp_q;
+      end
+
+      drain_valid_q <= drain_grant_valid;
+      drain_line_q <= drain_grant_index;
+      drain_onehot_q <= drain_grant;
+      err_valid_q <= err_grant_valid;
+      err_index_q <= err_grant_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    err_id_q <= '0;
+    err_resp_q <= '0;
+    err_len_q <= '0;
+    for (int i = 0; i < N; i++) begin
+      if (err_grant[i]) begin
+        err_id_q <= ent_id[i];
+        err_resp_q <= ent_resp[i];
+        err_len_q <= ent_tag[i][7:0];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // slot schedule
+  // ------------------------------------------------------------------
+
+  logic [WINDOW+1:1] set_arrive;
+  logic [WINDOW+1:1] set_mem;
+  logic [WINDOW+1:1] set_drain;
+  logic [WINDOW+1:1] set_in_write [2];
+  logic [WINDOW+1:1] set_side_out [2];
+
+  always_comb begin
+    set_arrive = '0;
+    set_mem = '0;
+    set_drain = '0;
+    set_in_write[0] = '0;
+    set_in_write[1] = '0;
+    set_side_out[0] = '0;
+    set_side_out[1] = '0;
+    if (issue_read) begin
+      set_arrive[SLOT_READ_FIRST] = 1'b1;
+      set_arrive[SLOT_READ_FIRST+1] = c_two_beats;
+      set_side_out[c_side][SLOT_READ_FIRST] = 1'b1;
+      set_side_out[c_side][SLOT_READ_FIRST+1] = c_two_beats;
+    end
+    if (execute_config_read) begin
+      set_arrive[SLOT_CONFIG] = 1'b1;
+    end
+    if (issue_write) begin
+      set_in_write[c_side][SLOT_WRITE_FIRST] = 1'b1;
+      set_in_write[c_side][SLOT_WRITE_FIRST+1] = 1'b1;
+    end
+    if (mem_claim) begin
+      set_mem[SLOT_CLAIM] = 1'b1;
+    end
+    if (buffer_claim) begin
+      set_drain[SLOT_CLAIM] = 1'b1;
+      set_drain[SLOT_CLAIM+1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rs_arrive <= '0;
+      rs_mem <= '0;
+      rs_drain <= '0;
+      in_write[0] <= '0;
+      in_write[1] <= '0;
+      side_out[0] <= '0;
+      side_out[1] <= '0;
+    end else begin
+      for (int k = 1; k <= WINDOW; k++) begin
+        rs_arrive[k] <= set_arrive[k+1] || (k < WINDOW && rs_arrive[k+1]);
+        rs_mem[k] <= set_mem[k+1] || (k < WINDOW && rs_mem[k+1]);
+        rs_drain[k] <= set_drain[k+1] || (k < WINDOW && rs_drain[k+1]);
+        for (int s = 0; s < 2; s++) begin
+          in_write[s][k] <= set_in_write[s][k+1] || (k < WINDOW && in_write[s][k+1]);
+          side_out[s][k] <= set_side_out[s][k+1] || (k < WINDOW && side_out[s][k+1]);
+        end
+      end
+    end
+  end
+
+  // payload of the reserved arrivals
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < WINDOW; k++) begin
+      rs_config[k] <= rs_config[k+1];
+      rs_side[k] <= rs_side[k+1];
+      rs_bank[k] <= rs_bank[k+1];
+      rs_entry[k] <= rs_entry[k+1];
+      rs_line[k] <= rs_line[k+1];
+      rs_second[k] <= rs_second[k+1];
+      rs_last[k] <= rs_last[k+1];
+      rs_mem_side[k] <= rs_mem_side[k+1];
+    end
+    rs_mem_side[SLOT_CLAIM-1] <= mem_side;
+    if (issue_read) begin
+      rs_config[SLOT_READ_FIRST-1] <= 1'b0;
+      rs_side[SLOT_READ_FIRST-1] <= c_side;
+      rs_bank[SLOT_READ_FIRST-1] <= c_bank;
+      rs_entry[SLOT_READ_FIRST-1] <= c_entry;
+      rs_line[SLOT_READ_FIRST-1] <= free_line_q;
+      rs_second[SLOT_READ_FIRST-1] <= 1'b0;
+      rs_last[SLOT_READ_FIRST-1] <= !c_two_beats;
+      rs_config[SLOT_READ_FIRST] <= 1'b0;
+      rs_side[SLOT_READ_FIRST] <= c_side;
+      rs_bank[SLOT_READ_FIRST] <= c_bank;
+      rs_entry[SLOT_READ_FIRST] <= c_entry;
+      rs_line[SLOT_READ_FIRST] <= free_line_q;
+      rs_second[SLOT_READ_FIRST] <= 1'b1;
+      rs_last[SLOT_READ_FIRST] <= 1'b1;
+    end
+    if (execute_config_read) begin
+      rs_config[SLOT_CONFIG-1] <= 1'b1;
+      rs_side[SLOT_CONFIG-1] <= 1'b0;
+      rs_bank[SLOT_CONFIG-1] <= '0;
+      rs_entry[SLOT_CONFIG-1] <= c_entry;
+      rs_line[SLOT_CONFIG-1] <= free_line_q;
+      rs_second[SLOT_CONFIG-1] <= 1'b0;
+      rs_last[SLOT_CONFIG-1] <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // fill map, one record for each fill entry of each bank
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int f = 0; f < FILLS; f++) begin
+        if (!rst_n) begin
+          fm_wait[b][f] <= 1'b0;
+          fm_count[b][f] <= 1'b0;
+        end else begin
+          if (mem_push && push_bank == 3'(b) && push_fill == FILL_BITS'(f)) begin
+            fm_count[b][f] <= !push_count;
+          end
+          if (fill_valid[b] && FILL_BITS'(fill_buffer[b]) == FILL_BITS'(f)) begin
+            fm_wait[b][f] <= fill_entry[b] < ENTRY_BITS'(N);
+            fm_entry[b][f] <= INDEX_BITS'(fill_entry[b]);
+            fm_first[b][f] <= fill_first_beat[b];
+            fm_count[b][f] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // credits and bank readiness
+  // ------------------------------------------------------------------
+
+  logic [BANKS-1:0] issue_bank;
+
+  always_comb begin
+    issue_bank = '0;
+    if (issue_access) begin
+      issue_bank[c_bank] = 1'b1;
+    end
+    if (issue_walk) begin
+      issue_bank = '1;
+    end
+  end
+
+  // a walker about to step keeps the last fill and evict entry of every bank for itself
+  logic [CREDIT_BITS:0] credit_need;
+
+  assign credit_need = (|walk_reserve) ? (CREDIT_BITS+1)'(2) : (CREDIT_BITS+1)'(1);
+
+  logic [CREDIT_BITS:0] fill_next [BANKS];
+  logic [CREDIT_BITS:0] evict_next [BANKS];
+  logic [BANKS-1:0]     bank_walk_ready_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_next[b] = {1'b0, fill_credit[b]} + (CREDIT_BITS+1)'(status_fill_free[b]) - (CREDIT_BITS+1)'(issue_bank[b]);
+      evict_next[b] = {1'b0, evict_credit[b]} + (CREDIT_BITS+1)'(status_evict_free[b]) - (CREDIT_BITS+1)'(issue_bank[b]);
+      bank_ready_next[b] = fill_next[b] >= credit_need && evict_next[b] >= credit_need && !status_hold[b] && !issue_bank[b];
+      bank_walk_ready_next[b] = fill_next[b] != '0 && evict_next[b] != '0 && !status_hold[b] && !issue_bank[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        fill_credit[b] <= CREDIT_BITS'(FILL_EVICT_ENTRIES);
+        evict_credit[b] <= CREDIT_BITS'(FILL_EVICT_ENTRIES);
+        bank_ready_q[b] <= 1'b0;
+        bank_walk_ready_q[b] <= 1'b0;
+      end else begin
+        fill_credit[b] <= fill_next[b][CREDIT_BITS-1:0];
+        evict_credit[b] <= evict_next[b][CREDIT_BITS-1:0];
+        bank_ready_q[b] <= bank_ready_next[b];
+        bank_walk_ready_q[b] <= bank_walk_ready_next[b];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // request register towards the spines
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else begin
+      req_valid <= issue_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_walk) begin
+      req_op <= OP_WALK;
+      req_set <= walk_set[cand_walker_q];
+      req_tag <= '0;
+      req_part <= walk_part[cand_walker_q];
+      req_ways <= walk_ways[cand_walker_q];
+      req_retag <= walk_retag[cand_walker_q];
+      req_entry <= cand_walker_q ? ENTRY_WALKER1 : ENTRY_WALKER0;
+      req_first_beat <= 1'b0;
+      req_two_beats <= 1'b0;
+    end else if (issue_access) begin
+      req_op <= c_write ? OP_WRITE : OP_READ;
+      req_set <= c_set;
+      req_tag <= c_tag;
+      req_part <= c_part;
+      req_ways <= alloc_mask[c_part];
+      req_retag <= 1'b0;
+      req_entry <= ENTRY_BITS'(c_entry);
+      req_first_beat <= c_first_beat;
+      req_two_beats <= c_two_beats;
+    end
+  end
+
+  // write beats follow at the next two edges
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wsend_valid <= 1'b0;
+    end else begin
+      wsend_valid <= issue_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_write) begin
+      wsend_side <= c_side;
+      wsend_bank <= c_bank;
+      wsend_seq <= c_wseq[1:0];
+      wsend_two_beats <= c_two_beats;
+      wsend_first_beat <= c_first_beat;
+    end
+  end
+
+endmodule
