@@ -130,5 +130,14 @@ model:
 	$(MAKE) -C model/murphi model
 
 .PHONY: ci test
-ci: $(CI_TARGETS)
+# Every target runs even after one fails, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	    echo "== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 test: ci
