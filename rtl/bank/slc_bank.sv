@@ -148,6 +148,7 @@ module slc_bank
   logic [WAYS-1:0]        valid_ways;
   logic [WAYS-1:0]        candidate_ways;
   logic [WAYS-1:0]        victim_way;
+  logic [WAYS-1:0]        victim_select;
   logic                   victim_found;
   logic [WAYS-1:0]        hit_way;
   logic                   hit_dirty;
@@ -187,6 +188,8 @@ module slc_bank
   logic                   access_write;
   logic                   access_buffer;
   logic [WAYS-1:0]        access_way;
+  logic [WAYS/2-1:0]      access_pairs;
+  logic                   access_odd;
   logic [SET_BITS-1:0]    access_set;
   logic                   access_beat;
   logic [BUFFER_BITS-1:0] access_fill;
@@ -210,6 +213,13 @@ module slc_bank
   logic                   evict_read_beat;
   logic [DATA_BITS-1:0]   evict_read_data;
   logic [STRB_BITS-1:0]   evict_read_strobes;
+  logic [BUFFER_BITS-1:0] prepare_read_entry;
+  logic                   prepare_read_beat;
+  logic [DATA_BITS-1:0]   prepare_read_data;
+  logic [STRB_BITS-1:0]   prepare_read_strobes;
+  logic [BUFFER_BITS-1:0] merge_read_entry;
+  logic                   merge_read_beat;
+  logic [DATA_BITS-1:0]   merge_read_data;
   logic                   evict_write_valid;
   logic [BUFFER_BITS-1:0] evict_write_entry;
   logic                   evict_write_beat;
@@ -226,10 +236,11 @@ module slc_bank
   logic                   fill_clear_valid;
   logic [BUFFER_BITS-1:0] fill_clear_entry;
   logic [2*STRB_BITS-1:0] fill_strobes [E];
+  logic [2*STRB_BITS-1:0] fill_strobes_next [E];
 
   assign sts_init = init_active;
 
-  assert property (@(posedge clk) disable iff (!reset_n) request_valid |-> !init_active)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |-> !init_active)
     else $error("request during tag initialization");
 
   slc_bank_tag u_tag (
@@ -245,6 +256,7 @@ module slc_bank
     .pending_ways       (pending_ways),
     .valid_ways         (valid_ways),
     .victim_way         (victim_way),
+    .victim_select      (victim_select),
     .hit_way            (hit_way),
     .hit_dirty          (hit_dirty),
     .victim_valid       (victim_valid),
@@ -285,6 +297,7 @@ module slc_bank
     .candidate_ways(candidate_ways),
     .valid_ways    (valid_ways),
     .victim_way    (victim_way),
+    .victim_select (victim_select),
     .victim_found  (victim_found),
     .touch_valid   (touch_valid),
     .touch_set     (touch_set),
@@ -300,6 +313,8 @@ module slc_bank
     .access_write             (access_write),
     .access_buffer            (access_buffer),
     .access_way               (access_way),
+    .access_pairs             (access_pairs),
+    .access_odd               (access_odd),
     .access_set               (access_set),
     .access_beat              (access_beat),
     .access_fill              (access_fill),
@@ -326,6 +341,13 @@ module slc_bank
     .evict_read_beat          (evict_read_beat),
     .evict_read_data          (evict_read_data),
     .evict_read_strobes       (evict_read_strobes),
+    .prepare_read_entry       (prepare_read_entry),
+    .prepare_read_beat        (prepare_read_beat),
+    .prepare_read_data        (prepare_read_data),
+    .prepare_read_strobes     (prepare_read_strobes),
+    .merge_read_entry         (merge_read_entry),
+    .merge_read_beat          (merge_read_beat),
+    .merge_read_data          (merge_read_data),
     .evict_write_valid        (evict_write_valid),
     .evict_write_entry        (evict_write_entry),
     .evict_write_beat         (evict_write_beat),
@@ -342,30 +364,38 @@ module slc_bank
   );
 
   slc_bank_buffers u_buffers (
-    .clk                (clk),
-    .scan_en            (scan_en),
-    .fill_write_valid   (fill_write_valid),
-    .fill_write_entry   (fill_write_entry),
-    .fill_write_beat    (fill_write_beat),
-    .fill_write_memory  (fill_write_memory),
-    .fill_write_data    (data_in),
-    .fill_write_strobes (strobes_in),
-    .fill_clear_valid   (fill_clear_valid),
-    .fill_clear_entry   (fill_clear_entry),
-    .evict_write_valid  (evict_write_valid),
-    .evict_write_entry  (evict_write_entry),
-    .evict_write_beat   (evict_write_beat),
-    .evict_write_data   (evict_write_data),
-    .evict_write_strobes(evict_write_strobes),
-    .fill_read_entry    (fill_read_entry),
-    .fill_read_beat     (fill_read_beat),
-    .fill_read_data     (fill_read_data),
-    .fill_read_strobes  (fill_read_strobes),
-    .evict_read_entry   (evict_read_entry),
-    .evict_read_beat    (evict_read_beat),
-    .evict_read_data    (evict_read_data),
-    .evict_read_strobes (evict_read_strobes),
-    .fill_strobes       (fill_strobes)
+    .clk                  (clk),
+    .scan_en              (scan_en),
+    .fill_write_valid     (fill_write_valid),
+    .fill_write_entry     (fill_write_entry),
+    .fill_write_beat      (fill_write_beat),
+    .fill_write_memory    (fill_write_memory),
+    .fill_write_data      (data_in),
+    .fill_write_strobes   (strobes_in),
+    .fill_clear_valid     (fill_clear_valid),
+    .fill_clear_entry     (fill_clear_entry),
+    .evict_write_valid    (evict_write_valid),
+    .evict_write_entry    (evict_write_entry),
+    .evict_write_beat     (evict_write_beat),
+    .evict_write_data     (evict_write_data),
+    .evict_write_strobes  (evict_write_strobes),
+    .fill_read_entry      (fill_read_entry),
+    .fill_read_beat       (fill_read_beat),
+    .fill_read_data       (fill_read_data),
+    .fill_read_strobes    (fill_read_strobes),
+    .evict_read_entry     (evict_read_entry),
+    .evict_read_beat      (evict_read_beat),
+    .evict_read_data      (evict_read_data),
+    .evict_read_strobes   (evict_read_strobes),
+    .prepare_read_entry   (prepare_read_entry),
+    .prepare_read_beat    (prepare_read_beat),
+    .prepare_read_data    (prepare_read_data),
+    .prepare_read_strobes (prepare_read_strobes),
+    .merge_read_entry     (merge_read_entry),
+    .merge_read_beat      (merge_read_beat),
+    .merge_read_data      (merge_read_data),
+    .fill_strobes         (fill_strobes),
+    .fill_strobes_next    (fill_strobes_next)
   );
 
   slc_bank_control u_control (
@@ -435,6 +465,8 @@ module slc_bank
     .access_write             (access_write),
     .access_buffer            (access_buffer),
     .access_way               (access_way),
+    .access_pairs             (access_pairs),
+    .access_odd               (access_odd),
     .access_set               (access_set),
     .access_beat              (access_beat),
     .access_fill              (access_fill),
@@ -464,6 +496,7 @@ module slc_bank
     .fill_clear_valid         (fill_clear_valid),
     .fill_clear_entry         (fill_clear_entry),
     .fill_strobes             (fill_strobes),
+    .fill_strobes_next        (fill_strobes_next),
     .sts_hold                 (sts_hold),
     .sts_miss_valid           (sts_miss_valid),
     .sts_miss_entry           (sts_miss_entry),

@@ -31,7 +31,15 @@ module slc_bank_buffers
   input  logic                   evict_read_beat,
   output logic [DATA_BITS-1:0]   evict_read_data,
   output logic [STRB_BITS-1:0]   evict_read_strobes,
-  output logic [2*STRB_BITS-1:0] fill_strobes [FILL_EVICT_ENTRIES]
+  input  logic [BUFFER_BITS-1:0] prepare_read_entry,
+  input  logic                   prepare_read_beat,
+  output logic [DATA_BITS-1:0]   prepare_read_data,
+  output logic [STRB_BITS-1:0]   prepare_read_strobes,
+  input  logic [BUFFER_BITS-1:0] merge_read_entry,
+  input  logic                   merge_read_beat,
+  output logic [DATA_BITS-1:0]   merge_read_data,
+  output logic [2*STRB_BITS-1:0] fill_strobes [FILL_EVICT_ENTRIES],
+  output logic [2*STRB_BITS-1:0] fill_strobes_next [FILL_EVICT_ENTRIES]
 );
 
   localparam int E = FILL_EVICT_ENTRIES;
@@ -39,6 +47,7 @@ module slc_bank_buffers
 
   logic [DATA_BITS-1:0] fill_data [E][2];
   logic [STRB_BITS-1:0] fill_strobe [E][2];
+  logic [STRB_BITS-1:0] fill_strobe_next [E][2];
   logic [DATA_BITS-1:0] evict_data [E][2];
   logic [STRB_BITS-1:0] evict_strobe [E][2];
 
@@ -97,6 +106,10 @@ module slc_bank_buffers
 
       assign fill_strobe[entry][beat] = strobe_value;
 
+      // the strobes after the next edge, for the lookup's slot decisions
+      assign fill_strobe_next[entry][beat] = strobe_enable ? (strobe_clear ? '0 : fill_write_strobes)
+                                                           : strobe_value;
+
       // evict line
       assign evict_enable = evict_write_valid && (evict_write_entry == BUFFER_BITS'(entry))
                             && (evict_write_beat == 1'(beat));
@@ -118,14 +131,21 @@ module slc_bank_buffers
     end
 
     assign fill_strobes[entry] = {fill_strobe[entry][1], fill_strobe[entry][0]};
+    assign fill_strobes_next[entry] = {fill_strobe_next[entry][1], fill_strobe_next[entry][0]};
   end
 
   // read ports
+  // The write register has ports of its own on the fill and evict lines, so
+  // that its selects come straight from registers and not from a lookup's
+  // read of a fill entry or from a grant.
   always_comb begin
     fill_read_data = '0;
     fill_read_strobes = '0;
     evict_read_data = '0;
     evict_read_strobes = '0;
+    prepare_read_data = '0;
+    prepare_read_strobes = '0;
+    merge_read_data = '0;
     for (int entry = 0; entry < E; entry++) begin
       for (int beat = 0; beat < 2; beat++) begin
         if ((fill_read_entry == BUFFER_BITS'(entry)) && (fill_read_beat == 1'(beat))) begin
@@ -136,6 +156,12 @@ module slc_bank_buffers
           evict_read_data = evict_data[entry][beat];
           evict_read_strobes = evict_strobe[entry][beat];
         end
+        if ((prepare_read_entry == BUFFER_BITS'(entry)) && (prepare_read_beat == 1'(beat))) begin
+          prepare_read_data = fill_data[entry][beat];
+          prepare_read_strobes = fill_strobe[entry][beat];
+        end
+        if ((merge_read_entry == BUFFER_BITS'(entry)) && (merge_read_beat == 1'(beat)))
+          merge_read_data = evict_data[entry][beat];
       end
     end
   end

@@ -83,6 +83,8 @@ module slc_bank_control
   output logic                   access_write,
   output logic                   access_buffer,
   output logic [WAYS-1:0]        access_way,
+  output logic [WAYS/2-1:0]      access_pairs,
+  output logic                   access_odd,
   output logic [SET_BITS-1:0]    access_set,
   output logic                   access_beat,
   output logic [BUFFER_BITS-1:0] access_fill,
@@ -114,6 +116,7 @@ module slc_bank_control
   output logic                   fill_clear_valid,
   output logic [BUFFER_BITS-1:0] fill_clear_entry,
   input  logic [2*STRB_BITS-1:0] fill_strobes [FILL_EVICT_ENTRIES],
+  input  logic [2*STRB_BITS-1:0] fill_strobes_next [FILL_EVICT_ENTRIES],
 
   // status to the hub
   output logic                   sts_hold,
@@ -369,9 +372,8 @@ module slc_bank_control
   // write hit writes a fully strobed beat in its own slot from there, unless
   // the line is still being installed. Partial beats read the old beat in
   // the slot instead and are merged and written later.
-  logic                 capture_last;
-  logic                 capture_last_beat;
-  logic [STRB_BITS-1:0] lookup_strobes;
+  logic capture_last;
+  logic capture_last_beat;
 
   assign capture_valid = data_valid && !data_fill;
 
@@ -385,11 +387,32 @@ module slc_bank_control
     end
   end
 
+  // The strobes of both slots are judged a cycle early, from the value that
+  // the lookup's fill entry takes at the next edge. This keeps the 32-bit
+  // reductions out of the cycles that drive the data SRAM pins.
+  logic [STRB_BITS-1:0] read_strobes;
+  logic [STRB_BITS-1:0] check_strobes;
+  logic                 lookup_strobes_any;
+  logic                 lookup_strobes_all;
+  logic                 slot2_strobes_any;
+  logic                 slot2_strobes_all;
+
   always_comb begin
-    lookup_strobes = fill_strobes[0][STRB_BITS-1:0];
-    for (int index = 0; index < E; index++)
+    read_strobes = fill_strobes_next[0][STRB_BITS-1:0];
+    check_strobes = fill_strobes_next[0][2*STRB_BITS-1:STRB_BITS];
+    for (int index = 0; index < E; index++) begin
+      if (read_stage.fill == BUFFER_BITS'(index))
+        read_strobes = fill_strobes_next[index][STRB_BITS-1:0];
       if (check_stage.fill == BUFFER_BITS'(index))
-        lookup_strobes = fill_strobes[index][STRB_BITS-1:0];
+        check_strobes = fill_strobes_next[index][2*STRB_BITS-1:STRB_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_strobes_any <= read_strobes != '0;
+    lookup_strobes_all <= &read_strobes;
+    slot2_strobes_any <= check_strobes != '0;
+    slot2_strobes_all <= &check_strobes;
   end
 
   always_comb begin
@@ -419,8 +442,8 @@ module slc_bank_control
       create_kind = KIND_WRITE_HIT;
       create_phase = JOB_OLD_BEATS;
       free_lookup_evict = 1'b0;
-      slot_write = !forward && (&lookup_strobes) && capture_last && !capture_last_beat;
-      slot_use = slot_write || (lookup_strobes != '0);
+      slot_write = !forward && lookup_strobes_all && capture_last && !capture_last_beat;
+      slot_use = slot_write || lookup_strobes_any;
       slot_second = 1'b1;
     end else if (lookup_write && !allocate) begin
       create_kind = KIND_WRITE_PASS;
@@ -450,7 +473,6 @@ module slc_bank_control
   logic                   slot2_slverr;
   logic                   slot2_write_hit;
   logic [BUFFER_BITS-1:0] slot2_job;
-  logic [STRB_BITS-1:0]   slot2_strobes;
   logic                   slot2_write;
   logic                   slot2_access;
 
@@ -486,14 +508,8 @@ module slc_bank_control
     touch_way <= hit ? hit_way : victim_way;
   end
 
-  always_comb begin
-    slot2_strobes = fill_strobes[0][2*STRB_BITS-1:STRB_BITS];
-    for (int index = 0; index < E; index++)
-      if (slot2_job == BUFFER_BITS'(index))
-        slot2_strobes = fill_strobes[index][2*STRB_BITS-1:STRB_BITS];
-    slot2_write = slot2_write_hit && !slot2_buffer && (&slot2_strobes) && capture_last && capture_last_beat;
-    slot2_access = slot2_write_hit ? (slot2_write || (slot2_strobes != '0)) : slot2_use;
-  end
+  assign slot2_write = slot2_write_hit && !slot2_buffer && slot2_strobes_all && capture_last && capture_last_beat;
+  assign slot2_access = slot2_write_hit ? (slot2_write || slot2_strobes_any) : slot2_use;
 
   // ---------------------------------------------------------------------------
   // tag row updates, one job at a time
@@ -652,9 +668,56 @@ module slc_bank_control
     end
   end
 
+  // The lookup's slot at the data SRAM pins, taken per pair from the tag
+  // check registers rather than through the 16-way slot mux. It gives the
+  // same enables, write enable and row address as the decision above.
+  localparam int PAIRS = WAYS / 2;
+
+  logic             lookup_clean;
+  logic             hit_any;
+  logic             forward_any;
+  logic             hit_use;
+  logic             miss_use;
+  logic             miss_slot;
+  logic             lookup_write_slot;
+  logic             lookup_beat;
+  logic             lookup_odd;
+  logic [PAIRS-1:0] lookup_pairs;
+
+  assign lookup_clean = !uncorrectable_error && (check_stage.op != OP_WALK);
+  assign hit_any = hit_way != '0;
+  assign forward_any = forward_job != '0;
+  assign hit_use = lookup_clean && !forward_any
+                   && ((check_stage.op == OP_READ) || ((check_stage.op == OP_WRITE) && lookup_strobes_any));
+  assign miss_use = lookup_clean && !hit_any && victim_found && victim_valid && victim_dirty;
+  assign lookup_write_slot = !uncorrectable_error && (check_stage.op == OP_WRITE) && hit_any && !forward_any
+                             && lookup_strobes_all && capture_last && !capture_last_beat;
+  assign lookup_beat = (check_stage.op != OP_WALK) && (uncorrectable_error || ((check_stage.op == OP_READ) && hit_any))
+                       && check_stage.first_beat;
+
+  // the victim's way addresses the pair in the cases that take the victim
+  assign miss_slot = lookup_clean && !(((check_stage.op == OP_READ) || (check_stage.op == OP_WRITE)) && hit_any)
+                     && !((check_stage.op == OP_WRITE) && !victim_found);
+
+  always_comb begin
+    logic hit_odd;
+    logic victim_odd;
+    hit_odd = 1'b0;
+    victim_odd = 1'b0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      lookup_pairs[pair] = (hit_use && (hit_way[2*pair] || hit_way[2*pair+1]))
+                           || (miss_use && (victim_way[2*pair] || victim_way[2*pair+1]));
+      hit_odd |= hit_way[2*pair+1];
+      victim_odd |= victim_way[2*pair+1];
+    end
+    lookup_odd = miss_slot ? victim_odd : hit_odd;
+  end
+
   always_comb begin
     job_t background;
     job_t committer;
+    logic slot2_odd;
+    logic [PAIRS-1:0] slot2_pairs;
     background = job[0];
     committer = job[0];
     for (int index = 0; index < E; index++) begin
@@ -664,12 +727,20 @@ module slc_bank_control
         committer = job[index];
     end
 
+    slot2_odd = 1'b0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      slot2_pairs[pair] = slot2_way[2*pair] || slot2_way[2*pair+1];
+      slot2_odd |= slot2_way[2*pair+1];
+    end
+
     access_valid = 1'b0;
     access_write = 1'b0;
     access_buffer = 1'b0;
     access_way = slot_way;
+    access_pairs = '0;
+    access_odd = 1'b0;
     access_set = check_stage.set;
-    access_beat = slot_to_output ? check_stage.first_beat : 1'b0;
+    access_beat = lookup_beat;
     access_fill = forward_entry;
     access_to_output = slot_to_output;
     access_to_evict = !slot_to_output;
@@ -678,13 +749,17 @@ module slc_bank_control
 
     if (lookup) begin
       access_valid = slot_use;
-      access_write = slot_write;
+      access_write = lookup_write_slot;
       access_buffer = forward;
+      access_pairs = lookup_pairs;
+      access_odd = lookup_odd;
     end else if (slot2_reserved && slot2_access) begin
       access_valid = 1'b1;
       access_write = slot2_write;
       access_buffer = slot2_buffer;
       access_way = slot2_way;
+      access_pairs = (slot2_write || (!slot2_buffer && !slot2_slverr)) ? slot2_pairs : '0;
+      access_odd = slot2_odd;
       access_set = slot2_set;
       access_beat = slot2_beat;
       access_fill = slot2_fill;
@@ -696,12 +771,16 @@ module slc_bank_control
       access_valid = 1'b1;
       access_write = 1'b1;
       access_way = WAYS'(1) << committer.way;
+      access_pairs = PAIRS'(1) << committer.way[3:1];
+      access_odd = committer.way[0];
       access_set = committer.set;
       access_beat = committer.beat;
     end else begin
       access_valid = data_grant;
       access_buffer = background.phase == JOB_COPY;
       access_way = WAYS'(1) << background.line_way;
+      access_pairs = (data_grant && !access_buffer) ? PAIRS'(1) << background.line_way[3:1] : '0;
+      access_odd = background.line_way[0];
       access_set = background.set;
       access_beat = background.beat;
       access_fill = data_candidate;
@@ -1128,6 +1207,8 @@ module slc_bank_control
       job_t owner;
       logic owner_done;
       logic make_ready;
+      logic [TAG_BITS-1:0] ready_tag;
+      logic [SET_BITS-1:0] ready_set;
 
       current = evict[index];
       next = current;
@@ -1233,12 +1314,17 @@ module slc_bank_control
       if (bresp_valid && (bresp_buffer == BUFFER_BITS'(index)) && (current.state != EVICT_WAIT_B))
         next.responses_owed = next.responses_owed - 5'd1;
 
-      // a new writeback waits for older transfers of its line
+      // A new writeback waits for older transfers of its line. The line is
+      // taken from the sources that can make an entry ready, which keeps the
+      // lookup's victim out of the compare.
+      ready_tag = (current.state == EVICT_FILLING) ? current.tag
+                  : (owner.phase == JOB_COPY_WAIT) ? owner.tag : owner.line_tag;
+      ready_set = (current.state == EVICT_FILLING) ? current.set : owner.set;
       if (make_ready) begin
         next.state = EVICT_READY;
         for (int other = 0; other < E; other++)
           next.blocked_by[other] = (other != index) && in_flight[other]
-                                   && (evict[other].tag == next.tag) && (evict[other].set == next.set);
+                                   && (evict[other].tag == ready_tag) && (evict[other].set == ready_set);
       end
 
       evict_next[index] = next;
@@ -1359,9 +1445,9 @@ module slc_bank_control
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) request_valid |-> (job_idle != '0) && (evict_idle != '0))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |-> (job_idle != '0) && (evict_idle != '0))
     else $error("request without a free fill and evict entry");
-  assert property (@(posedge clk) disable iff (!reset_n) request_valid |=> !request_valid)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |=> !request_valid)
     else $error("requests to one bank in consecutive cycles");
 
   // ---------------------------------------------------------------------------

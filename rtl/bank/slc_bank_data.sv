@@ -17,6 +17,8 @@ module slc_bank_data
   input  logic                   access_write,
   input  logic                   access_buffer,
   input  logic [WAYS-1:0]        access_way,
+  input  logic [WAYS/2-1:0]      access_pairs,
+  input  logic                   access_odd,
   input  logic [SET_BITS-1:0]    access_set,
   input  logic                   access_beat,
   input  logic [BUFFER_BITS-1:0] access_fill,
@@ -49,6 +51,13 @@ module slc_bank_data
   output logic                   evict_read_beat,
   input  logic [DATA_BITS-1:0]   evict_read_data,
   input  logic [STRB_BITS-1:0]   evict_read_strobes,
+  output logic [BUFFER_BITS-1:0] prepare_read_entry,
+  output logic                   prepare_read_beat,
+  input  logic [DATA_BITS-1:0]   prepare_read_data,
+  input  logic [STRB_BITS-1:0]   prepare_read_strobes,
+  output logic [BUFFER_BITS-1:0] merge_read_entry,
+  output logic                   merge_read_beat,
+  input  logic [DATA_BITS-1:0]   merge_read_data,
   output logic                   evict_write_valid,
   output logic [BUFFER_BITS-1:0] evict_write_entry,
   output logic                   evict_write_beat,
@@ -97,17 +106,10 @@ module slc_bank_data
   logic [DATA_BITS-1:0]   pair_data [PAIRS];
   logic [CHECK_BITS-1:0]  pair_check [PAIRS];
 
-  always_comb begin
-    logic odd_way;
-    odd_way = 1'b0;
-    for (int way = 1; way < WAYS; way += 2)
-      odd_way |= access_way[way];
-    for (int pair = 0; pair < PAIRS; pair++)
-      sram_enable[pair] = access_valid && (access_write || (!access_buffer && !access_slverr))
-                          && (access_way[2*pair] || access_way[2*pair+1]);
-    sram_write = access_write;
-    sram_address = {odd_way, access_set, access_beat};
-  end
+  // the control decodes the pair enables and the odd way bit of the address
+  assign sram_enable = access_pairs;
+  assign sram_write = access_write;
+  assign sram_address = {access_odd, access_set, access_beat};
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     slc_sram_data u_low (
@@ -165,10 +167,13 @@ module slc_bank_data
         stage_way <= 4'(way);
   end
 
-  // fill port: a buffer access owns it in the cycle after its edge
+  // fill port: a buffer access owns it in the cycle after its edge, and the
+  // write register's port reads the same lines only when it is free
   assign fill_port_busy = stage_buffer;
-  assign fill_read_entry = stage_buffer ? stage_fill : prepare_fill;
-  assign fill_read_beat = stage_buffer ? stage_beat : prepare_beat;
+  assign fill_read_entry = stage_fill;
+  assign fill_read_beat = stage_beat;
+  assign prepare_read_entry = prepare_fill;
+  assign prepare_read_beat = prepare_beat;
 
   // raw beat: pair merge of data and check bits
   logic                   raw_valid;
@@ -273,6 +278,8 @@ module slc_bank_data
   assign evict_port_busy = grant_valid || grant_second;
   assign evict_read_entry = grant_valid ? grant_buffer : grant_second ? grant_second_buffer : prepare_evict;
   assign evict_read_beat = grant_valid ? 1'b0 : grant_second ? 1'b1 : prepare_beat;
+  assign merge_read_entry = prepare_evict;
+  assign merge_read_beat = prepare_beat;
 
   // output register, zero when idle so that a side can OR its banks
   logic read_beat;
@@ -309,40 +316,54 @@ module slc_bank_data
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(read_beat && evict_port_busy))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_beat && evict_port_busy))
     else $error("granted beat in a read slot");
 
   // write register: a write beat straight from B0 for the fixed slots, or
   // the strobed bytes of a fill entry merged over the old beat in an evict
-  // entry. The check bits are encoded from the register on the way to the
-  // check macros, which keeps the buffer reads and the encoder in separate
-  // cycles.
-  logic [DATA_BITS-1:0] prepared_data;
+  // entry. The check bits are encoded before the register, so that the check
+  // macros, spread over the width of the bank, are driven from flops. A
+  // write beat and a merged beat have an encoder each, which keeps the
+  // capture select out of the encoder's inputs.
+  logic [DATA_BITS-1:0]  merged_beat;
+  logic [CHECK_BITS-1:0] merged_beat_check;
+  logic [CHECK_BITS-1:0] capture_check;
 
   always_comb begin
     for (int byte_index = 0; byte_index < STRB_BITS; byte_index++) begin
-      if (capture_valid)
-        prepared_data[8*byte_index+:8] = capture_data[8*byte_index+:8];
-      else if (!prepare_merge || fill_read_strobes[byte_index])
-        prepared_data[8*byte_index+:8] = fill_read_data[8*byte_index+:8];
+      if (!prepare_merge || prepare_read_strobes[byte_index])
+        merged_beat[8*byte_index+:8] = prepare_read_data[8*byte_index+:8];
       else
-        prepared_data[8*byte_index+:8] = evict_read_data[8*byte_index+:8];
+        merged_beat[8*byte_index+:8] = merge_read_data[8*byte_index+:8];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (prepare_valid || capture_valid)
-      write_data <= prepared_data;
   end
 
   for (genvar word = 0; word < WORDS; word++) begin : g_encode
     slc_secded_encode #(
       .DATA_BITS (64),
       .CHECK_BITS(8)
-    ) u_encode (
-      .data (write_data[64*word+:64]),
-      .check(write_check[8*word+:8])
+    ) u_merged_encode (
+      .data (merged_beat[64*word+:64]),
+      .check(merged_beat_check[8*word+:8])
     );
+
+    slc_secded_encode #(
+      .DATA_BITS (64),
+      .CHECK_BITS(8)
+    ) u_capture_encode (
+      .data (capture_data[64*word+:64]),
+      .check(capture_check[8*word+:8])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      write_data <= capture_data;
+      write_check <= capture_check;
+    end else if (prepare_valid) begin
+      write_data <= merged_beat;
+      write_check <= merged_beat_check;
+    end
   end
 
 endmodule

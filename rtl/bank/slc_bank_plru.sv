@@ -16,6 +16,7 @@ module slc_bank_plru
   input  logic [WAYS-1:0]     candidate_ways,
   input  logic [WAYS-1:0]     valid_ways,
   output logic [WAYS-1:0]     victim_way,
+  output logic [WAYS-1:0]     victim_select,
   output logic                victim_found,
 
   // update, registered one cycle after the tag check
@@ -97,8 +98,11 @@ module slc_bank_plru
   assign invalid_candidates = candidate_ways & ~valid_ways;
   assign first_invalid = invalid_candidates & (~invalid_candidates + WAYS'(1));
 
+  // The victim is registered twice: one copy for the decisions in the
+  // control, one for the tag unit's selects of the victim's entry.
   always_ff @(posedge clk) begin
     victim_way <= (invalid_candidates != '0) ? first_invalid : tree_victim;
+    victim_select <= (invalid_candidates != '0) ? first_invalid : tree_victim;
     victim_found <= candidate_ways != '0;
   end
 

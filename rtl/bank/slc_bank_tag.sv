@@ -4,7 +4,8 @@
 // entries and their error flags. The hit way that forms the data address is
 // then the raw compare, or the corrected one where an entry had a correctable
 // error, chosen between registers. Every row change is a read-modify-write in
-// free slots, one at a time, so that a row is never written from a stale copy.
+// free slots, one at a time, so that a row is never written from a stale copy,
+// and the new row is registered before it is written.
 module slc_bank_tag
   import slc_pkg::*;
 (
@@ -28,6 +29,7 @@ module slc_bank_tag
 
   // lookup result, in the cycle after the tag check
   input  logic [WAYS-1:0]        victim_way,
+  input  logic [WAYS-1:0]        victim_select,
   output logic [WAYS-1:0]        hit_way,
   output logic                   hit_dirty,
   output logic                   victim_valid,
@@ -72,7 +74,8 @@ module slc_bank_tag
   typedef enum logic [1:0] {
     STEP_IDLE,
     STEP_READ,
-    STEP_HOLD
+    STEP_HOLD,
+    STEP_WRITE
   } step_t;
 
   step_t step;
@@ -104,16 +107,18 @@ module slc_bank_tag
   );
 
   // slot use: initialization, then the lookup's fixed slot, then the row update
-  // A row read leaves the row in the check registers until the next read.
-  // The hub issues at most every other cycle, so one of the two edges after
-  // the read is free for the write, and the registers still hold the row then.
+  // A row read leaves the row in the check registers until the next read,
+  // and the new row is registered in the cycle after it (hold). The write
+  // takes the next edge that no lookup reads at. A lookup that reads at the
+  // end of the read cycle replaces the check registers at the end of the
+  // hold cycle, so the scan result counts in the hold cycle only.
   logic row_write;
 
   assign rmw_accept = !init_active && !lookup_valid && (step == STEP_IDLE) && rmw_request;
-  // A scan that finds a dirty line ends without a write. One that finds
-  // none writes the swept row at once.
-  assign row_write = !init_active && !lookup_valid && (step == STEP_HOLD) && !(rmw_scan && scan_found);
-  assign rmw_complete = (step == STEP_HOLD) && ((rmw_scan && scan_found) || !lookup_valid);
+  // A scan that finds a dirty line ends in the hold cycle without a write.
+  // One that finds none writes the swept row.
+  assign row_write = !init_active && !lookup_valid && (step == STEP_WRITE);
+  assign rmw_complete = ((step == STEP_HOLD) && rmw_scan && scan_found) || row_write;
 
   always_comb begin
     sram_enable = 1'b1;
@@ -150,6 +155,7 @@ module slc_bank_tag
       case (step)
         STEP_IDLE: if (rmw_accept) step <= STEP_READ;
         STEP_READ: step <= STEP_HOLD;
+        STEP_HOLD: step <= rmw_complete ? STEP_IDLE : STEP_WRITE;
         default: if (rmw_complete) step <= STEP_IDLE;
       endcase
     end
@@ -184,7 +190,11 @@ module slc_bank_tag
   logic [WAYS-1:0]             check_raw_hit;
   logic [WAYS-1:0]             check_corrected_hit;
   logic [WAYS-1:0]             check_pending;
-  logic [WAYS-1:0]             forward_way [E];
+  logic                        check_uncorrectable_any;
+  logic [WAYS-1:0]             decision_valid;
+  logic [WAYS-1:0]             decision_dirty;
+  logic [E-1:0]                check_forward;
+  logic [WAYS-1:0]             read_uncorrectable;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_check
     logic [31:0]                 entry;
@@ -215,13 +225,16 @@ module slc_bank_tag
     end
 
     assign valid_ways[way] = pending_ways[way] || entry[ENTRY_VALID];
+    assign read_uncorrectable[way] = uncorrectable && !pending_ways[way];
 
     always_ff @(posedge clk) begin
       if (read_issued) begin
         check_data[way] <= corrected_data;
         check_bits[way] <= corrected_check;
+        decision_valid[way] <= corrected_data[ENTRY_VALID];
+        decision_dirty[way] <= corrected_data[ENTRY_DIRTY];
         check_correctable[way] <= correctable && !pending_ways[way];
-        check_uncorrectable[way] <= uncorrectable && !pending_ways[way];
+        check_uncorrectable[way] <= read_uncorrectable[way];
         check_pending[way] <= pending_ways[way];
         check_raw_hit[way] <= pending_ways[way] ? pending_hit
                               : (entry[ENTRY_VALID] && (entry[TAG_BITS-1:0] == read_tag));
@@ -230,14 +243,20 @@ module slc_bank_tag
     end
   end
 
+  // A pending hit makes its way's raw compare hit and masks its correction,
+  // so the hit way always holds that way and the job's pending hit alone
+  // tells a forward. The OR of the error flags is registered as well. Both
+  // keep the 16-way hit out of the data SRAM enables of the next cycle.
   always_ff @(posedge clk) begin
     if (read_issued) begin
-      for (int job = 0; job < E; job++)
-        forward_way[job] <= pending_hit_read[job] ? pending_way_read[job] : '0;
+      check_forward <= pending_hit_read;
+      check_uncorrectable_any <= |read_uncorrectable;
     end
   end
 
   // hit way and the entries the lookup needs
+  // The lookup decision in the control reads the valid and dirty bits from
+  // copies of their own, which leaves the originals beside the row update.
   always_comb begin
     hit_dirty = 1'b0;
     victim_valid = 1'b0;
@@ -247,10 +266,12 @@ module slc_bank_tag
     error_way = '0;
     for (int way = 0; way < WAYS; way++) begin
       hit_way[way] = check_correctable[way] ? check_corrected_hit[way] : check_raw_hit[way];
-      hit_dirty |= hit_way[way] && !check_pending[way] && check_data[way][ENTRY_DIRTY];
+      hit_dirty |= hit_way[way] && !check_pending[way] && decision_dirty[way];
       if (victim_way[way]) begin
-        victim_valid |= check_data[way][ENTRY_VALID];
-        victim_dirty |= check_data[way][ENTRY_DIRTY];
+        victim_valid |= decision_valid[way];
+        victim_dirty |= decision_dirty[way];
+      end
+      if (victim_select[way]) begin
         victim_tag |= check_data[way][TAG_BITS-1:0];
         victim_part |= check_data[way][ENTRY_PART_LSB+:PART_BITS];
       end
@@ -258,16 +279,29 @@ module slc_bank_tag
     for (int way = WAYS - 1; way >= 0; way--)
       if (check_uncorrectable[way])
         error_way = 4'(way);
-    for (int job = 0; job < E; job++)
-      forward_job[job] = (hit_way & forward_way[job]) != '0;
   end
 
   assign correctable_error = check_correctable != '0;
-  assign uncorrectable_error = check_uncorrectable != '0;
+  assign forward_job = check_forward;
+  assign uncorrectable_error = check_uncorrectable_any;
 
-  // new entry of an install
+  // row operation, decoded per way during the row read
+  // The control's registers reach all 16 ways, so the row update takes its
+  // own copies, one select per way, the install entry already encoded and
+  // the check bits of the new part, all loaded in the read cycle.
   logic [ENTRY_DATA_BITS-1:0]  install_data;
   logic [ENTRY_CHECK_BITS-1:0] install_check;
+  logic [ENTRY_CHECK_BITS-1:0] part_check;
+  logic [ENTRY_DATA_BITS-1:0]  update_install_data;
+  logic [ENTRY_CHECK_BITS-1:0] update_install_check;
+  logic [ENTRY_CHECK_BITS-1:0] update_part_check;
+  logic [PART_BITS-1:0]        update_part;
+  logic [WAYS-1:0]             update_install;
+  logic [WAYS-1:0]             update_mark;
+  logic [WAYS-1:0]             update_sweep;
+  logic [WAYS-1:0]             update_sweep_clear;
+  logic [WAYS-1:0]             update_load;
+  logic [WAYS-1:0]             update_scan_ways;
 
   assign install_data = {rmw_part, rmw_dirty, 1'b1, rmw_tag};
 
@@ -279,52 +313,110 @@ module slc_bank_tag
     .check(install_check)
   );
 
-  // row write data: corrected entries, uncorrectable ones cleared, and the
-  // operation's change; part and dirty changes update the check bits through
-  // the code's linearity. Initialization writes invalid entries, all zero,
-  // whose check bits are zero too.
+  slc_secded_encode #(
+    .DATA_BITS (ENTRY_DATA_BITS),
+    .CHECK_BITS(ENTRY_CHECK_BITS)
+  ) u_part_encode (
+    .data ({rmw_part, 20'b0}),
+    .check(part_check)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_READ) begin
+      update_install_data <= install_data;
+      update_install_check <= install_check;
+      update_part_check <= part_check;
+      update_part <= rmw_part;
+      update_scan_ways <= rmw_scan_ways;
+      for (int way = 0; way < WAYS; way++) begin
+        update_install[way] <= rmw_install && (rmw_way == 4'(way));
+        update_mark[way] <= rmw_mark_dirty && (rmw_way == 4'(way));
+        update_sweep[way] <= rmw_sweep && rmw_ways[way];
+        update_sweep_clear[way] <= rmw_sweep && rmw_ways[way] && !rmw_retag;
+      end
+    end
+  end
+
+  // the hold cycle, one copy per way for the load of the new row
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      update_load <= '0;
+    else
+      update_load <= {WAYS{step == STEP_READ}};
+  end
+
+  // new row: corrected entries, uncorrectable ones cleared, and the
+  // operation's change. Part and dirty changes update the check bits through
+  // the code's linearity, so a sweep takes out the old flags' share of the
+  // check bits and adds the new part's.
+  logic [ENTRY_CHECK_BITS-1:0] dirty_check;
+  logic [511:0]                new_row;
+
+  slc_secded_encode #(
+    .DATA_BITS (ENTRY_DATA_BITS),
+    .CHECK_BITS(ENTRY_CHECK_BITS)
+  ) u_dirty_encode (
+    .data (ENTRY_DATA_BITS'(1) << ENTRY_DIRTY),
+    .check(dirty_check)
+  );
+
   for (genvar way = 0; way < WAYS; way++) begin : g_write
     logic [ENTRY_DATA_BITS-1:0]  base;
     logic [ENTRY_DATA_BITS-1:0]  changed;
+    logic [ENTRY_CHECK_BITS-1:0] flags_check;
     logic [ENTRY_CHECK_BITS-1:0] delta_check;
-    logic                        selected;
-    logic                        swept;
     logic                        clear;
-    logic                        install;
 
     assign base = check_data[way];
-    assign selected = rmw_way == 4'(way);
-    assign swept = rmw_sweep && rmw_ways[way];
-    assign install = rmw_install && selected;
-    assign clear = check_uncorrectable[way] || (swept && (!rmw_retag || !base[ENTRY_VALID]));
+    assign clear = check_uncorrectable[way] || update_sweep_clear[way]
+                   || (update_sweep[way] && !base[ENTRY_VALID]);
 
     always_comb begin
       changed = base;
-      if (rmw_mark_dirty && selected)
+      if (update_mark[way])
         changed[ENTRY_DIRTY] = 1'b1;
-      if (swept) begin
+      if (update_sweep[way]) begin
         changed[ENTRY_DIRTY] = 1'b0;
-        changed[ENTRY_PART_LSB+:PART_BITS] = rmw_part;
+        changed[ENTRY_PART_LSB+:PART_BITS] = update_part;
       end
     end
 
     slc_secded_encode #(
       .DATA_BITS (ENTRY_DATA_BITS),
       .CHECK_BITS(ENTRY_CHECK_BITS)
-    ) u_delta_encode (
-      .data ({base[23:19] ^ changed[23:19], 19'b0}),
-      .check(delta_check)
+    ) u_flags_encode (
+      .data ({base[23:19], 19'b0}),
+      .check(flags_check)
     );
 
     always_comb begin
-      if (init_active)
-        sram_write_data[32*way+:32] = '0;
-      else if (install)
-        sram_write_data[32*way+:32] = {2'b00, install_check, install_data};
+      delta_check = '0;
+      if (update_mark[way] && !base[ENTRY_DIRTY])
+        delta_check = dirty_check;
+      if (update_sweep[way])
+        delta_check = flags_check ^ update_part_check;
+    end
+
+    always_comb begin
+      if (update_install[way])
+        new_row[32*way+:32] = {2'b00, update_install_check, update_install_data};
       else if (clear)
-        sram_write_data[32*way+:32] = '0;
+        new_row[32*way+:32] = '0;
       else
-        sram_write_data[32*way+:32] = {2'b00, check_bits[way] ^ delta_check, changed};
+        new_row[32*way+:32] = {2'b00, check_bits[way] ^ delta_check, changed};
+    end
+  end
+
+  // The new row is registered in the hold cycle and drives the SRAMs' write
+  // data pins directly. The register is cleared by reset and not loaded
+  // during initialization, which writes invalid entries, all zero, whose
+  // check bits are zero too.
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (!reset_n)
+        sram_write_data[32*way+:32] <= '0;
+      else if (update_load[way])
+        sram_write_data[32*way+:32] <= new_row[32*way+:32];
     end
   end
 
@@ -332,16 +424,15 @@ module slc_bank_tag
   logic [WAYS-1:0] scan_candidates;
 
   always_comb begin
-    scan_found = 1'b0;
     scan_way = '0;
     scan_tag = '0;
     scan_part = '0;
     for (int way = 0; way < WAYS; way++)
-      scan_candidates[way] = rmw_scan_ways[way] && !check_uncorrectable[way]
+      scan_candidates[way] = update_scan_ways[way] && !check_uncorrectable[way]
                              && check_data[way][ENTRY_VALID] && check_data[way][ENTRY_DIRTY];
+    scan_found = (step == STEP_HOLD) && (scan_candidates != '0);
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (scan_candidates[way]) begin
-        scan_found = 1'b1;
         scan_way = 4'(way);
         scan_tag = check_data[way][TAG_BITS-1:0];
         scan_part = check_data[way][ENTRY_PART_LSB+:PART_BITS];
