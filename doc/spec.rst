@@ -503,8 +503,8 @@ scan-inserted netlist's counts.
 Floorplan
 ---------
 
-The slice is a strip about 1,740 by 348 um (5:1) between the NoC's router
-column (north) and the memory controller (south). The hub is a column 100 um
+The slice is a strip about 1,740 by 359 um (4.8:1) between the NoC's router
+column (north) and the memory controller (south). The hub is a column 96 um
 wide at the center. The banks stand in two rows of four, west and east of the
 hub, with a spine channel 48 um wide between the rows. The two banks of a row
 on one side are separated by a plain channel of 12 um.
@@ -512,23 +512,25 @@ on one side are separated by a plain channel of 12 um.
 ====================================================== ==============
 dimension                                              um
 ====================================================== ==============
-bank (outline, R0)                                     400 x 150
-width, 8 + 400 + 12 + 400 + 100 + 400 + 12 + 400 + 8   1,740
-height, 150 + 48 + 150                                 348
-hub column                                             x 820 to 920
-west junction (between columns)                        x 414, y 174
-east junction                                          x 1,326, y 174
+bank (outline, R0)                                     400.9 x 155.5
+width, 8 + 401 + 12 + 401 + 96 + 401 + 12 + 401 + 8   1,740
+height, 155.5 + 48 + 155.5                             359
+hub column                                             x 822 to 918
+west junction (between columns)                        x 415, y 179.5
+east junction                                          x 1,325, y 179.5
 ====================================================== ==============
 
 Bank size. The bank's macros take 28,393 um2: sixteen data macros of 16.72 by
 84 um (22,472 um2), two tag macros of 33.25 by 46.8 um (3,112 um2) and eight
 check macros of 8.36 by 42 um (2,809 um2). Its cells take about 4,200 um2 at
 two fill and evict entries (6,000 scan flops at about 0.36 um2 and 20,000
-other cells at about 0.1 um2). Together that is 54% of 400 by 150 um. The
+other cells at about 0.1 um2), and the first placed bank had 4,285 um2.
+Together that is 54% of 400.9 by 155.5 um. The
 sixteen data macros in one row need 16 x 16.72 = 268 um plus eight pair
 channels of 10 um and seven gaps of about 5.6 um, which sets the width at 400
-um. The height is the 84 um of the data row plus a band of about 64 um for
-the tag macros and the logic. At four entries the cells grow to about 5,200
+um. The plan's height of 150 um would have needed 416 um of width at 54%,
+so the height is 576 rows (155.5 um): the 84 um of the data row plus a band
+of about 70 um for the tag macros and the logic. At four entries the cells grow to about 5,200
 um2 and the bank to 56% in the same outline.
 
 Bank floorplan. Positions here are in the bank's frame (R0), with the pins at
@@ -550,14 +552,14 @@ stage, each starting within 6 um of the junction in x and 24 um in y.
 ========== ====== ====== ====== ============= ================= ==============
 bank       side   column row    orientation   lower left (um)   pin corner
 ========== ====== ====== ====== ============= ================= ==============
-u_bank0    west   inner  north  MY            420, 198          420, 198
-u_bank1    west   inner  south  R180          420, 0            420, 150
-u_bank2    west   outer  north  R0            8, 198            408, 198
-u_bank3    west   outer  south  MX            8, 0              408, 150
-u_bank4    east   inner  north  R0            920, 198          1,320, 198
-u_bank5    east   inner  south  MX            920, 0            1,320, 150
-u_bank6    east   outer  north  MY            1,332, 198        1,332, 198
-u_bank7    east   outer  south  R180          1,332, 0          1,332, 150
+u_bank0    west   inner  north  MY            421, 204          421, 204
+u_bank1    west   inner  south  R180          421, 0            421, 155.5
+u_bank2    west   outer  north  R0            8, 204            409, 204
+u_bank3    west   outer  south  MX            8, 0              409, 155.5
+u_bank4    east   inner  north  R0            919, 204          1,320, 204
+u_bank5    east   inner  south  MX            919, 0            1,320, 155.5
+u_bank6    east   outer  north  MY            1,332, 204        1,332, 204
+u_bank7    east   outer  south  R180          1,332, 0          1,332, 155.5
 ========== ====== ====== ====== ============= ================= ==============
 
 Nets through the channel. Between the hub and the spine stage, each side's

@@ -18,10 +18,10 @@ set SLVT_SHARE_MAX 32
 set SYNTH_DONT_USE_CELLS {SDFH*}
 
 # floorplan
-# The die height is 556 rows of 0.27 um. Widths are rounded up to 1.728 um, where the site
-# (0.054) and the M4, M5 and M6 track pitches (0.048, 0.064) meet, so that mirrored copies of
-# the bank stay on the top level's grids.
-set DIE_HEIGHT 150.12
+# The die height is 576 rows of 0.27 um, so that the bank holds 54% within about 400 um of
+# width. Widths are rounded up to 1.728 um, where the site (0.054) and the M4, M5 and M6 track
+# pitches (0.048, 0.064) meet, so that mirrored copies of the bank stay on the top level's grids.
+set DIE_HEIGHT 155.52
 set DIE_WIDTH_STEP 1.728
 set CORE_MARGIN 1.08
 

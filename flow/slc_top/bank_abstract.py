@@ -11,8 +11,8 @@ from pathlib import Path
 
 # outline, a multiple of the site (0.054) and of the M5 pitch (0.048) across,
 # so that mirrored copies keep their pins on the top's tracks
-WIDTH = 400.032
-HEIGHT = 149.85
+WIDTH = 400.896
+HEIGHT = 155.52
 
 # signal pins on M5 along the south edge, on the M5 track grid (offset 0.012, pitch 0.048)
 PIN_LAYER = "M5"
