@@ -513,7 +513,7 @@ on one side are separated by a plain channel of 12 um.
 dimension                                              um
 ====================================================== ==============
 bank (outline, R0)                                     400.9 x 155.5
-width, 8 + 401 + 12 + 401 + 96 + 401 + 12 + 401 + 8  1,740
+width, 8 + 4 x 401 + 2 x 12 + 96 + 8                   1,740
 height, 155.5 + 48 + 155.5                             359
 hub column                                             x 822 to 918
 west junction (between columns)                        x 415, y 179.5
