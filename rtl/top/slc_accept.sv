@@ -1,11 +1,10 @@
 // Accept stage and hazard table
 //
 // Every request takes a table entry when we first see it. Each cycle one registered
-// candidate (the new request at the queue head, a waiting entry whose blocker has
-// gone, or a walk step) is checked against the older entries, the walkers' sets, the
-// bank credits and the R slot schedule, and it either issues at the next edge or
-// waits in its entry. Entries stay until their response has left the slice, so the
-// table also keeps the per-ID response order and steers the R and B outputs.
+// candidate (a new request, a waiting entry whose blocker has gone, or a walk step) is
+// checked against older entries, the walkers' sets, bank credits and the R slot
+// schedule, and it either issues at the next edge or waits in its entry. Entries stay
+// until their response has left, so the table also keeps the per-ID response order.
 module slc_accept
   import slc_pkg::*;
 #(
@@ -14,6 +13,7 @@ module slc_accept
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   run,
+  input  logic                   scan_en,
 
   // request queue head
   input  logic                   new_valid,
@@ -427,20 +427,25 @@ module slc_accept
   logic [WINDOW:1]         rs_mem;
   logic [WINDOW:1]         rs_mem_side;
   logic [WINDOW:1]         rs_drain;
+  logic [WINDOW:1]         rs_drain_first;
+  logic [WINDOW:1]         rs_drain_error;
+  logic [WINDOW:1]         rs_drain_fallback;
+  logic [LINE_BITS-1:0]    rs_drain_line [WINDOW+1];
   logic [WINDOW:1]         in_write [2];
   logic [WINDOW:1]         side_out [2];
 
   logic read_slots_free;
   logic config_slot_free;
+  logic [WINDOW+1:1] memory_claim_slots;
   logic inbound_free;
 
   always_comb begin
-    read_slots_free = !rs_arrive[SLOT_READ_FIRST] && !rs_mem[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST];
+    read_slots_free = !rs_arrive[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST] && !memory_claim_slots[SLOT_READ_FIRST];
     if (c_two_beats) begin
-      read_slots_free = read_slots_free && !rs_arrive[SLOT_READ_FIRST+1] && !rs_mem[SLOT_READ_FIRST+1]
-                        && !rs_drain[SLOT_READ_FIRST+1];
+      read_slots_free = read_slots_free && !rs_arrive[SLOT_READ_FIRST+1] && !rs_drain[SLOT_READ_FIRST+1]
+                        && !memory_claim_slots[SLOT_READ_FIRST+1];
     end
-    config_slot_free = !rs_arrive[SLOT_CONFIG] && !rs_mem[SLOT_CONFIG] && !rs_drain[SLOT_CONFIG];
+    config_slot_free = !rs_arrive[SLOT_CONFIG] && !rs_drain[SLOT_CONFIG];
     inbound_free = !in_write[c_side][SLOT_WRITE_FIRST] && !in_write[c_side][SLOT_WRITE_FIRST+1];
     if (rs_mem[SLOT_WRITE_FIRST] && rs_mem_side[SLOT_WRITE_FIRST] == c_side) begin
       inbound_free = 1'b0;
@@ -677,7 +682,9 @@ module slc_accept
   logic [1:0]            lock_resp_q;
 
   // memory beats: the fill map is read as a beat enters the R queue, and the
-  // result waits in a copy of that queue, so the head's decision starts from registers
+  // result waits in a copy of that queue, so the head's decision starts from registers.
+  // A memory beat goes to its line at once unless a hit beat falls into the R buffer
+  // in the same cycle, and claims a later edge only when write data holds its side.
   logic [INDEX_BITS-1:0] fm_entry [BANKS][FILLS];
   logic                  fm_wait [BANKS][FILLS];
   logic                  fm_first [BANKS][FILLS];
@@ -753,8 +760,8 @@ module slc_accept
     mem_count = mq_count[mq_head];
     mem_wanted = mq_wanted[mq_head];
     mem_line = mq_line[mq_head];
-    mem_go = mem_valid && !in_write[mem_side][1] && (!mem_wanted || !rs_arrive[1]);
-    mem_claim = mem_valid && !mem_go && !(|rs_mem);
+    mem_go = mem_valid && !in_write[mem_side][1] && !(mem_wanted && arrive_to_buffer);
+    mem_claim = mem_valid && in_write[mem_side][1] && !(|rs_mem);
   end
 
   assign mem_pop = mem_go;
@@ -824,13 +831,69 @@ module slc_accept
   logic                  lock_continue;
   logic                  buffer_claim;
 
+  // Responses waiting in the R buffer leave in slots that no hit has reserved. A
+  // memory response claims the earliest free pair of slots in the cycle its fill's
+  // last beat goes (the accept stage keeps off those slots in that cycle, so memory
+  // data wins), and any other response starts at once when the output register is
+  // free or claims a later pair, so neither hits nor memory data can starve.
+  logic                  claim_line_start;
+  logic                  claim_error_start;
+  logic [LINE_BITS-1:0]  claim_line;
+  logic                  claim_pred_ok;
+  logic                  fallback_pending_q;
+  logic                  buffer_ready;
+  logic                  drain_two;
+  logic                  drain_ok;
+  logic                  memory_claim;
+  logic                  memory_head_claimed_q;
+  logic [WINDOW+1:1]     fallback_slots;
+
+  assign drain_two = line_two_beats[drain_line_q];
+  assign drain_ok = drain_valid_q && line_valid[drain_line_q] && line_done[drain_line_q] && !line_started[drain_line_q]
+                    && !line_pred_valid[drain_line_q];
+  assign claim_line = rs_drain_line[1];
+  assign claim_pred_ok = !line_pred_valid[claim_line] || (pred_leaving && out_entry_q == line_pred[claim_line]);
+
+  // the earliest free pair, or the one slot of a single beat
+  function automatic logic [WINDOW+1:1] earliest_slots(input logic [WINDOW:1] taken, input logic two, input int last);
+    logic [WINDOW+1:1] slots;
+    logic found;
+    slots = '0;
+    found = 1'b0;
+    for (int k = 2; k <= last; k++) begin
+      if (!found && !taken[k] && (!two || !taken[k+1])) begin
+        found = 1'b1;
+        slots[k] = 1'b1;
+        slots[k+1] = two;
+      end
+    end
+    if (!found) begin
+      slots[SLOT_CLAIM] = 1'b1;
+      slots[SLOT_CLAIM+1] = two;
+    end
+    return slots;
+  endfunction
+
+  always_comb begin
+    memory_claim = mem_valid && mem_last && mem_waits && !memory_head_claimed_q;
+    memory_claim_slots = '0;
+    if (memory_claim) begin
+      memory_claim_slots = earliest_slots(rs_arrive | rs_drain, line_two_beats[mem_line], SLOT_READ_FIRST + 1);
+    end
+    fallback_slots = earliest_slots(rs_arrive | rs_drain, drain_ok && drain_two, SLOT_READ_FIRST - 2);
+  end
+
   always_comb begin
     lock_continue = lock_valid_q && out_free && (lock_kind_q == LOCK_ERROR || (lock_kind_q == LOCK_DRAIN
                     && (lock_half_q ? line_in_second[lock_line_q] : line_in_first[lock_line_q])));
-    drain_start = drain_valid_q && !lock_valid_q && out_free && !arrive_direct && line_valid[drain_line_q]
-                  && !line_pred_valid[drain_line_q];
-    err_start = err_valid_q && !lock_valid_q && out_free && !arrive_direct && !drain_start;
-    buffer_claim = (drain_valid_q || err_valid_q) && !drain_start && !err_start && !lock_valid_q && !(|rs_drain);
+    buffer_ready = !lock_valid_q && out_free && !arrive_direct;
+    claim_line_start = rs_drain[1] && rs_drain_first[1] && !rs_drain_error[1] && buffer_ready && line_valid[claim_line]
+                       && line_done[claim_line] && !line_started[claim_line] && claim_pred_ok;
+    claim_error_start = rs_drain[1] && rs_drain_error[1] && err_valid_q && buffer_ready;
+    drain_start = drain_ok && buffer_ready && !rs_drain[1] && (!drain_two || (!rs_arrive[2] && !rs_drain[2]));
+    err_start = err_valid_q && buffer_ready && !rs_drain[1] && !drain_start && !fallback_pending_q;
+    buffer_claim = !memory_claim && !fallback_pending_q && !lock_valid_q && !drain_start && !err_start
+                   && (drain_ok || err_valid_q);
   end
 
   // junction and output register controls
@@ -845,14 +908,20 @@ module slc_accept
       end else begin
         junction_select[{1'b0, rs_side[1]}] = 1'b1;
       end
-      junction_write = arrive_to_buffer;
-    end else if (mem_go && mem_wanted) begin
+    end
+    if (mem_go && mem_wanted) begin
       junction_select[2] = 1'b1;
       junction_write = 1'b1;
       junction_line = mem_line;
       junction_half = mem_count;
+    end else if (arrive_to_buffer) begin
+      junction_write = 1'b1;
     end
   end
+
+  logic [LINE_BITS-1:0]  start_line;
+
+  assign start_line = claim_line_start ? claim_line : drain_line_q;
 
   logic [INDEX_BITS-1:0] out_entry_next;
   logic                  out_last_next;
@@ -888,16 +957,16 @@ module slc_accept
         out_resp = lock_half_q ? line_resp_second[lock_line_q] : line_resp_first[lock_line_q];
         out_last_next = lock_half_q || !line_two_beats[lock_line_q];
       end
-    end else if (drain_start) begin
+    end else if (claim_line_start || drain_start) begin
       out_load = 1'b1;
       out_select[1] = 1'b1;
-      out_line = drain_line_q;
+      out_line = start_line;
       out_half = 1'b0;
-      out_resp = line_resp_first[drain_line_q];
-      out_last_next = !line_two_beats[drain_line_q];
-      out_entry_next = line_entry[drain_line_q];
-      out_line_next = drain_line_q;
-    end else if (err_start) begin
+      out_resp = line_resp_first[start_line];
+      out_last_next = !line_two_beats[start_line];
+      out_entry_next = line_entry[start_line];
+      out_line_next = start_line;
+    end else if (claim_error_start || err_start) begin
       out_load = 1'b1;
       out_resp = err_resp_q;
       out_last_next = err_len_q == 8'd0;
@@ -909,8 +978,8 @@ module slc_accept
       out_id = line_id[arrive_line];
     end else if (lock_continue) begin
       out_id = lock_id_q;
-    end else if (drain_start) begin
-      out_id = line_id[drain_line_q];
+    end else if (claim_line_start || drain_start) begin
+      out_id = line_id[start_line];
     end else begin
       out_id = err_id_q;
     end
@@ -1049,7 +1118,7 @@ module slc_accept
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (err_request),
-    .advance    (err_start),
+    .advance    (err_start || claim_error_start),
     .grant_valid(err_grant_valid),
     .grant      (err_grant),
     .grant_index(err_grant_index)
@@ -1076,7 +1145,7 @@ module slc_accept
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (drain_request),
-    .advance    (drain_start),
+    .advance    (drain_start || claim_line_start),
     .grant_valid(drain_grant_valid),
     .grant      (drain_grant),
     .grant_index(drain_grant_index)
@@ -1425,32 +1494,77 @@ module slc_accept
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (alloc_now[i]) begin
-        ent_write[i] <= new_write;
-        ent_config[i] <= new_config;
-        ent_error[i] <= new_error;
-        ent_id[i] <= new_id;
-        ent_bank[i] <= new_bank;
-        ent_set[i] <= new_set;
-        ent_tag[i] <= new_tag;
-        ent_part[i] <= new_part;
-        if (new_error) begin
-          ent_tag[i] <= TAG_BITS'(new_len);
-        end
-        if (execute_config_write) begin
-          ent_tag[i] <= TAG_BITS'(command_code);
-          ent_part[i] <= command_p;
-          ent_set[i] <= SET_BITS'(command_q);
-        end
-        ent_first_beat[i] <= new_first_beat;
-        ent_two_beats[i] <= new_two_beats;
-        ent_wseq[i] <= new_wseq;
-        ent_id_pred[i] <= c_id_pred;
-        ent_set_pred[i] <= c_set_pred;
-      end
+  // the request's own fields, written once as the entry is taken
+  logic [TAG_BITS-1:0]  alloc_tag;
+  logic [PART_BITS-1:0] alloc_part;
+  logic [SET_BITS-1:0]  alloc_set;
+
+  always_comb begin
+    alloc_tag = new_tag;
+    alloc_part = new_part;
+    alloc_set = new_set;
+    if (new_error) begin
+      alloc_tag = TAG_BITS'(new_len);
     end
+    if (execute_config_write) begin
+      alloc_tag = TAG_BITS'(command_code);
+      alloc_part = command_p;
+      alloc_set = SET_BITS'(command_q);
+    end
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic                  entry_clock;
+    logic                  write;
+    logic                  config_op;
+    logic                  error;
+    logic [ID_BITS-1:0]    id;
+    logic [2:0]            bank;
+    logic [SET_BITS-1:0]   set;
+    logic [TAG_BITS-1:0]   tag;
+    logic [PART_BITS-1:0]  part;
+    logic                  first_beat;
+    logic                  two_beats;
+    logic [3:0]            wseq;
+    logic [INDEX_BITS-1:0] id_pred;
+    logic [INDEX_BITS-1:0] set_pred;
+
+    slc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (alloc_now[i]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      write <= new_write;
+      config_op <= new_config;
+      error <= new_error;
+      id <= new_id;
+      bank <= new_bank;
+      set <= alloc_set;
+      tag <= alloc_tag;
+      part <= alloc_part;
+      first_beat <= new_first_beat;
+      two_beats <= new_two_beats;
+      wseq <= new_wseq;
+      id_pred <= c_id_pred;
+      set_pred <= c_set_pred;
+    end
+
+    assign ent_write[i] = write;
+    assign ent_config[i] = config_op;
+    assign ent_error[i] = error;
+    assign ent_id[i] = id;
+    assign ent_bank[i] = bank;
+    assign ent_set[i] = set;
+    assign ent_tag[i] = tag;
+    assign ent_part[i] = part;
+    assign ent_first_beat[i] = first_beat;
+    assign ent_two_beats[i] = two_beats;
+    assign ent_wseq[i] = wseq;
+    assign ent_id_pred[i] = id_pred;
+    assign ent_set_pred[i] = set_pred;
   end
 
   // free entry and free R buffer line for the next allocation
@@ -1541,7 +1655,7 @@ module slc_accept
         if (out_load && out_select[0] && arrive_line == LINE_BITS'(l) && !rs_second[1]) begin
           line_started[l] <= 1'b1;
         end
-        if (drain_start && drain_onehot_q[l]) begin
+        if ((drain_start && drain_onehot_q[l]) || (claim_line_start && claim_line == LINE_BITS'(l))) begin
           line_started[l] <= 1'b1;
         end
         if (line_alloc && free_line_q == LINE_BITS'(l)) begin
@@ -1571,6 +1685,8 @@ module slc_accept
       out_line_q <= '0;
       drain_valid_q <= 1'b0;
       err_valid_q <= 1'b0;
+      fallback_pending_q <= 1'b0;
+      memory_head_claimed_q <= 1'b0;
       b_entry_q <= '0;
     end else begin
       if (out_load) begin
@@ -1609,14 +1725,14 @@ module slc_accept
         end else begin
           lock_half_q <= 1'b1;
         end
-      end else if (drain_start && line_two_beats[drain_line_q]) begin
+      end else if ((claim_line_start || drain_start) && line_two_beats[start_line]) begin
         lock_valid_q <= 1'b1;
         lock_kind_q <= LOCK_DRAIN;
-        lock_entry_q <= line_entry[drain_line_q];
-        lock_id_q <= line_id[drain_line_q];
-        lock_line_q <= drain_line_q;
+        lock_entry_q <= line_entry[start_line];
+        lock_id_q <= line_id[start_line];
+        lock_line_q <= start_line;
         lock_half_q <= 1'b1;
-      end else if (err_start && err_len_q != 8'd0) begin
+      end else if ((claim_error_start || err_start) && err_len_q != 8'd0) begin
         lock_valid_q <= 1'b1;
         lock_kind_q <= LOCK_ERROR;
         lock_entry_q <= err_index_q;
@@ -1625,20 +1741,35 @@ module slc_accept
         lock_resp_q <= err_resp_q;
       end
 
-      drain_valid_q <= drain_grant_valid;
-      drain_line_q <= drain_grant_index;
-      drain_onehot_q <= drain_grant;
-      err_valid_q <= err_grant_valid;
-      err_index_q <= err_grant_index;
+      // a fallback claim holds its candidate until the claimed slot
+      if (!fallback_pending_q) begin
+        drain_valid_q <= drain_grant_valid;
+        drain_line_q <= drain_grant_index;
+        drain_onehot_q <= drain_grant;
+        err_valid_q <= err_grant_valid;
+        err_index_q <= err_grant_index;
+      end
+      if (buffer_claim) begin
+        fallback_pending_q <= 1'b1;
+      end else if (rs_drain[1] && rs_drain_fallback[1]) begin
+        fallback_pending_q <= 1'b0;
+      end
+      if (mem_pop) begin
+        memory_head_claimed_q <= 1'b0;
+      end else if (memory_claim) begin
+        memory_head_claimed_q <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    err_id_q <= '0;
-    err_resp_q <= '0;
-    err_len_q <= '0;
+    if (!fallback_pending_q) begin
+      err_id_q <= '0;
+      err_resp_q <= '0;
+      err_len_q <= '0;
+    end
     for (int i = 0; i < N; i++) begin
-      if (err_grant[i]) begin
+      if (err_grant[i] && !fallback_pending_q) begin
         err_id_q <= ent_id[i];
         err_resp_q <= ent_resp[i];
         err_len_q <= ent_tag[i][7:0];
@@ -1680,9 +1811,10 @@ module slc_accept
     if (mem_claim) begin
       set_mem[SLOT_CLAIM] = 1'b1;
     end
-    if (buffer_claim) begin
-      set_drain[SLOT_CLAIM] = 1'b1;
-      set_drain[SLOT_CLAIM+1] = 1'b1;
+    if (memory_claim) begin
+      set_drain = memory_claim_slots;
+    end else if (buffer_claim) begin
+      set_drain = fallback_slots;
     end
   end
 
@@ -1704,6 +1836,26 @@ module slc_accept
           in_write[s][k] <= set_in_write[s][k+1] || (k < WINDOW && in_write[s][k+1]);
           side_out[s][k] <= set_side_out[s][k+1] || (k < WINDOW && side_out[s][k+1]);
         end
+      end
+    end
+  end
+
+  // what a claimed slot starts: a line of the R buffer, or an error response
+  logic [WINDOW+1:1] set_first;
+
+  assign set_first = set_drain & ~{set_drain[WINDOW:1], 1'b0};
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < WINDOW; k++) begin
+      rs_drain_first[k] <= rs_drain_first[k+1];
+      rs_drain_error[k] <= rs_drain_error[k+1];
+      rs_drain_fallback[k] <= rs_drain_fallback[k+1];
+      rs_drain_line[k] <= rs_drain_line[k+1];
+      if (set_drain[k+1]) begin
+        rs_drain_first[k] <= set_first[k+1];
+        rs_drain_error[k] <= !memory_claim && !drain_ok;
+        rs_drain_fallback[k] <= !memory_claim;
+        rs_drain_line[k] <= memory_claim ? mem_line : drain_line_q;
       end
     end
   end

@@ -1,10 +1,11 @@
 // Downstream port: AXI4 master towards the memory controller
 //
-// Each bank's line reads and line writes wait in small queues of their own, and
-// the oldest request of the highest partition priority goes out next. A line
-// write is issued together with a grant of two outbound slots to its bank, so the
-// W beats come back from the spine in AW order into a four-beat W queue. Read
-// data waits in a two-beat queue until the accept stage sends it on.
+// Each bank's line reads and line writes wait in small queues of their own, and the
+// head request of the highest partition priority goes out next, banks of equal
+// priority in turn. A line write is issued together with a grant of two outbound
+// slots to its bank, so the W beats come back from the spine in AW order into a
+// four-beat W queue. Read data waits in a two-beat queue until the accept stage
+// sends it on.
 module slc_downstream
   import slc_pkg::*;
 (

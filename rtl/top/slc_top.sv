@@ -398,6 +398,7 @@ module slc_top
     .clk               (clk),
     .rst_n             (hub_rst_n),
     .run               (run),
+    .scan_en           (scan_en),
     .new_valid         (new_valid),
     .new_valid_next    (new_valid_next),
     .new_write         (new_write),

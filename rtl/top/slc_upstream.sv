@@ -518,30 +518,36 @@ module slc_upstream
     logic [1:0]             resp;
     logic [DATA_BITS-1:0]   data;
     logic [STRB_BITS-1:0]   strb;
+    logic                   take_fill;
+    logic [3:0]             take_slot;
+    logic [DATA_BITS-1:0]   data_next;
+    logic [STRB_BITS-1:0]   strb_next;
+
+    // one-hot choice of the beat for this side
+    always_comb begin
+      take_fill = fill_send && fill_side == 1'(s);
+      take_slot = '0;
+      if (stage1_valid && wsend_side == 1'(s)) begin
+        take_slot[stage1_slot] = 1'b1;
+      end
+      if (stage2_valid_q && stage2_side_q == 1'(s)) begin
+        take_slot[stage2_slot_q] = 1'b1;
+      end
+      data_next = {DATA_BITS{take_fill}} & fill_data;
+      strb_next = {STRB_BITS{take_fill}};
+      for (int j = 0; j < 4; j++) begin
+        data_next = data_next | ({DATA_BITS{take_slot[j]}} & wbuf_data[j]);
+        strb_next = strb_next | ({STRB_BITS{take_slot[j]}} & wbuf_strb[j]);
+      end
+    end
 
     always_ff @(posedge inbound_clock[s]) begin
-      if (fill_send && fill_side == 1'(s)) begin
-        fill <= 1'b1;
-        buffer <= fill_buffer;
-        beat <= fill_beat;
-        resp <= fill_resp;
-        data <= fill_data;
-        strb <= '1;
-      end else if (stage2_valid_q && stage2_side_q == 1'(s)) begin
-        fill <= 1'b0;
-        buffer <= '0;
-        beat <= 1'b1;
-        resp <= RESP_OKAY;
-        data <= wbuf_data[stage2_slot_q];
-        strb <= wbuf_strb[stage2_slot_q];
-      end else begin
-        fill <= 1'b0;
-        buffer <= '0;
-        beat <= 1'b0;
-        resp <= RESP_OKAY;
-        data <= wbuf_data[stage1_slot];
-        strb <= wbuf_strb[stage1_slot];
-      end
+      fill <= take_fill;
+      buffer <= take_fill ? fill_buffer : '0;
+      beat <= take_fill ? fill_beat : (stage2_valid_q && stage2_side_q == 1'(s));
+      resp <= take_fill ? fill_resp : RESP_OKAY;
+      data <= data_next;
+      strb <= strb_next;
     end
 
     assign din_fill[s] = fill;
@@ -556,7 +562,10 @@ module slc_upstream
   // R junction and R buffer
   // ------------------------------------------------------------------
 
+  // the arriving beat, and the beat written into the R buffer, which is memory data
+  // when a memory beat goes in the same cycle as a hit beat goes straight out
   logic [DATA_BITS-1:0] junction_data;
+  logic [DATA_BITS-1:0] buffer_data;
 
   always_comb begin
     junction_data = '0;
@@ -566,12 +575,10 @@ module slc_upstream
     if (junction_select[1]) begin
       junction_data = junction_data | side_dout_data[1];
     end
-    if (junction_select[2]) begin
-      junction_data = junction_data | fill_data;
-    end
     if (junction_select[3]) begin
       junction_data = junction_data | DATA_BITS'(register_data);
     end
+    buffer_data = junction_select[2] ? fill_data : junction_data;
   end
 
   logic [DATA_BITS-1:0] rbuf_data [LINES][2];
@@ -589,7 +596,7 @@ module slc_upstream
       logic [DATA_BITS-1:0] data;
 
       always_ff @(posedge rbuf_clock[l][h]) begin
-        data <= junction_data;
+        data <= buffer_data;
       end
 
       assign rbuf_data[l][h] = data;
