@@ -234,8 +234,8 @@ bits     field
 ========== ============================================= ======================================== ===================================
 command    legal when                                    at acceptance                            at handoff (B response)
 ========== ============================================= ======================================== ===================================
-activate   p INACTIVE, M nonzero, every way of M free    p ACTIVATING, pending mask M, priority   p ACTIVE with mask M
-                                                         set, walk queued
+activate   p INACTIVE and not walking, M nonzero, every  p ACTIVATING, pending mask M, priority   p ACTIVE with mask M
+           way of M free                                 set, walk queued
 deactivate p ACTIVE and not walking                      p DRAINING, mask moves to pending,       p INACTIVE, mask and pending zero
                                                          walk queued
 reassign   p ACTIVE, q INACTIVE or ACTIVE, p and q       p's mask loses M, q's pending mask       q's mask gains M, q ACTIVE

@@ -772,8 +772,26 @@ need work at 901 ps are few.
 Decisions from the protocol models
 ----------------------------------
 
-The models' findings and the rules their writer had to decide are recorded in
-"Larissa-SLC protocol models".
+The models' findings and their counterexamples are recorded in "Larissa-SLC
+protocol models". These rules follow from them and hold in the RTL:
+
+* A table entry is held until its last response has left the slice, not
+  only until it is in the R or B buffer. Otherwise a younger request of the
+  same ID takes the freed entry without a predecessor and its response can
+  leave first. A slow ``up_rready`` or ``up_bready`` therefore fills the
+  table and stops the queues.
+* A younger access to the set of a read miss must not see the set before
+  the fill is installed. The bank serves it from the pending fill entry,
+  whose line it shows to the tag check until the install.
+* A line is in flight from the moment it enters an evict entry until its
+  write response, and every later transfer of that line waits for it.
+* An activate also needs its partition not to be walking, so that the
+  target of a reassign in flight cannot be activated.
+* A walk step with more dirty lines than evict entries writes them back in
+  turn through its one evict entry.
+
+The counterexamples are also directed cases in ``tests/cases/murphi_*.txt``.
+They are written as prose and are not yet read by the testbench.
 
 Implementation decisions
 ------------------------
