@@ -111,10 +111,10 @@ image-bank: $(BANK)/3_place.def
 CI_TARGETS := front-bank place-bank eqcheck-bank early-bank check-bank check-floorplan-cases model-tests
 -include flow/slc_top/top.mk
 
-# sign-off front end: lock, design and bench of each level
+# sign-off front end: lock, design, bench and mutants of each level
 .PHONY: front-bank
 front-bank:
-	signoff run signoff/slc_bank.toml -j $(THREADS) --only lock,design,bench --out build/signoff/slc_bank.front
+	signoff run signoff/slc_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/slc_bank.front
 
 # own checks
 .PHONY: check-floorplan-cases model-tests

@@ -796,10 +796,50 @@ They are written as prose and are not yet read by the testbench.
 Implementation decisions
 ------------------------
 
-``FILL_EVICT_ENTRIES`` is planned at 2 and may lie between 1 and 4. It is
-chosen after the first synthesis, from the bank's area and the miss overlap
-it buys (section Floorplan gives the bank's fill at 4). Hit throughput does
-not depend on it.
+``FILL_EVICT_ENTRIES`` is 2. The first synthesis of the bank with its units
+kept as modules gave 20,903 cells at one entry, 26,527 at two and 33,027 at
+four, so two comes nearest the planned 26,000. Hit throughput does not
+depend on it.
+
+Cells per unit at the first placements (runs bank-place-4 and top-place-2
+in ``runs/``), against the plan. The bank's modules do not follow the plan's
+split exactly: the tag and data modules hold their own SEC-DED logic, so
+the plan's 3,000 cells of ECC are split evenly between their rows, and the
+bank's top level holds the pin registers of both directions.
+
+============================== ======= ========= =====================================
+bank unit (module)             plan    measured  note
+============================== ======= ========= =====================================
+tag path with tag ECC (tag)    5,500   7,638     sixteen entry decoders, the corrected
+                                                 row and the registered row write
+PLRU (plru)                    2,500   2,145
+data and data ECC (data)       6,500   8,335     encoders before the SRAM registers
+fill and evict buffers         7,000   2,613     two entries each
+control and walk (control)     4,500   3,887
+pin registers (top level)      none    3,122     B0 and output registers
+total                          26,000  27,740    6.7% over
+============================== ======= ========= =====================================
+
+The top is far off its estimate of 16,000. Its synthesized netlist holds
+54,096 cells, against 48,000 that the size limit allows (1.5 times the
+locked 32,000), so the size check will fail until the RTL shrinks.
+
+============================== ======= ========= =====================================
+top unit (module)              plan    measured  why
+============================== ======= ========= =====================================
+upstream port (upstream)       8,000   17,156    the R buffer alone is 24 beats of 256
+                                                 bits, 6,144 flops and their read mux
+accept and hazard table        2,500   16,499    32 entries of bank, set, tag, ID,
+(accept)                                         predecessors and state, their compares,
+                                                 and the R slot schedule
+descriptors and walkers        1,500   4,659     legality of every command over all
+                                                 sixteen descriptors
+spine stages (spine, two)      2,500   3,240
+downstream port (downstream)   1,500   7,221     a request queue per bank and the fill
+                                                 entry maps
+hub top level                  none    5,291     registers toward the sides, reset
+total                          16,000  54,096    3.4 times the estimate
+============================== ======= ========= =====================================
 
 These rules are settled in this specification:
 

@@ -105,3 +105,27 @@ Not checked
 Hold, the clock tree, detailed routing and the grid's IR drop were not run.
 Synthesis holds 56,781 cells, over the 48,000 that the specification's limit
 of 32,000 allows a synthesized netlist.
+
+Second run, top-place-2
+-----------------------
+
+``make place-top groute-top`` on commit 7bc9235, whose accept stage claims
+R slots for memory data, with the bank abstract at the new outline of 400.9
+by 155.5 um (strip 1,740 by 359 um). Synthesis gave 54,096 cells. Timing
+became much worse::
+
+    before timing repair: wns -812.4 tns -4003968.7
+    [INFO RSZ-0094] Found 11956 endpoints with setup violations.
+    wns max -228.4
+    tns max -222448.0
+
+The worst path is again ``up_rready`` to ``u_upstream/up_rdata[*]``: 422 ps
+of input delay, then about 690 ps through the R output selection and a
+fan-out of 256 data bits, and the R buffer's clock-gate enables
+(``u_upstream/g_line[*].g_half[*].u_gate``) end the repair's list. The
+global route overflowed on 1,684 gcell edges (766 gcells at the junctions,
+13 at the mouths, none in the channel segments, whose busiest layer is M4
+at 50%). The fix belongs in the RTL: the R output register must load from
+a head register chosen a cycle earlier, so that ``up_rready`` only enables
+it. This run is the open state of the top; it is not within 5% of the
+period.

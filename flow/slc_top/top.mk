@@ -83,7 +83,7 @@ image-top: $(TOP)/3_place.odb
 # CI holds the synthesized netlist to the constraints; the placed run adds the taps.
 .PHONY: front-top early-top early-top-placed
 front-top: $(TOP_BANK_VIEWS)
-	signoff run signoff/slc_top.toml --only lock,design,bench --out build/signoff/slc_top.front
+	signoff run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/slc_top.front
 
 early-top: $(TOP)/synth.v $(TOP_MODE_SDCS)
 	signoff run signoff/slc_top.toml --early $(TOP)/synth.v --out build/signoff/slc_top.early
