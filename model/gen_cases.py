@@ -767,11 +767,168 @@ def r15_latency():
     return case
 
 
+def r10_tag_positions():
+    case = Case("r10_tag_positions", "a single flip in every bit of a tag entry, in every way, is corrected")
+    case.reset()
+
+    case.note("a double flip met by the first lookup after reset")
+    for bank in range(2):
+        case.emit("fault", TAG_SRAM, "0", f"{bits(32 * 6 + 1, 32 * 6 + 9):x}")
+        case.read(2, line(0x50, 0, bank), response=SLVERR, flags=["nodata"])
+        case.sync()
+        case.emit("faultcheck")
+        case.model.log_tag_error(bank, 0, 6)
+        case.cread(3, 17, mask=~(1 << 36))
+        case.sync()
+    case.activate(9, 0xF7F7, 1, 0xE, (10, 0x0808))
+
+    def part(way):
+        return 10 if way % 8 == 3 else 9
+
+    # Way 3 takes a flip in every bit, the others in every third bit, each in
+    # an entry of its own. Both tag SRAMs read every row at once and the hook
+    # flips the first one that the simulator happens to evaluate, so the
+    # entries of way W and way W + 8 in the flipped row both hold lines.
+    flips = {way: list(range(30)) if way == 3 else list(range(way % 3, 30, 3)) for way in range(8)}
+
+    # Every flipped entry holds a dirty line, so a missed correction reads
+    # stale memory. Lines of one set fill the ways of the mask in order.
+    rows = {}
+    for way in range(16):
+        for set_index in range(len(flips[way % 8])):
+            tag = (0x2D5A5 ^ ((set_index * 16 + way) * 0x1F3B)) & 0x3FFFF
+            rows[set_index, way] = line(tag, set_index, set_index % 8)
+            case.write(way, rows[set_index, way], part=part(way))
+
+    case.note("two writes back to back mark a clean line of each way dirty once")
+    clean = {}
+    for way in range(16):
+        clean[way] = line(0x2A000 + 0x111 * way, 35, 3)
+        case.read(way, clean[way], part=part(way))
+    case.emit("memsync")
+    for way in range(16):
+        case.write(5, clean[way], part=part(way), strobes=(0x000000FF, 0))
+        case.write(5, clean[way] | 0x20, length=0, part=part(way), strobes=(0xFF000000, 0))
+    case.sync()
+    for way in range(16):
+        case.read(6, clean[way], part=part(way))
+    case.sync()
+
+    case.note("a second write to a dirty line of each way leaves its check bits right")
+    for way in range(16):
+        case.write(3, rows[0, way] | 0x20, length=0, part=part(way), strobes=(0x0F0F0F0F, 0))
+    case.emit("memsync")
+    case.wait(32)
+    for way in range(16):
+        case.read(4, rows[0, way], part=part(way))
+    case.sync()
+
+    for way in range(8):
+        for set_index, bit in enumerate(flips[way]):
+            case.emit("fault", TAG_SRAM, f"{set_index:x}", f"{bits(32 * way + bit):x}")
+            case.read(way, rows[set_index, way], part=part(way))
+            case.read(way, rows[set_index, way + 8], part=part(way))
+            case.sync()
+            case.emit("faultcheck")
+    case.cread(3, 17, mask=~(1 << 36))
+
+    case.note("double flips in empty entries of each way answer SLVERR and are logged")
+    for index in range(24):
+        way, set_index, bank = index % 8, 40 + index, index % 8
+        first, second = ((1, 9), (3 * way % 30, (3 * way + 13) % 30), (way, 24 + way % 6))[index // 8]
+        case.emit("fault", TAG_SRAM, f"{set_index:x}", f"{bits(32 * way + first, 32 * way + second):x}")
+        case.read(5, line(0x155AA, set_index, bank), response=SLVERR, flags=["nodata"])
+        case.sync()
+        case.emit("faultcheck")
+        case.model.log_tag_error(bank, set_index, way)
+        case.cread(3, 17, mask=~(1 << 36))
+    case.memcheck()
+    return case
+
+
+class ReplacementSet:
+    """Tree pseudo-LRU of one set: a 1 in a node sends the walk right when that side has a candidate."""
+
+    def __init__(self):
+        self.row = [0] * 15
+        self.lines = {}
+
+    def touch(self, way):
+        node = 0
+        for level in range(4):
+            bit = (way >> (3 - level)) & 1
+            self.row[node] = 1 - bit
+            node = 2 * node + 1 + bit
+
+    def victim(self, mask):
+        for way in range(16):
+            if mask >> way & 1 and way not in self.lines:
+                return way
+        node = 0
+        for _ in range(4):
+            left = 2 * node + 1
+            right = 2 * node + 2
+            node = right if (self.has(right, mask) if self.row[node] else not self.has(left, mask)) else left
+        return node - 15
+
+    @staticmethod
+    def has(node, mask):
+        first, count = node, 1
+        while first < 15:
+            first, count = 2 * first + 1, count * 2
+        return (mask >> (first - 15)) & ((1 << count) - 1) != 0
+
+
+def plru_victims():
+    case = Case("plru_victims", "victims follow the pseudo-LRU tree within each mask")
+    generator = random.Random(57)
+    case.reset()
+    masks = {1: 0x0FF0, 2: 0xF00F}
+    case.activate(1, masks[1], 1, 0xE, (2, masks[2]))
+
+    # Lines the tree should keep are read with the hit latency bound, so a
+    # wrong victim shows up as a late hit. Misses are synced to memory so
+    # that no writeback is still queued when the next hit is timed.
+    for set_index, bank in ((57, 3), (7, 6), (20, 0), (42, 5)):
+        state = ReplacementSet()
+        for step in range(40):
+            part = generator.choice((1, 2))
+            mask = masks[part]
+            resident = [(way, tag) for way, tag in state.lines.items() if mask >> way & 1]
+            full = len(resident) == bin(mask).count("1")
+            if full and generator.random() < 0.6:
+                way, tag = generator.choice(resident)
+                case.read(generator.randrange(16), line(tag, set_index, bank), part=part, flags=["lat"])
+                state.touch(way)
+                case.sync()
+                continue
+            tag = generator.getrandbits(18)
+            while tag in state.lines.values():
+                tag = generator.getrandbits(18)
+            way = state.victim(mask)
+            state.lines[way] = tag
+            state.touch(way)
+            if generator.random() < 0.5:
+                case.read(generator.randrange(16), line(tag, set_index, bank), part=part)
+            else:
+                case.write(generator.randrange(16), line(tag, set_index, bank), part=part)
+            case.emit("memsync")
+
+    case.note("dirty victims of every way, with tags of mostly ones and then mostly zeros")
+    for part, set_index, bank in ((1, 33, 1), (2, 34, 2)):
+        for base in (0x3FF00, 0x00100, 0x3FE00):
+            for index in range(8):
+                case.write(index, line(base + 0x11 * index, set_index, bank), part=part)
+            case.emit("memsync")
+    case.memcheck()
+    return case
+
+
 CASE_BUILDERS = [
     forms, memory_errors, config_basic, r1_hits_with_misses, r2_same_id_miss_then_hit,
     r3_single_id_hit_stream, r4_three_commands, r4_walk_with_traffic, r5_reassign_then_activate,
     r6_w_lags_aw, r8_misses_one_bank, r9_concurrent_walks, r10_tag_errors, r10_data_errors,
-    r11_reset_mid_traffic, r12_command_then_write, r15_latency,
+    r11_reset_mid_traffic, r12_command_then_write, r15_latency, r10_tag_positions, plru_victims,
 ]
 
 

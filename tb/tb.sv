@@ -637,10 +637,10 @@ module tb;
                           "case r12_command_then_write"};
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
                           "case r9_concurrent_walks"};
-      "errors":   plan = "case r10_tag_errors; case r10_data_errors; case memory_errors";
+      "errors":   plan = "case r10_tag_errors; case r10_data_errors; case memory_errors; case r10_tag_positions";
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
                           "partitions 000f; traffic 200 0; flush"};
-      "forms":    plan = "case forms";
+      "forms":    plan = "case forms; case plru_victims";
       "config":   plan = "case config_basic";
       "random":   plan = "pressure 40; partitions 0003 0030; traffic 700 1; flush";
       "case":     plan = {"case ", name};

@@ -267,6 +267,10 @@ module tb_memory
           if (first.strb[i]) value[8*i +: 8] = first.data[8*i +: 8];
           if (second.strb[i]) value[256 + 8*i +: 8] = second.data[8*i +: 8];
         end
+        // Only a dirty line or a pass-through write goes to memory, and both
+        // come from a NoC write, so a line that was only read is never written.
+        if (!tb.u_noc.shadow.exists(transfer.line))
+          fail($sformatf("memory port W: line %h was never written on the NoC side", {transfer.line, 6'b0}));
         store[transfer.line] = value;
         if (verbose) $display("%0d memory W line %h strobes %h %h", cycle, {transfer.line, 6'b0}, first.strb,
                               second.strb);
