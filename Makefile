@@ -85,16 +85,16 @@ clean-bank:
 
 $(BANK)/3_place.v $(BANK)/3_place.def: $(BANK)/3_place.odb ;
 
-$(BANK)/eqcheck.stamp: $(BANK)/3_place.v $(BANK_RTL) tools/equivalence.sh tools/drop_ports.py FORCE
+$(BANK)/equiv.stamp: $(BANK)/3_place.v $(BANK_RTL) tools/equivalence.sh tools/drop_ports.py FORCE
 	$(call stamp,$(SLOW_LIBS))
 
-$(BANK)/eqcheck.pass: $(BANK)/eqcheck.stamp
+$(BANK)/equiv.pass: $(BANK)/equiv.stamp
 	@rm -f $@
-	$(call equivalence,slc_bank,$(BANK)/eqcheck,$(BANK)/3_place.v,$(BANK)/stages,$(BANK_RTL))
+	$(call equivalence,slc_bank,$(BANK)/equiv,$(BANK)/3_place.v,$(BANK)/stages,$(BANK_RTL))
 	touch $@
 
-.PHONY: eqcheck-bank check-bank early-bank image-bank
-eqcheck-bank: $(BANK)/eqcheck.pass
+.PHONY: equiv-bank check-bank early-bank image-bank
+equiv-bank: $(BANK)/equiv.pass
 
 check-bank: $(BANK)/3_place.def
 	python3 scripts/check_floorplan.py $(BANK)/3_place.def --config $(BANK_FLOW)/config.tcl \
@@ -108,7 +108,7 @@ image-bank: $(BANK)/3_place.def
 	    openroad -no_init -exit $(FLOW_LIB)/image.tcl > $(BANK)/image.log 2>&1 || { tail $(BANK)/image.log; exit 1; }
 
 # top level, once its flow exists
-CI_TARGETS := front-bank place-bank eqcheck-bank early-bank check-bank check-floorplan-cases model-tests
+CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floorplan-cases model-tests
 -include flow/slc_top/top.mk
 
 # sign-off front end: lock, design, bench and mutants of each level

@@ -51,5 +51,5 @@ SLVT share after placement        18.9%          9.2%
 The remaining worst path before repair runs from the tag SRAM's read data
 to the tag check registers, across the channel between the two tag SRAMs.
 The placed netlist of bank-place-4 is proved equal to the RTL
-(``make eqcheck-bank``), and ``make check-bank`` passes. Hold, the clock
+(``make equiv-bank``), and ``make check-bank`` passes. Hold, the clock
 tree and routing were not run.
