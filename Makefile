@@ -48,7 +48,7 @@ BANK_FLOW := flow/slc_bank
 BANK_DESIGN := designs/slc_bank.json
 BANK_RTL = $(call design_files,$(BANK_DESIGN))
 BANK_SDC := constraints/slc_bank.func.sdc
-BANK_LAYOUT_INPUTS := $(filter-out %/image.tcl,$(wildcard $(FLOW_LIB)/*.tcl)) $(BANK_FLOW)/config.tcl $(BANK_SDC)
+BANK_LAYOUT_INPUTS := $(filter-out %/image.tcl,$(wildcard $(FLOW_LIB)/*.tcl)) $(BANK_FLOW)/config.tcl $(BANK_SDC) tools/layout_hooks.tcl
 BANK_KIT := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
 
 $(BANK)/%: export FLOW_CONFIG = $(BANK_FLOW)/config.tcl

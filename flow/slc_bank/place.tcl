@@ -3,6 +3,7 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/scan.tcl
+source $::env(LAYOUT_HOOKS)
 
 load_stage 2_floorplan
 read_constraints $::env(SDC_FILE)
@@ -22,10 +23,10 @@ estimate_parasitics -placement
 
 # repair
 # scan_en is held by case analysis in this mode, so it is buffered only on request.
-repair_design -case_ports
+repair_design_all_ports
 detailed_placement
 estimate_parasitics -placement
-report_failing_paths -format tsv -max_count 200 -file $build/place_unrepaired.tsv
+write_failing_paths $build/place_unrepaired.tsv
 set unrepaired [format "before timing repair: wns %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
 puts $unrepaired
 
@@ -51,7 +52,7 @@ report_tns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
-report_failing_paths -format tsv -max_count 200 -file $build/place_failing.tsv
+write_failing_paths $build/place_failing.tsv
 report_design_area
 
 save_stage 3_place
