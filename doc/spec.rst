@@ -223,16 +223,16 @@ cannot starve. With ``up_rready`` high and no older response of its ID
 pending, the last beat of a miss leaves the R port at most 13 cycles after
 the memory port's R handshake of its last beat.
 
-A read also reserves room for its beats in the R buffer when it issues, and
-the accept stage keeps two beats of room free for memory data. When a read
-misses, it gives its room back, unless an older read of the same ID is still
-waiting for memory data. In that case it keeps the room for its data. Without
-this exception the slice can lock up. Suppose read B of ID 1 misses, a
-younger read A of ID 1, issued before the hub learned of B's miss, also
-misses, and the rest of the buffer holds hits waiting behind B and behind a
-miss of ID 2. If A's data comes back first, it fills the two free beats and
-can't leave before B, while B's data has no room to enter. The memory port's
-R channel waits while the buffer is full.
+A read also reserves room in the R buffer when it issues: one line of two
+beats, out of twelve, which a one-beat read takes whole. It keeps that room
+until its response has left, whether it hits or misses, so memory data
+always has a place to go and needs no reserve of its own. Giving the room
+back on a miss would save space but can lock the slice up. Suppose read B
+of ID 1 misses, a younger read A of ID 1, issued before the hub learned of
+B's miss, also misses, and the rest of the buffer holds hits waiting behind
+B. If A's data comes back first, it takes the free room and can't leave
+before B, while B's data has no room to enter. The memory port's R channel
+waits while the buffer is full.
 
 Fill and evict credits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -843,8 +843,8 @@ total                          16,000  54,096    3.4 times the estimate
 
 These rules are settled in this specification:
 
-* a read that misses behind an older same-ID read still waiting for memory
-  keeps its R buffer room (section Responses)
+* a read keeps its R buffer room until its response has left, also when it
+  misses (section Responses)
 * the B buffer has one place per table entry (section Responses)
 * a walk goes on past an uncorrectable tag entry, and the command's B is OKAY
   (section Partitions and configuration)
