@@ -43,7 +43,7 @@ endef
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # bank
-BANK := build/slc_bank
+BANK ?= build/slc_bank
 BANK_FLOW := flow/slc_bank
 BANK_DESIGN := designs/slc_bank.json
 BANK_RTL = $(call design_files,$(BANK_DESIGN))
@@ -110,6 +110,9 @@ image-bank: $(BANK)/3_place.def
 # top level, once its flow exists
 CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floorplan-cases model-tests
 -include flow/slc_top/top.mk
+
+# own checks and simulations of the layouts
+-include $(wildcard mk/*.mk)
 
 # sign-off front end: lock, design, bench and mutants of each level
 .PHONY: front-bank

@@ -1,6 +1,6 @@
 # slc_top: the slice, with the eight banks as hardened blocks
 
-TOP := build/slc_top
+TOP ?= build/slc_top
 TOP_FLOW := flow/slc_top
 TOP_DESIGN := designs/slc_top.json
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
