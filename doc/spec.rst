@@ -801,6 +801,25 @@ kept as modules gave 20,903 cells at one entry, 26,527 at two and 33,027 at
 four, so two comes nearest the planned 26,000. Hit throughput does not
 depend on it.
 
+The R output register has a skid register behind it. The accept stage
+pushes a beat whenever the skid register is empty, so ``up_rready`` only
+enables these two registers and no decision of the hub waits for it. A beat
+pushed while the output register is held waits in the skid register, and
+the beats after it go to the R buffer until it has moved on. The latency
+table above is unchanged. The R order follows the pushes, which keep their
+order up to the port, so a hit can follow the last beat of its same-ID
+predecessor in the next cycle, as before. The handshakes of both response
+ports reach the table through a register, so an entry and its R buffer line
+are freed one cycle after the last beat's handshake.
+
+Three more paths were cut at registers. The memory port's ``dn_rid`` only
+indexes the fill map, because the waiting entry's R buffer line and length
+are looked up in the cycle after its line read is sent, and no beat of it can
+come back sooner. The retry pick starts from a registered view of the waiting
+entries as they stand after the present decision. The R buffer beat for the
+output register is chosen from registers, and the push alone decides whether
+the register takes it.
+
 Cells per unit at the first placements (runs bank-place-4 and top-place-2
 in ``runs/``), against the plan. The bank's modules do not follow the plan's
 split exactly: the tag and data modules hold their own SEC-DED logic, so

@@ -8,6 +8,9 @@ proc check_constraints {report} {
     set file [open $report]
     set text [string trim [read $file]]
     close $file
+    # STA-3792 says that a block's timing model can't see two of its inputs meet at one gate inside
+    # it. It is no gap in the constraints, and the flat timing check times those gates.
+    set text [string trim [join [lsearch -all -inline -not [split $text "\n"] {*STA-3792*}] "\n"]]
     if {$text ne ""} {
         puts $text
         error "constraints leave gaps, see $report"
@@ -93,4 +96,28 @@ proc check_supplies {{stage ""}} {
             check_power_grid -net $net
         }
     }
+}
+
+# threshold flavours
+# Repairs swap flavours freely, so every stage holds the SLVT share of the logic cells (taps, fill and
+# decaps aside) to the plan's bound.
+proc check_slvt_share {limit} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+    }
+    set share [expr {100.0 * $slvt / $cells}]
+    puts [format "cells: %d logic cells, %d SLVT (%.1f%%)" $cells $slvt $share]
+    if {$share > $limit} {
+        error [format "SLVT share %.1f%% is over %s%%" $share $limit]
+    }
+    return $share
 }

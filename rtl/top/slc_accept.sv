@@ -113,6 +113,8 @@ module slc_accept
   output logic [1:0]             grant_free,
 
   // memory read data entering and at the head of the downstream R queue
+  input  logic                   read_sent,
+  input  logic [DN_ID_BITS-1:0]  read_sent_id,
   input  logic                   mem_push,
   input  logic [DN_ID_BITS-1:0]  mem_push_id,
   input  logic                   mem_valid,
@@ -130,15 +132,20 @@ module slc_accept
   output logic                   junction_write,
   output logic [$clog2(LINES)-1:0] junction_line,
   output logic                   junction_half,
-  output logic                   out_load,
-  output logic [1:0]             out_select,
-  output logic [$clog2(LINES)-1:0] out_line,
-  output logic                   out_half,
+  output logic                   out_push,
+  output logic                   out_direct,
+  output logic [2*LINES-1:0]     out_read,
   output logic [ID_BITS-1:0]     out_id,
   output logic [1:0]             out_resp,
   output logic                   out_last,
-  input  logic                   r_out_valid,
-  input  logic                   up_rready,
+  output logic [$clog2(TABLE_ENTRIES)-1:0] out_entry,
+  output logic [$clog2(LINES)-1:0] out_line,
+  output logic                   out_lined,
+  input  logic                   out_ready,
+  input  logic                   r_left,
+  input  logic [$clog2(TABLE_ENTRIES)-1:0] r_left_entry,
+  input  logic [$clog2(LINES)-1:0] r_left_line,
+  input  logic                   r_left_lined,
 
   // B output register
   output logic                   b_load,
@@ -154,7 +161,7 @@ module slc_accept
   localparam int CREDIT_BITS = $clog2(FILL_EVICT_ENTRIES + 1);
   localparam int FILL_BITS = (FILL_EVICT_ENTRIES > 1) ? $clog2(FILL_EVICT_ENTRIES) : 1;
   localparam int FILLS = 1 << FILL_BITS;
-  localparam int WINDOW = 12;
+  localparam int WINDOW = 14;
 
   localparam logic [1:0] TABLE_WAITING = 2'd0;
   localparam logic [1:0] TABLE_ISSUED = 2'd1;
@@ -236,6 +243,7 @@ module slc_accept
   logic [N-1:0]            ent_set_pred_valid;
   logic [N-1:0]            ent_set_tail;
   logic [N-1:0]            ent_sleep;
+  logic [N-1:0]            ent_r_started;
   logic [1:0]              ent_wake [N];
 
   logic [N-1:0] ent_access;
@@ -263,6 +271,17 @@ module slc_accept
     return index;
   endfunction
 
+  function automatic logic [$clog2(LINES)-1:0] encode_line(input logic [LINES-1:0] onehot);
+    logic [$clog2(LINES)-1:0] index;
+    index = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (onehot[l]) begin
+        index = index | ($clog2(LINES))'(l);
+      end
+    end
+    return index;
+  endfunction
+
   function automatic logic [N-1:0] decode_entry(input logic valid, input logic [ENTRY_BITS-1:0] entry);
     logic [N-1:0] onehot;
     onehot = '0;
@@ -279,7 +298,10 @@ module slc_accept
   logic [INDEX_BITS-1:0] b_free_index;
   logic [N-1:0]          alloc_now;
   logic                  new_id_pred_valid;
+  logic                  line_pred_live;
   logic                  choose_retry;
+  logic                  arrive_to_buffer;
+  logic                  line_alloc;
 
   // ------------------------------------------------------------------
   // candidate
@@ -434,26 +456,10 @@ module slc_accept
   logic [WINDOW:1]         in_write [2];
   logic [WINDOW:1]         side_out [2];
 
-  logic read_slots_free;
   logic config_slot_free;
   logic [WINDOW+1:1] memory_claim_slots;
-  logic inbound_free;
 
-  always_comb begin
-    read_slots_free = !rs_arrive[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST] && !memory_claim_slots[SLOT_READ_FIRST];
-    if (c_two_beats) begin
-      read_slots_free = read_slots_free && !rs_arrive[SLOT_READ_FIRST+1] && !rs_drain[SLOT_READ_FIRST+1]
-                        && !memory_claim_slots[SLOT_READ_FIRST+1];
-    end
-    config_slot_free = !rs_arrive[SLOT_CONFIG] && !rs_drain[SLOT_CONFIG];
-    inbound_free = !in_write[c_side][SLOT_WRITE_FIRST] && !in_write[c_side][SLOT_WRITE_FIRST+1];
-    if (rs_mem[SLOT_WRITE_FIRST] && rs_mem_side[SLOT_WRITE_FIRST] == c_side) begin
-      inbound_free = 1'b0;
-    end
-    if (rs_mem[SLOT_WRITE_FIRST+1] && rs_mem_side[SLOT_WRITE_FIRST+1] == c_side) begin
-      inbound_free = 1'b0;
-    end
-  end
+  assign config_slot_free = !rs_arrive[SLOT_CONFIG] && !rs_drain[SLOT_CONFIG];
 
   assign grant_free[0] = !side_out[0][SLOT_GRANT_FIRST] && !side_out[0][SLOT_GRANT_FIRST+1];
   assign grant_free[1] = !side_out[1][SLOT_GRANT_FIRST] && !side_out[1][SLOT_GRANT_FIRST+1];
@@ -536,15 +542,42 @@ module slc_accept
 
   assign candidate_live = take_new || (cand_retry_q && retry_valid_q && run);
 
-  always_comb begin
-    issue_access = 1'b0;
-    if (candidate_live && c_access && !set_blocked && !walker_blocked && bank_ready_q[c_bank] && !pred_blocked) begin
-      if (c_write) begin
-        issue_access = wdata_present && inbound_free;
-      end else begin
-        issue_access = read_slots_free && free_line_valid_q;
-      end
+  // The checks on the candidate's own fields are made for the queue head and for the
+  // retry payload side by side, so that the choice between the two comes last.
+  function automatic logic fields_ok(input logic write, input logic two, input logic [2:0] bank,
+                                     input logic [SET_BITS-1:0] set, input logic [3:0] wseq);
+    logic       ok;
+    logic       side;
+    logic [3:0] second;
+    side = bank[2];
+    second = wseq + 4'd1;
+    ok = bank_ready_q[bank] && !(walk_claimed[0] && walk_set[0] == set) && !(walk_claimed[1] && walk_set[1] == set);
+    if (write) begin
+      ok = ok && wbuf_valid[wseq[1:0]] && wbuf_tag[wseq[1:0]] == wseq[3:2]
+           && (!two || (wbuf_valid[second[1:0]] && wbuf_tag[second[1:0]] == second[3:2]))
+           && !in_write[side][SLOT_WRITE_FIRST] && !in_write[side][SLOT_WRITE_FIRST+1]
+           && !(rs_mem[SLOT_WRITE_FIRST] && rs_mem_side[SLOT_WRITE_FIRST] == side)
+           && !(rs_mem[SLOT_WRITE_FIRST+1] && rs_mem_side[SLOT_WRITE_FIRST+1] == side);
+    end else begin
+      ok = ok && free_line_valid_q && !rs_arrive[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST]
+           && !memory_claim_slots[SLOT_READ_FIRST]
+           && (!two || (!rs_arrive[SLOT_READ_FIRST+1] && !rs_drain[SLOT_READ_FIRST+1]
+                        && !memory_claim_slots[SLOT_READ_FIRST+1]));
     end
+    return ok;
+  endfunction
+
+  logic issue_new;
+  logic issue_retry;
+
+  always_comb begin
+    issue_new = take_new && !new_config && !new_error && !(|(new_same_set & ent_active)) && !(|(new_id_pred & ent_blocks))
+                && fields_ok(new_write, new_two_beats, new_bank, new_set, new_wseq);
+    issue_retry = cand_retry_q && retry_valid_q && run && !retry_config_q
+                  && !(retry_set_pred_live && ent_active[retry_set_pred_q])
+                  && !(retry_id_pred_live && ent_blocks[retry_id_pred_q])
+                  && fields_ok(retry_write_q, retry_two_beats_q, retry_bank_q, retry_set_q, retry_wseq_q);
+    issue_access = cand_new_q ? issue_new : issue_retry;
     issue_read = issue_access && !c_write;
     issue_write = issue_access && c_write;
     execute_config_read = candidate_live && c_config && !c_write && config_slot_free && free_line_valid_q;
@@ -636,23 +669,33 @@ module slc_accept
   // responses leaving: frees and the R output sequencing
   // ------------------------------------------------------------------
 
+  // The handshakes of the R and B ports reach the table a cycle late, so the port readies
+  // only enable registers. The R order instead follows the pushes into the R output
+  // register, which keep their order up to the port.
   logic                  out_free;
-  logic [INDEX_BITS-1:0] out_entry_q;
-  logic                  out_last_q;
-  logic [LINE_BITS-1:0]  out_line_q;
-  logic                  out_lined_q;
   logic [INDEX_BITS-1:0] b_entry_q;
+  logic                  b_left_q;
+  logic [INDEX_BITS-1:0] b_left_entry_q;
+  logic                  pushed_last_q;
+  logic [INDEX_BITS-1:0] pushed_entry_q;
 
-  assign out_free = !r_out_valid || up_rready;
-  assign r_free = r_out_valid && up_rready && out_last_q;
-  assign r_free_index = out_entry_q;
-  assign b_free = b_out_valid && up_bready;
-  assign b_free_index = b_entry_q;
+  assign out_free = out_ready;
+  assign r_free = r_left;
+  assign r_free_index = r_left_entry;
+  assign b_free = b_left_q;
+  assign b_free_index = b_left_entry_q;
 
-  // the R output register's present beat is its entry's last and leaves now
-  logic pred_leaving;
-
-  assign pred_leaving = r_out_valid && up_rready && out_last_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_left_q <= 1'b0;
+      pushed_last_q <= 1'b0;
+    end else begin
+      b_left_q <= b_out_valid && up_bready;
+      pushed_last_q <= out_push && out_last;
+    end
+    b_left_entry_q <= b_entry_q;
+    pushed_entry_q <= out_entry;
+  end
 
   // predecessors that leave this cycle
   logic [N-1:0] id_pred_clear;
@@ -689,6 +732,38 @@ module slc_accept
   logic                  fm_wait [BANKS][FILLS];
   logic                  fm_first [BANKS][FILLS];
   logic                  fm_count [BANKS][FILLS];
+  logic [LINE_BITS-1:0]  fm_line [BANKS][FILLS];
+  logic                  fm_two [BANKS][FILLS];
+
+  // The waiting entry's R buffer line and length are looked up in the cycle after its memory
+  // read is sent. No beat can come back sooner, and dn_rid then only indexes the fill map.
+  logic [2:0]            sent_bank;
+  logic [FILL_BITS-1:0]  sent_fill;
+  logic [INDEX_BITS-1:0] sent_entry;
+  logic [LINE_BITS-1:0]  sent_line;
+  logic                  sent_two;
+
+  assign sent_bank = read_sent_id[DN_ID_BITS-1 -: 3];
+  assign sent_fill = FILL_BITS'(read_sent_id[BUFFER_BITS-1:0]);
+  assign sent_entry = fm_entry[sent_bank][sent_fill];
+
+  always_comb begin
+    sent_line = '0;
+    sent_two = 1'b0;
+    for (int l = 0; l < LINES; l++) begin
+      if (line_valid[l] && line_entry[l] == sent_entry) begin
+        sent_line = sent_line | LINE_BITS'(l);
+        sent_two = sent_two | line_two_beats[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_sent) begin
+      fm_line[sent_bank][sent_fill] <= sent_line;
+      fm_two[sent_bank][sent_fill] <= sent_two;
+    end
+  end
 
   logic [2:0]            push_bank;
   logic [FILL_BITS-1:0]  push_fill;
@@ -705,13 +780,8 @@ module slc_accept
     push_entry = fm_entry[push_bank][push_fill];
     push_waits = fm_wait[push_bank][push_fill];
     push_count = fm_count[push_bank][push_fill];
-    push_wanted = push_waits && (!push_count || ent_two_beats[push_entry]);
-    push_line = '0;
-    for (int l = 0; l < LINES; l++) begin
-      if (line_valid[l] && line_entry[l] == push_entry) begin
-        push_line = push_line | LINE_BITS'(l);
-      end
-    end
+    push_wanted = push_waits && (!push_count || fm_two[push_bank][push_fill]);
+    push_line = fm_line[push_bank][push_fill];
   end
 
   logic [INDEX_BITS-1:0] mq_entry [2];
@@ -760,7 +830,7 @@ module slc_accept
     mem_count = mq_count[mq_head];
     mem_wanted = mq_wanted[mq_head];
     mem_line = mq_line[mq_head];
-    mem_go = mem_valid && !in_write[mem_side][1] && !(mem_wanted && arrive_to_buffer);
+    mem_go = mem_valid && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1] && !arrive_open);
     mem_claim = mem_valid && in_write[mem_side][1] && !(|rs_mem);
   end
 
@@ -777,8 +847,8 @@ module slc_accept
   logic                  arrive_present;
   logic [1:0]            arrive_resp;
   logic                  arrive_eligible;
+  logic                  arrive_open;
   logic                  arrive_direct;
-  logic                  arrive_to_buffer;
   logic [LINE_BITS-1:0]  arrive_line;
   logic [INDEX_BITS-1:0] arrive_entry;
 
@@ -791,10 +861,11 @@ module slc_accept
 
   always_ff @(posedge clk) begin
     if (execute_config_read) begin
-      arrive_pred_valid_q <= new_id_pred_valid;
+      arrive_pred_valid_q <= line_pred_live;
       arrive_pred_q <= c_id_pred;
     end else begin
-      arrive_pred_valid_q <= line_pred_valid[rs_line[2]] && !(r_free && r_free_index == line_pred[rs_line[2]]);
+      arrive_pred_valid_q <= line_pred_valid[rs_line[2]] && !(r_free && r_free_index == line_pred[rs_line[2]])
+                             && !(pushed_last_q && pushed_entry_q == line_pred[rs_line[2]]);
       arrive_pred_q <= line_pred[rs_line[2]];
     end
   end
@@ -807,14 +878,15 @@ module slc_accept
       arrive_present = rs_arrive[1] && side_dout_valid[rs_side[1]];
       arrive_resp = side_dout_resp[rs_side[1]];
     end
-    arrive_eligible = !arrive_pred_valid_q || (pred_leaving && out_entry_q == arrive_pred_q);
+    arrive_eligible = !arrive_pred_valid_q || (pushed_last_q && pushed_entry_q == arrive_pred_q);
     if (rs_second[1]) begin
-      arrive_direct = arrive_present && out_free && lock_valid_q && lock_kind_q == LOCK_DIRECT
-                      && lock_entry_q == arrive_entry;
+      arrive_open = out_free && lock_valid_q && lock_kind_q == LOCK_DIRECT && lock_entry_q == arrive_entry;
     end else begin
-      arrive_direct = arrive_present && out_free && !lock_valid_q && arrive_eligible;
+      arrive_open = out_free && !lock_valid_q && arrive_eligible;
     end
-    arrive_to_buffer = arrive_present && !arrive_direct;
+    arrive_open = rs_arrive[1] && arrive_open;
+    arrive_direct = arrive_present && arrive_open;
+    arrive_to_buffer = arrive_present && !arrive_open;
   end
 
   // the R buffer's next response, picked the cycle before
@@ -832,10 +904,10 @@ module slc_accept
   logic                  buffer_claim;
 
   // Responses waiting in the R buffer leave in slots that no hit has reserved. A
-  // memory response claims the earliest free pair of slots in the cycle its fill's
-  // last beat goes (the accept stage keeps off those slots in that cycle, so memory
-  // data wins), and any other response starts at once when the output register is
-  // free or claims a later pair, so neither hits nor memory data can starve.
+  // memory response claims the earliest free pair in the cycle its fill's last beat
+  // goes, and the accept stage keeps off those slots in that cycle, so memory data
+  // wins. Any other response starts at once when the output register is free, or
+  // claims a free pair ahead of the slots that reads reserve.
   logic                  claim_line_start;
   logic                  claim_error_start;
   logic [LINE_BITS-1:0]  claim_line;
@@ -852,48 +924,47 @@ module slc_accept
   assign drain_ok = drain_valid_q && line_valid[drain_line_q] && line_done[drain_line_q] && !line_started[drain_line_q]
                     && !line_pred_valid[drain_line_q];
   assign claim_line = rs_drain_line[1];
-  assign claim_pred_ok = !line_pred_valid[claim_line] || (pred_leaving && out_entry_q == line_pred[claim_line]);
+  assign claim_pred_ok = !line_pred_valid[claim_line] || (pushed_last_q && pushed_entry_q == line_pred[claim_line]);
 
-  // the earliest free pair, or the one slot of a single beat
+  // the earliest free pair, or the one slot of a single beat, up to slot last
   function automatic logic [WINDOW+1:1] earliest_slots(input logic [WINDOW:1] taken, input logic two, input int last);
     logic [WINDOW+1:1] slots;
     logic found;
     slots = '0;
     found = 1'b0;
-    for (int k = 2; k <= last; k++) begin
-      if (!found && !taken[k] && (!two || !taken[k+1])) begin
+    for (int k = 2; k <= WINDOW; k++) begin
+      if (k <= last && !found && !taken[k] && (!two || k == WINDOW || !taken[k+1])) begin
         found = 1'b1;
         slots[k] = 1'b1;
         slots[k+1] = two;
       end
     end
-    if (!found) begin
-      slots[SLOT_CLAIM] = 1'b1;
-      slots[SLOT_CLAIM+1] = two;
-    end
     return slots;
   endfunction
 
+  logic memory_claim_found;
+
   always_comb begin
-    memory_claim = mem_valid && mem_last && mem_waits && !memory_head_claimed_q;
-    memory_claim_slots = '0;
-    if (memory_claim) begin
-      memory_claim_slots = earliest_slots(rs_arrive | rs_drain, line_two_beats[mem_line], SLOT_READ_FIRST + 1);
+    memory_claim_slots = earliest_slots(rs_arrive | rs_drain, line_two_beats[mem_line], WINDOW);
+    memory_claim_found = |memory_claim_slots;
+    memory_claim = mem_valid && mem_last && mem_waits && !memory_head_claimed_q && memory_claim_found;
+    if (!memory_claim) begin
+      memory_claim_slots = '0;
     end
-    fallback_slots = earliest_slots(rs_arrive | rs_drain, drain_ok && drain_two, SLOT_READ_FIRST - 2);
+    fallback_slots = earliest_slots(rs_arrive | rs_drain, drain_ok && drain_two, SLOT_READ_FIRST - 1 - int'(drain_ok && drain_two));
   end
 
   always_comb begin
     lock_continue = lock_valid_q && out_free && (lock_kind_q == LOCK_ERROR || (lock_kind_q == LOCK_DRAIN
                     && (lock_half_q ? line_in_second[lock_line_q] : line_in_first[lock_line_q])));
-    buffer_ready = !lock_valid_q && out_free && !arrive_direct;
+    buffer_ready = !lock_valid_q && out_free && !arrive_open;
     claim_line_start = rs_drain[1] && rs_drain_first[1] && !rs_drain_error[1] && buffer_ready && line_valid[claim_line]
                        && line_done[claim_line] && !line_started[claim_line] && claim_pred_ok;
     claim_error_start = rs_drain[1] && rs_drain_error[1] && err_valid_q && buffer_ready;
     drain_start = drain_ok && buffer_ready && !rs_drain[1] && (!drain_two || (!rs_arrive[2] && !rs_drain[2]));
     err_start = err_valid_q && buffer_ready && !rs_drain[1] && !drain_start && !fallback_pending_q;
     buffer_claim = !memory_claim && !fallback_pending_q && !lock_valid_q && !drain_start && !err_start
-                   && (drain_ok || err_valid_q);
+                   && (drain_ok || err_valid_q) && (|fallback_slots);
   end
 
   // junction and output register controls
@@ -919,69 +990,78 @@ module slc_accept
     end
   end
 
-  logic [LINE_BITS-1:0]  start_line;
+  // what the R output register takes: the arriving beat, the rest of a locked response, the
+  // first beat of a line or of an error response
+  logic [LINE_BITS-1:0] start_line;
+  logic [LINES-1:0]     read_onehot;
+  logic                 read_half;
+  logic                 line_start;
+  logic                 error_start;
 
+  assign line_start = claim_line_start || drain_start;
+  assign error_start = claim_error_start || err_start;
   assign start_line = claim_line_start ? claim_line : drain_line_q;
 
-  logic [INDEX_BITS-1:0] out_entry_next;
-  logic                  out_last_next;
-  logic [LINE_BITS-1:0]  out_line_next;
-  logic                  out_lined_next;
+  // The R buffer beat is chosen as far as possible from registers, for a locked or claimed
+  // response that may go on or start. The push itself decides whether the output register
+  // takes it, and nothing else is pushed in that cycle. Every choice needs the skid register
+  // empty, and an error beat has none, so that its data is zero.
+  always_comb begin
+    read_onehot = '0;
+    read_half = 1'b0;
+    if (lock_valid_q && lock_kind_q == LOCK_DRAIN) begin
+      read_onehot[lock_line_q] = out_free;
+      read_half = lock_half_q;
+    end else if (!lock_valid_q && out_free && !arrive_open) begin
+      if (rs_drain[1]) begin
+        read_onehot[claim_line] = rs_drain_first[1] && !rs_drain_error[1];
+      end else if (drain_start) begin
+        read_onehot = drain_onehot_q;
+      end
+    end
+    for (int l = 0; l < LINES; l++) begin
+      out_read[2*l] = read_onehot[l] && !read_half;
+      out_read[2*l+1] = read_onehot[l] && read_half;
+    end
+  end
+
+  assign out_direct = arrive_open;
+  assign out_push = arrive_direct || lock_continue || line_start || error_start;
 
   always_comb begin
-    out_load = 1'b0;
-    out_select = '0;
-    out_line = lock_line_q;
-    out_half = lock_half_q;
     out_resp = RESP_OKAY;
-    out_last_next = 1'b1;
-    out_entry_next = out_entry_q;
-    out_line_next = lock_line_q;
-    out_lined_next = 1'b1;
-    if (arrive_direct) begin
-      out_load = 1'b1;
-      out_select[0] = 1'b1;
+    out_last = 1'b1;
+    out_entry = err_index_q;
+    out_line = lock_line_q;
+    out_lined = 1'b1;
+    out_id = err_id_q;
+    if (arrive_open) begin
       out_resp = arrive_resp;
-      out_last_next = rs_last[1];
-      out_entry_next = arrive_entry;
-      out_line_next = arrive_line;
-    end else if (lock_continue) begin
-      out_load = 1'b1;
-      out_entry_next = lock_entry_q;
-      if (lock_kind_q == LOCK_ERROR) begin
-        out_resp = lock_resp_q;
-        out_last_next = lock_count_q == 8'd0;
-        out_lined_next = 1'b0;
-      end else begin
-        out_select[1] = 1'b1;
-        out_resp = lock_half_q ? line_resp_second[lock_line_q] : line_resp_first[lock_line_q];
-        out_last_next = lock_half_q || !line_two_beats[lock_line_q];
-      end
-    end else if (claim_line_start || drain_start) begin
-      out_load = 1'b1;
-      out_select[1] = 1'b1;
-      out_line = start_line;
-      out_half = 1'b0;
-      out_resp = line_resp_first[start_line];
-      out_last_next = !line_two_beats[start_line];
-      out_entry_next = line_entry[start_line];
-      out_line_next = start_line;
-    end else if (claim_error_start || err_start) begin
-      out_load = 1'b1;
-      out_resp = err_resp_q;
-      out_last_next = err_len_q == 8'd0;
-      out_entry_next = err_index_q;
-      out_lined_next = 1'b0;
-    end
-    out_last = out_last_next;
-    if (arrive_direct) begin
+      out_last = rs_last[1];
+      out_entry = arrive_entry;
+      out_line = arrive_line;
       out_id = line_id[arrive_line];
     end else if (lock_continue) begin
+      out_entry = lock_entry_q;
       out_id = lock_id_q;
-    end else if (claim_line_start || drain_start) begin
+      if (lock_kind_q == LOCK_ERROR) begin
+        out_resp = lock_resp_q;
+        out_last = lock_count_q == 8'd0;
+        out_lined = 1'b0;
+      end else begin
+        out_resp = lock_half_q ? line_resp_second[lock_line_q] : line_resp_first[lock_line_q];
+        out_last = lock_half_q || !line_two_beats[lock_line_q];
+      end
+    end else if (line_start) begin
+      out_resp = line_resp_first[start_line];
+      out_last = !line_two_beats[start_line];
+      out_entry = line_entry[start_line];
+      out_line = start_line;
       out_id = line_id[start_line];
     end else begin
-      out_id = err_id_q;
+      out_resp = err_resp_q;
+      out_last = err_len_q == 8'd0;
+      out_lined = 1'b0;
     end
   end
 
@@ -1046,39 +1126,21 @@ module slc_accept
   // retry, error, drain, B and walker picks
   // ------------------------------------------------------------------
 
-  // waiting entries that may be retried; each entry's bank readiness is registered
-  // the cycle before, so the pick starts from registers
-  logic [N-1:0] entry_bank_ok_q;
+  // Waiting entries that may be retried are registered as they will stand after this
+  // edge, so the pick starts from registers. The bank readiness in it is a cycle late,
+  // and the decision checks the bank again.
+  logic [N-1:0] retry_wanted_q;
   logic [N-1:0] retry_request;
   logic [N-1:0] retry_grant;
   logic [INDEX_BITS-1:0] retry_grant_index;
   logic retry_grant_valid;
   logic [N-1:0] current_retry;
   logic [BANKS-1:0] bank_ready_next;
+  logic [N-1:0] retry_onehot_q;
 
-  always_comb begin
-    current_retry = '0;
-    if (cand_retry_q && retry_valid_q) begin
-      current_retry[retry_index_q] = 1'b1;
-    end
-  end
+  assign current_retry = (cand_retry_q && retry_valid_q) ? retry_onehot_q : '0;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (alloc_now[i]) begin
-        entry_bank_ok_q[i] <= bank_ready_next[new_bank];
-      end else begin
-        entry_bank_ok_q[i] <= bank_ready_next[ent_bank[i]];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      retry_request[i] = ent_valid[i] && ent_state[i] == TABLE_WAITING && !ent_sleep[i] && !current_retry[i]
-                         && (ent_config[i] || entry_bank_ok_q[i]);
-    end
-  end
+  assign retry_request = retry_wanted_q & ~current_retry;
 
   slc_arbiter #(
     .REQUESTS(N)
@@ -1099,13 +1161,7 @@ module slc_accept
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      err_request[i] = ent_valid[i] && ent_error[i] && !ent_write[i] && !ent_id_pred_valid[i];
-    end
-    if (lock_valid_q && lock_kind_q == LOCK_ERROR) begin
-      err_request[lock_entry_q] = 1'b0;
-    end
-    if (r_out_valid) begin
-      err_request[out_entry_q] = 1'b0;
+      err_request[i] = ent_valid[i] && ent_error[i] && !ent_write[i] && !ent_id_pred_valid[i] && !ent_r_started[i];
     end
     if (err_valid_q) begin
       err_request[err_index_q] = 1'b0;
@@ -1165,6 +1221,9 @@ module slc_accept
     end
     if (b_out_valid) begin
       b_request[b_entry_q] = 1'b0;
+    end
+    if (b_left_q) begin
+      b_request[b_left_entry_q] = 1'b0;
     end
   end
 
@@ -1326,6 +1385,7 @@ module slc_accept
 
   always_ff @(posedge clk) begin
     retry_index_q <= retry_grant_index;
+    retry_onehot_q <= retry_grant;
     retry_write_q <= |(retry_grant & ent_write);
     retry_config_q <= |(retry_grant & ent_config);
     retry_first_beat_q <= |(retry_grant & ent_first_beat);
@@ -1363,9 +1423,42 @@ module slc_accept
       new_id_pred_valid = 1'b0;
     end
     new_set_pred_valid = set_blocked;
+    line_pred_live = new_id_pred_valid && !(pushed_last_q && pushed_entry_q == c_id_pred);
   end
 
   logic [1:0] new_state;
+
+  // waking; the successor of a retry that issues wakes at once
+  logic [N-1:0] woken;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      case (ent_wake[i])
+        WAKE_SET: woken[i] = bank_done_q[ent_bank[i]] || !ent_set_pred_valid[i];
+        WAKE_PRED: woken[i] = (issue_broadcast_q && issue_index_q == ent_id_pred[i])
+                              || (memory_done_q && memory_done_index_q == ent_id_pred[i]) || !ent_id_pred_valid[i];
+        WAKE_WALKER: woken[i] = walk_release_q;
+        default: woken[i] = wbuf_stored_q;
+      endcase
+      woken[i] = woken[i] || (issue_broadcast && successor_of_retry[i]);
+    end
+  end
+
+  // waiting entries as they will stand after this edge, for the retry pick
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (!rst_n) begin
+        retry_wanted_q[i] <= 1'b0;
+      end else if ((r_free && r_free_index == INDEX_BITS'(i)) || (b_free && b_free_index == INDEX_BITS'(i))) begin
+        retry_wanted_q[i] <= 1'b0;
+      end else if (candidate_now[i]) begin
+        retry_wanted_q[i] <= new_state == TABLE_WAITING && !go_sleep && (c_config || bank_ready_q[c_bank]);
+      end else begin
+        retry_wanted_q[i] <= ent_valid[i] && ent_state[i] == TABLE_WAITING && (!ent_sleep[i] || woken[i])
+                             && (ent_config[i] || bank_ready_q[ent_bank[i]]);
+      end
+    end
+  end
 
   always_comb begin
     if (c_error) begin
@@ -1388,6 +1481,7 @@ module slc_accept
         ent_valid[i] <= 1'b0;
         ent_state[i] <= TABLE_WAITING;
         ent_sleep[i] <= 1'b0;
+        ent_r_started[i] <= 1'b0;
         ent_id_tail[i] <= 1'b0;
         ent_set_tail[i] <= 1'b0;
         ent_id_pred_valid[i] <= 1'b0;
@@ -1410,35 +1504,8 @@ module slc_accept
           ent_set_pred_valid[i] <= 1'b0;
         end
 
-        // waking; the successor of a retry that issues wakes at once
-        if (ent_sleep[i] && issue_broadcast && successor_of_retry[i]) begin
+        if (ent_sleep[i] && woken[i]) begin
           ent_sleep[i] <= 1'b0;
-        end
-        if (ent_sleep[i]) begin
-          case (ent_wake[i])
-            WAKE_SET: begin
-              if (bank_done_q[ent_bank[i]] || !ent_set_pred_valid[i]) begin
-                ent_sleep[i] <= 1'b0;
-              end
-            end
-            WAKE_PRED: begin
-              if ((issue_broadcast_q && issue_index_q == ent_id_pred[i])
-                  || (memory_done_q && memory_done_index_q == ent_id_pred[i])
-                  || !ent_id_pred_valid[i]) begin
-                ent_sleep[i] <= 1'b0;
-              end
-            end
-            WAKE_WALKER: begin
-              if (walk_release_q) begin
-                ent_sleep[i] <= 1'b0;
-              end
-            end
-            default: begin
-              if (wbuf_stored_q) begin
-                ent_sleep[i] <= 1'b0;
-              end
-            end
-          endcase
         end
 
         // bank and walker events
@@ -1475,7 +1542,11 @@ module slc_accept
             ent_resp[i] <= command_resp;
           end
         end
+        if ((err_start || claim_error_start) && err_index_q == INDEX_BITS'(i)) begin
+          ent_r_started[i] <= 1'b1;
+        end
         if (alloc_now[i]) begin
+          ent_r_started[i] <= 1'b0;
           ent_valid[i] <= 1'b1;
           ent_missed[i] <= 1'b0;
           ent_id_tail[i] <= 1'b1;
@@ -1567,48 +1638,95 @@ module slc_accept
     assign ent_set_pred[i] = set_pred;
   end
 
-  // free entry and free R buffer line for the next allocation
-  logic [N-1:0]     ent_valid_next;
+  // free entry and free R buffer line for the next allocation; the first and the
+  // second free place are found from registers and the decision only picks one
   logic [LINES-1:0] line_valid_next;
+  logic [N-1:0]     entry_open;
+  logic [LINES-1:0] line_open;
 
   always_comb begin
-    ent_valid_next = ent_valid | alloc_now;
+    entry_open = ~ent_valid;
     if (r_free) begin
-      ent_valid_next[r_free_index] = 1'b0;
+      entry_open[r_free_index] = 1'b1;
     end
     if (b_free) begin
-      ent_valid_next[b_free_index] = 1'b0;
+      entry_open[b_free_index] = 1'b1;
     end
+    line_open = ~line_valid;
+    if (r_free && r_left_lined) begin
+      line_open[r_left_line] = 1'b1;
+    end
+  end
+
+  function automatic logic [N-1:0] first_entry(input logic [N-1:0] open);
+    logic [N-1:0] first;
+    first = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (open[i]) begin
+        first = '0;
+        first[i] = 1'b1;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic logic [LINES-1:0] first_line(input logic [LINES-1:0] open);
+    logic [LINES-1:0] first;
+    first = '0;
+    for (int l = LINES - 1; l >= 0; l--) begin
+      if (open[l]) begin
+        first = '0;
+        first[l] = 1'b1;
+      end
+    end
+    return first;
+  endfunction
+
+  logic [N-1:0]     entry_first;
+  logic [N-1:0]     entry_second;
+  logic [LINES-1:0] line_first;
+  logic [LINES-1:0] line_second;
+  logic [N-1:0]     entry_taken_q;
+  logic [LINES-1:0] line_taken_q;
+
+  always_comb begin
+    entry_first = first_entry(entry_open);
+    entry_second = first_entry(entry_open & ~entry_taken_q);
+    line_first = first_line(line_open);
+    line_second = first_line(line_open & ~line_taken_q);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid_q <= 1'b0;
       free_index_q <= '0;
+      entry_taken_q <= '0;
       free_line_valid_q <= 1'b0;
       free_line_q <= '0;
+      line_taken_q <= '0;
     end else begin
-      free_valid_q <= 1'b0;
-      free_index_q <= '0;
-      for (int i = N - 1; i >= 0; i--) begin
-        if (!ent_valid_next[i]) begin
-          free_valid_q <= 1'b1;
-          free_index_q <= INDEX_BITS'(i);
-        end
+      if (alloc_now != '0) begin
+        free_valid_q <= entry_second != '0;
+        free_index_q <= encode_entry(entry_second);
+        entry_taken_q <= entry_second;
+      end else begin
+        free_valid_q <= entry_first != '0;
+        free_index_q <= encode_entry(entry_first);
+        entry_taken_q <= entry_first;
       end
-      free_line_valid_q <= 1'b0;
-      free_line_q <= '0;
-      for (int l = LINES - 1; l >= 0; l--) begin
-        if (!line_valid_next[l]) begin
-          free_line_valid_q <= 1'b1;
-          free_line_q <= LINE_BITS'(l);
-        end
+      if (line_alloc) begin
+        free_line_valid_q <= line_second != '0;
+        free_line_q <= encode_line(line_second);
+        line_taken_q <= line_second;
+      end else begin
+        free_line_valid_q <= line_first != '0;
+        free_line_q <= encode_line(line_first);
+        line_taken_q <= line_first;
       end
     end
   end
 
   // R buffer lines
-  logic line_alloc;
 
   assign line_alloc = issue_read || execute_config_read;
 
@@ -1617,8 +1735,8 @@ module slc_accept
     if (line_alloc) begin
       line_valid_next[free_line_q] = 1'b1;
     end
-    if (r_free && out_lined_q) begin
-      line_valid_next[out_line_q] = 1'b0;
+    if (r_free && r_left_lined) begin
+      line_valid_next[r_left_line] = 1'b0;
     end
   end
 
@@ -1633,7 +1751,7 @@ module slc_accept
         line_pred_valid[l] <= 1'b0;
       end else begin
         line_valid[l] <= line_valid_next[l];
-        if (line_pred_valid[l] && r_free && r_free_index == line_pred[l]) begin
+        if ((r_free && r_free_index == line_pred[l]) || (pushed_last_q && pushed_entry_q == line_pred[l])) begin
           line_pred_valid[l] <= 1'b0;
         end
         if (junction_write && junction_line == LINE_BITS'(l)) begin
@@ -1652,7 +1770,7 @@ module slc_accept
         if (memory_done_now && mem_line == LINE_BITS'(l)) begin
           line_done[l] <= 1'b1;
         end
-        if (out_load && out_select[0] && arrive_line == LINE_BITS'(l) && !rs_second[1]) begin
+        if (arrive_direct && arrive_line == LINE_BITS'(l) && !rs_second[1]) begin
           line_started[l] <= 1'b1;
         end
         if ((drain_start && drain_onehot_q[l]) || (claim_line_start && claim_line == LINE_BITS'(l))) begin
@@ -1667,7 +1785,7 @@ module slc_accept
           line_id[l] <= cand_new_q ? new_id : retry_id_q;
           line_two_beats[l] <= c_two_beats && !c_config;
           line_pred[l] <= c_id_pred;
-          line_pred_valid[l] <= new_id_pred_valid;
+          line_pred_valid[l] <= line_pred_live;
         end
       end
     end
@@ -1679,22 +1797,12 @@ module slc_accept
       lock_valid_q <= 1'b0;
       lock_kind_q <= LOCK_DIRECT;
       lock_count_q <= '0;
-      out_entry_q <= '0;
-      out_last_q <= 1'b0;
-      out_lined_q <= 1'b0;
-      out_line_q <= '0;
       drain_valid_q <= 1'b0;
       err_valid_q <= 1'b0;
       fallback_pending_q <= 1'b0;
       memory_head_claimed_q <= 1'b0;
       b_entry_q <= '0;
     end else begin
-      if (out_load) begin
-        out_entry_q <= out_entry_next;
-        out_last_q <= out_last_next;
-        out_line_q <= out_line_next;
-        out_lined_q <= out_lined_next;
-      end
       if (b_load) begin
         b_entry_q <= b_grant_index;
       end
@@ -1846,11 +1954,13 @@ module slc_accept
   assign set_first = set_drain & ~{set_drain[WINDOW:1], 1'b0};
 
   always_ff @(posedge clk) begin
-    for (int k = 1; k < WINDOW; k++) begin
-      rs_drain_first[k] <= rs_drain_first[k+1];
-      rs_drain_error[k] <= rs_drain_error[k+1];
-      rs_drain_fallback[k] <= rs_drain_fallback[k+1];
-      rs_drain_line[k] <= rs_drain_line[k+1];
+    for (int k = 1; k <= WINDOW; k++) begin
+      if (k < WINDOW) begin
+        rs_drain_first[k] <= rs_drain_first[k+1];
+        rs_drain_error[k] <= rs_drain_error[k+1];
+        rs_drain_fallback[k] <= rs_drain_fallback[k+1];
+        rs_drain_line[k] <= rs_drain_line[k+1];
+      end
       if (set_drain[k+1]) begin
         rs_drain_first[k] <= set_first[k+1];
         rs_drain_error[k] <= !memory_claim && !drain_ok;
@@ -1987,8 +2097,9 @@ module slc_accept
     end
   end
 
+  // the fields load in every cycle, so that the decision only reaches the valids
   always_ff @(posedge clk) begin
-    if (issue_walk) begin
+    if (cand_walk_q) begin
       req_op <= OP_WALK;
       req_set <= walk_set[cand_walker_q];
       req_tag <= '0;
@@ -1998,7 +2109,7 @@ module slc_accept
       req_entry <= cand_walker_q ? ENTRY_WALKER1 : ENTRY_WALKER0;
       req_first_beat <= 1'b0;
       req_two_beats <= 1'b0;
-    end else if (issue_access) begin
+    end else begin
       req_op <= c_write ? OP_WRITE : OP_READ;
       req_set <= c_set;
       req_tag <= c_tag;

@@ -65,6 +65,8 @@ module slc_downstream
   output logic [BUFFER_BITS-1:0] fill_buffer [BANKS],
   output logic [ENTRY_BITS-1:0]  fill_entry [BANKS],
   output logic [BANKS-1:0]       fill_first_beat,
+  output logic                   read_sent,
+  output logic [DN_ID_BITS-1:0]  read_sent_id,
 
   // grants
   input  logic [1:0]             grant_free,
@@ -253,16 +255,22 @@ module slc_downstream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dn_arvalid <= 1'b0;
-    end else if (ar_load) begin
-      dn_arvalid <= 1'b1;
-    end else if (dn_arready) begin
-      dn_arvalid <= 1'b0;
+      read_sent <= 1'b0;
+    end else begin
+      read_sent <= ar_load;
+      if (ar_load) begin
+        dn_arvalid <= 1'b1;
+      end else if (dn_arready) begin
+        dn_arvalid <= 1'b0;
+      end
     end
   end
 
+  // the ID again for the accept stage, so that the port register drives the pin alone
   always_ff @(posedge clk) begin
     if (ar_load) begin
       dn_arid <= {read_bank, read_buffer[read_bank][0]};
+      read_sent_id <= {read_bank, read_buffer[read_bank][0]};
       dn_araddr <= {read_tag[read_bank][0], read_set[read_bank][0], read_bank, slice_id, read_first_beat[read_bank][0], 5'd0};
       dn_arqos <= {2'b00, read_priority[read_bank][0]};
     end
@@ -428,8 +436,9 @@ module slc_downstream
     .gated_clk(out_clock)
   );
 
+  // the queue's oldest beat is behind the output register whenever there is one there
   always_ff @(posedge out_clock) begin
-    if (out_take_behind) begin
+    if (behind_count != 2'd0) begin
       dn_wdata <= behind_data[behind_head];
       dn_wstrb <= behind_strb[behind_head];
       dn_wlast <= behind_last[behind_head];
@@ -563,6 +572,20 @@ module slc_downstream
     end
   end
 
-  assign memory_errors = 2'(rqueue_push && dn_rresp != RESP_OKAY) + 2'(b_fire && dn_bresp != RESP_OKAY);
+  // error responses, counted a cycle late
+  logic read_error_q;
+  logic write_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error_q <= 1'b0;
+      write_error_q <= 1'b0;
+    end else begin
+      read_error_q <= rqueue_push && dn_rresp != RESP_OKAY;
+      write_error_q <= b_fire && dn_bresp != RESP_OKAY;
+    end
+  end
+
+  assign memory_errors = 2'(read_error_q) + 2'(write_error_q);
 
 endmodule

@@ -84,6 +84,7 @@ module slc_top
 
   localparam int LINES = 12;
   localparam int LINE_BITS = $clog2(LINES);
+  localparam int ENTRY_INDEX = $clog2(TABLE_ENTRIES);
 
   // the hub's own scan chains are stitched after placement
   assign scan_out[39:32] = '0;
@@ -247,6 +248,8 @@ module slc_top
   logic [ENTRY_BITS-1:0]  fill_entry [BANKS];
   logic [BANKS-1:0]       fill_first_beat;
   logic [1:0]             grant_free;
+  logic                   read_sent;
+  logic [DN_ID_BITS-1:0]  read_sent_id;
   logic                   mem_push;
   logic [DN_ID_BITS-1:0]  mem_push_id;
   logic                   mem_valid;
@@ -267,14 +270,20 @@ module slc_top
   logic                   junction_write;
   logic [LINE_BITS-1:0]   junction_line;
   logic                   junction_half;
-  logic                   out_load;
-  logic [1:0]             out_select;
-  logic [LINE_BITS-1:0]   out_line;
-  logic                   out_half;
+  logic                   out_push;
+  logic                   out_direct;
+  logic [2*LINES-1:0]     out_read;
   logic [ID_BITS-1:0]     out_id;
   logic [1:0]             out_resp;
   logic                   out_last;
-  logic                   r_out_valid;
+  logic [ENTRY_INDEX-1:0] out_entry;
+  logic [LINE_BITS-1:0]   out_line;
+  logic                   out_lined;
+  logic                   out_ready;
+  logic                   r_left;
+  logic [ENTRY_INDEX-1:0] r_left_entry;
+  logic [LINE_BITS-1:0]   r_left_line;
+  logic                   r_left_lined;
   logic                   b_load;
   logic [ID_BITS-1:0]     b_id;
   logic [1:0]             b_resp;
@@ -374,14 +383,20 @@ module slc_top
     .junction_write   (junction_write),
     .junction_line    (junction_line),
     .junction_half    (junction_half),
-    .out_load         (out_load),
-    .out_select       (out_select),
-    .out_line         (out_line),
-    .out_half         (out_half),
+    .out_push         (out_push),
+    .out_direct       (out_direct),
+    .out_read         (out_read),
     .out_id           (out_id),
     .out_resp         (out_resp),
     .out_last         (out_last),
-    .r_out_valid      (r_out_valid),
+    .out_entry        (out_entry),
+    .out_line         (out_line),
+    .out_lined        (out_lined),
+    .out_ready        (out_ready),
+    .r_left           (r_left),
+    .r_left_entry     (r_left_entry),
+    .r_left_line      (r_left_line),
+    .r_left_lined     (r_left_lined),
     .b_load           (b_load),
     .b_id             (b_id),
     .b_resp           (b_resp),
@@ -480,6 +495,8 @@ module slc_top
     .side_dout_valid   (side_dout_valid),
     .side_dout_resp    (side_dout_resp),
     .grant_free        (grant_free),
+    .read_sent         (read_sent),
+    .read_sent_id      (read_sent_id),
     .mem_push          (mem_push),
     .mem_push_id       (mem_push_id),
     .mem_valid         (mem_valid),
@@ -495,15 +512,20 @@ module slc_top
     .junction_write    (junction_write),
     .junction_line     (junction_line),
     .junction_half     (junction_half),
-    .out_load          (out_load),
-    .out_select        (out_select),
-    .out_line          (out_line),
-    .out_half          (out_half),
+    .out_push          (out_push),
+    .out_direct        (out_direct),
+    .out_read          (out_read),
     .out_id            (out_id),
     .out_resp          (out_resp),
     .out_last          (out_last),
-    .r_out_valid       (r_out_valid),
-    .up_rready         (up_rready),
+    .out_entry         (out_entry),
+    .out_line          (out_line),
+    .out_lined         (out_lined),
+    .out_ready         (out_ready),
+    .r_left            (r_left),
+    .r_left_entry      (r_left_entry),
+    .r_left_line       (r_left_line),
+    .r_left_lined      (r_left_lined),
     .b_load            (b_load),
     .b_id              (b_id),
     .b_resp            (b_resp),
@@ -641,6 +663,8 @@ module slc_top
     .fill_buffer        (fill_buffer),
     .fill_entry         (fill_entry),
     .fill_first_beat    (fill_first_beat),
+    .read_sent          (read_sent),
+    .read_sent_id       (read_sent_id),
     .grant_free         (grant_free),
     .req_grant_valid    (req_grant_valid),
     .req_grant_buffer   (req_grant_buffer),

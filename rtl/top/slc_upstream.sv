@@ -5,7 +5,8 @@
 // those of checked writes are kept in a four-beat buffer indexed by their position
 // in the W stream, while those of errored writes are dropped. Read beats meet at one junction per
 // cycle and go either to the R output register or to their line of the R buffer,
-// as the accept stage directs.
+// as the accept stage directs. A skid register behind the R output register lets
+// the accept stage push beats without looking at up_rready.
 module slc_upstream
   import slc_pkg::*;
 #(
@@ -110,14 +111,20 @@ module slc_upstream
   input  logic                     junction_write,
   input  logic [$clog2(LINES)-1:0] junction_line,
   input  logic                     junction_half,
-  input  logic                     out_load,
-  input  logic [1:0]               out_select,
-  input  logic [$clog2(LINES)-1:0] out_line,
-  input  logic                     out_half,
+  input  logic                     out_push,
+  input  logic                     out_direct,
+  input  logic [2*LINES-1:0]       out_read,
   input  logic [ID_BITS-1:0]       out_id,
   input  logic [1:0]               out_resp,
   input  logic                     out_last,
-  output logic                     r_out_valid,
+  input  logic [$clog2(TABLE_ENTRIES)-1:0] out_entry,
+  input  logic [$clog2(LINES)-1:0] out_line,
+  input  logic                     out_lined,
+  output logic                     out_ready,
+  output logic                     r_left,
+  output logic [$clog2(TABLE_ENTRIES)-1:0] r_left_entry,
+  output logic [$clog2(LINES)-1:0] r_left_line,
+  output logic                     r_left_lined,
 
   // B output register
   input  logic                     b_load,
@@ -127,6 +134,7 @@ module slc_upstream
 );
 
   localparam int LINE_BITS = $clog2(LINES);
+  localparam int ENTRY_INDEX = $clog2(TABLE_ENTRIES);
   localparam int QUEUE = 3;
   localparam int OWNERS = 4;
 
@@ -604,44 +612,112 @@ module slc_upstream
   end
 
   // ------------------------------------------------------------------
-  // R output register
+  // R output register and its skid register
   // ------------------------------------------------------------------
 
-  logic out_clock;
-  logic r_valid_q;
+  // The accept stage pushes a beat whenever the skid register is empty, so none of its
+  // decisions wait for up_rready, which only enables these registers. A beat pushed while
+  // the output register is held waits in the skid register for the next handshake.
+  logic [DATA_BITS-1:0]   push_data;
+  logic [DATA_BITS-1:0]   skid_data;
+  logic [ID_BITS-1:0]     skid_id;
+  logic [1:0]             skid_resp;
+  logic                   skid_last;
+  logic [ENTRY_INDEX-1:0] skid_entry;
+  logic [LINE_BITS-1:0]   skid_line;
+  logic                   skid_lined;
+  logic [ENTRY_INDEX-1:0] out_entry_q;
+  logic [LINE_BITS-1:0]   out_line_q;
+  logic                   out_lined_q;
+  logic                   r_valid_q;
+  logic                   skid_valid_q;
+  logic                   out_free;
+  logic                   out_take;
+  logic                   skid_take;
+  logic                   out_clock;
+  logic                   skid_clock;
+
+  // one-hot choice of the junction or one R buffer beat, none for an error beat
+  always_comb begin
+    push_data = {DATA_BITS{out_direct}} & junction_data;
+    for (int l = 0; l < LINES; l++) begin
+      for (int h = 0; h < 2; h++) begin
+        push_data = push_data | ({DATA_BITS{out_read[2*l+h]}} & rbuf_data[l][h]);
+      end
+    end
+  end
+
+  assign out_free = !r_valid_q || up_rready;
+  assign out_take = out_free && (skid_valid_q || out_push);
+  assign skid_take = out_push && !out_free;
+  assign out_ready = !skid_valid_q;
+
+  slc_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (skid_take),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= push_data;
+    skid_id <= out_id;
+    skid_resp <= out_resp;
+    skid_last <= out_last;
+    skid_entry <= out_entry;
+    skid_line <= out_line;
+    skid_lined <= out_lined;
+  end
 
   slc_clock_gate u_out_gate (
     .clk      (clk),
-    .enable   (out_load),
+    .enable   (out_take),
     .scan_en  (scan_en),
     .gated_clk(out_clock)
   );
 
+  // nothing is pushed while the skid register is full, so the two sources can be ORed
   always_ff @(posedge out_clock) begin
-    if (out_select[0]) begin
-      up_rdata <= junction_data;
-    end else if (out_select[1]) begin
-      up_rdata <= rbuf_data[out_line][out_half];
+    up_rdata <= push_data | ({DATA_BITS{skid_valid_q}} & skid_data);
+    if (skid_valid_q) begin
+      up_rid <= skid_id;
+      up_rresp <= skid_resp;
+      up_rlast <= skid_last;
+      out_entry_q <= skid_entry;
+      out_line_q <= skid_line;
+      out_lined_q <= skid_lined;
     end else begin
-      up_rdata <= '0;
+      up_rid <= out_id;
+      up_rresp <= out_resp;
+      up_rlast <= out_last;
+      out_entry_q <= out_entry;
+      out_line_q <= out_line;
+      out_lined_q <= out_lined;
     end
-    up_rid <= out_id;
-    up_rresp <= out_resp;
-    up_rlast <= out_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid_q <= 1'b0;
-    end else if (out_load) begin
-      r_valid_q <= 1'b1;
-    end else if (up_rready) begin
-      r_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      r_left <= 1'b0;
+    end else begin
+      if (out_free) begin
+        r_valid_q <= skid_valid_q || out_push;
+      end
+      skid_valid_q <= skid_valid_q ? !out_free : skid_take;
+      r_left <= r_valid_q && up_rready && up_rlast;
     end
   end
 
+  // the entry and R buffer line of a last beat that has left, a cycle late
+  always_ff @(posedge clk) begin
+    r_left_entry <= out_entry_q;
+    r_left_line <= out_line_q;
+    r_left_lined <= out_lined_q;
+  end
+
   assign up_rvalid = r_valid_q;
-  assign r_out_valid = r_valid_q;
 
   // ------------------------------------------------------------------
   // B output register
