@@ -37,3 +37,19 @@ proc repair_routed {rules setup_margin hold_margin} {
 proc check_route_markers {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# the markers that detailed routing leaves, mended on the routed design; returns how many are left
+proc mend_route_markers {} {
+    finish_route
+}
+
+# whether the design will route clean, judged on a global route of a copy without timing; 1 or 0
+proc will_route {report} {
+    check_routability -report_file $report
+}
+
+# Repairs keep a buffer at every port, which sign-off asks for, and may still size it. The setting is
+# kept in the database.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
