@@ -107,6 +107,89 @@ image-bank: $(BANK)/3_place.def
 	IMAGE_DEF=$(BANK)/3_place.def IMAGE=runs/slc_bank_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(FLOW_LIB)/image.tcl > $(BANK)/image.log 2>&1 || { tail $(BANK)/image.log; exit 1; }
 
+# corners
+# The cells' Liberty of each corner, and the macros' one (typical) view in all of them.
+MACRO_LIBS := $(filter-out $(SLOW_CELL_LIBS),$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
+BANK_CORNER_KIT := $(BANK_KIT) $(TYPICAL_LIBS) $(FAST_LIBS)
+
+$(BANK)/%: export TYPICAL_LIBS := $(TYPICAL_LIBS)
+$(BANK)/%: export FAST_LIBS := $(FAST_LIBS)
+
+# clock tree, routing and the final layout
+$(BANK)/cts.stamp: $(BANK)/3_place.odb $(BANK_LAYOUT_INPUTS) $(BANK_FLOW)/cts.tcl FORCE
+	$(call stamp,$(BANK_CORNER_KIT))
+
+$(BANK)/4_cts.odb: $(BANK)/cts.stamp
+	$(call layout,$(BANK_FLOW)/cts.tcl,$(BANK)/cts.log)
+
+$(BANK)/route.stamp: $(BANK)/4_cts.odb $(BANK_LAYOUT_INPUTS) $(BANK_FLOW)/route.tcl FORCE
+	$(call stamp,$(BANK_CORNER_KIT))
+
+$(BANK)/5_route.odb: $(BANK)/route.stamp
+	$(call layout,$(BANK_FLOW)/route.tcl,$(BANK)/route.log)
+
+$(BANK)/final.stamp: $(BANK)/5_route.odb $(BANK_LAYOUT_INPUTS) $(BANK_FLOW)/final.tcl FORCE
+	$(call stamp,$(BANK_CORNER_KIT))
+
+$(BANK)/6_final.odb: $(BANK)/final.stamp
+	$(call layout,$(BANK_FLOW)/final.tcl,$(BANK)/final.log)
+
+$(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/6_final.sdc: $(BANK)/6_final.odb ;
+
+# GDS
+PYTHON_EXE ?= python3
+BANK_GDS_INPUTS := $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(BANK)/gds.stamp: $(BANK)/6_final.def scripts/gds_merge.py FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BANK_GDS_INPUTS))
+
+$(BANK)/6_final.gds: $(BANK)/gds.stamp
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(BANK)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(filter %.gds,$(BANK_GDS_INPUTS)) \
+	    --empty 'fakeram.*' --out $@ > $(BANK)/gds.log 2>&1 || { tail $(BANK)/gds.log; exit 1; }
+
+# views for the top
+# Each corner's timing model is written in a session with that corner alone. The early set comes from
+# the clock tree stage, with wires estimated from the placement.
+BANK_VIEW_NAMES := slc_bank.lef slc_bank.v slc_bank.sdc slc_bank.spef slc_bank_ss.lib slc_bank_tt.lib slc_bank_ff.lib
+
+define bank_views
+$(BANK)/$(1)/%: export VIEWS_STAGE = $(2)
+$(BANK)/$(1)/%: export VIEWS_DIR = $(BANK)/$(1)
+
+$(BANK)/$(1)/views.stamp: $(BANK)/$(2).odb $(BANK_LAYOUT_INPUTS) $(BANK_FLOW)/views.tcl $(BANK_FLOW)/abstract.tcl FORCE
+	$$(call stamp,$(BANK_CORNER_KIT))
+
+$(BANK)/$(1)/slc_bank_%.lib: export VIEWS_LIB = $$@
+$(BANK)/$(1)/slc_bank_%.lib: $(BANK)/$(1)/views.stamp
+	$$(call layout,$(BANK_FLOW)/views.tcl,$(BANK)/$(1)/views_$$*.log)
+
+$(BANK)/$(1)/slc_bank.lef: $(BANK)/$(1)/views.stamp
+	$$(call layout,$(BANK_FLOW)/abstract.tcl,$(BANK)/$(1)/abstract.log)
+
+$(BANK)/$(1)/slc_bank.v $(BANK)/$(1)/slc_bank.sdc $(BANK)/$(1)/slc_bank.spef: $(BANK)/$(1)/slc_bank.lef ;
+endef
+
+$(eval $(call bank_views,views_cts,4_cts))
+$(eval $(call bank_views,views,6_final))
+
+$(BANK)/views_cts/READY: $(addprefix $(BANK)/views_cts/,$(BANK_VIEW_NAMES))
+	echo "bank views from 4_cts, wires estimated from the placement" > $@
+
+.PHONY: cts-bank route-bank final-bank gds-bank views-bank views-cts-bank image-final-bank
+cts-bank: $(BANK)/4_cts.odb
+route-bank: $(BANK)/5_route.odb
+final-bank: $(BANK)/6_final.odb $(BANK)/6_final.gds
+gds-bank: $(BANK)/6_final.gds
+views-bank: $(addprefix $(BANK)/views/,$(BANK_VIEW_NAMES))
+views-cts-bank: $(BANK)/views_cts/READY
+
+image-final-bank: $(BANK)/6_final.def
+	IMAGE_DEF=$(BANK)/6_final.def IMAGE=runs/slc_bank_final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit $(FLOW_LIB)/image.tcl > $(BANK)/image.log 2>&1 || { tail $(BANK)/image.log; exit 1; }
+
 # top level, once its flow exists
 CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floorplan-cases model-tests
 -include flow/slc_top/top.mk

@@ -48,19 +48,41 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
+# macro rows
+# The macros' pins are M4 squares, which the router reaches only on an M4 track. With rows of 0.27 um
+# and tracks of 0.048 um that holds on every eighth row, so each macro goes down to the next such row.
+proc pin_track_y {inst y} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set tracks [$grid getGridY]
+    set first [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $first}]
+    set pin [[[$inst getMaster] findMTerm clk] getBBox]
+    set offset [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set y0 [[$block getCoreArea] yMin]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y [expr {$y0 + (([ord::microns_to_dbu $y] - $y0) / $row) * $row}]
+    while {($y + $offset - $first) % $pitch} {
+        set y [expr {$y - $row}]
+    }
+    return [ord::dbu_to_microns $y]
+}
+
 # data macros
 # Sixteen macros stand in one row along the north edge, two to a pair. The first macro of a pair is
 # mirrored (MY), so the pins of both face the channel between them, where the pair's logic sits. Pairs
-# stand back to back and the channels share what is left of the width.
+# stand apart by their two halos, because macros back to back break the M4 spacing rule between their
+# obstructions (run bank-route-2). The channels share what is left of the width.
 set data [macros_of fakeram_256x128]
 set data_width [macro_width [lindex $data 0]]
 set data_height [macro_height [lindex $data 0]]
 set pairs [expr {[llength $data] / 2}]
-set channel [expr {($core_right - $core_left - [llength $data] * $data_width) / $pairs}]
-set data_bottom [expr {$core_top - $data_height}]
+set pair_gap [expr {2 * $MACRO_HALO}]
+set channel [expr {($core_right - $core_left - [llength $data] * $data_width - ($pairs - 1) * $pair_gap) / $pairs}]
+set data_bottom [pin_track_y [lindex $data 0] [expr {$core_top - $data_height}]]
 set pair_left {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
-    set x [expr {$core_left + $pair * (2 * $data_width + $channel)}]
+    set x [expr {$core_left + $pair * (2 * $data_width + $channel + $pair_gap)}]
     lappend pair_left $x
     put_macro [lindex $data [expr {2 * $pair}]] $x $data_bottom MY
     put_macro [lindex $data [expr {2 * $pair + 1}]] [expr {$x + $data_width + $channel}] $data_bottom R0
@@ -75,8 +97,9 @@ set tag_width [macro_width [lindex $tags 0]]
 set tag_height [macro_height [lindex $tags 0]]
 set tag_top [expr {$data_bottom - $MACRO_BAND_GAP}]
 set tag_left [expr {$core_right - 2 * $tag_width - $channel}]
-put_macro [lindex $tags 0] $tag_left [expr {$tag_top - $tag_height}] MY
-put_macro [lindex $tags 1] [expr {$core_right - $tag_width}] [expr {$tag_top - $tag_height}] R0
+set tag_bottom [pin_track_y [lindex $tags 0] [expr {$tag_top - $tag_height}]]
+put_macro [lindex $tags 0] $tag_left $tag_bottom MY
+put_macro [lindex $tags 1] [expr {$core_right - $tag_width}] $tag_bottom R0
 
 # check macros
 # Each pair's check macro stands under the pair's first macro, mirrored so that its pins face the
@@ -84,11 +107,12 @@ put_macro [lindex $tags 1] [expr {$core_right - $tag_width}] [expr {$tag_top - $
 set checks [macros_of fakeram7_256x32]
 set check_width [macro_width [lindex $checks 0]]
 set check_height [macro_height [lindex $checks 0]]
+set check_bottom [pin_track_y [lindex $checks 0] [expr {$tag_top - $check_height}]]
 set limit [expr {$tag_left - 2 * $MACRO_HALO}]
 for {set pair [expr {[llength $checks] - 1}]} {$pair >= 0} {incr pair -1} {
     set x [expr {[lindex $pair_left $pair] + $data_width - $check_width}]
     set x [expr {min($x, $limit - $check_width)}]
-    put_macro [lindex $checks $pair] $x [expr {$tag_top - $check_height}] MY
+    put_macro [lindex $checks $pair] $x $check_bottom MY
     set limit [expr {$x - 2 * $MACRO_HALO}]
 }
 

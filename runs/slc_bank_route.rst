@@ -1,0 +1,167 @@
+slc_bank: clock tree, routing and sign-off at 938 ps
+====================================================
+
+These runs take the placed bank through the clock tree, routing and the final
+layout to its GDS and the views for the top (``make final-bank views-bank``).
+Seven runs decided the flow, bank-cts-1 and 2 and bank-route-1 to 5, all on
+the RTL of commit 2c9ce11. The picture is ``slc_bank_final.png`` (``make
+image-final-bank``, run bank-route-5).
+
+Result
+------
+
+Run bank-route-5 is routed with no router marker, and sign-off finds setup
+and hold met in both modes at all three corners. Slack is at SS for setup and
+at FF for hold, on propagated clocks.
+
+================================================= ========= ========= =========
+figure                                            route-3   route-4   route-5
+================================================= ========= ========= =========
+setup WNS, SS, extracted (ps)                     +57.9     +54.5     +38.8
+setup WNS, SS, sign-off (ps)                      +54.1     +51.0     +37.6
+setup TNS, SS (ps)                                0         0         0
+hold WNS, FF, extracted (ps)                      +1.2      +13.3     +12.8
+hold WNS, FF, sign-off (ps)                       -1.65     +10.1     +12.7
+gcell edges over the global router's reserve      109       109       203
+router markers after detailed routing             0         0         0
+logic cells (taps and fill aside)                 37,492    38,716    39,011
+SLVT share                                        11.4%     10.8%     13.5%
+utilization (cells, taps and macros over core)    55.1%     55.3%     55.3%
+================================================= ========= ========= =========
+
+The clock tree of bank-route-5 has 382 BUFx12 in SLVT. As sign-off measured
+it, its skew is 36.7 ps and its mean latency 292.8 ps at SS (227.1 at TT,
+191.3 at FF). The clock-pin slew is 38.2 ps at TT (limit 60), and the port
+registers lie within 13.9 ps of the mean (limit 46.9).
+
+Stage times on 8 threads, for bank-route-5 on a quiet machine: synthesis 12 s,
+floorplan and placement 29 s, clock tree 21 s, routing 44 s, final layout and
+GDS 87 s, views 16 s, early views 12 s.
+
+SRAM clock pins
+---------------
+
+In bank-cts-1 we took the SRAMs' clock pins off the clock net before the
+tree, as had helped at another top on this kit, and hung each one afterwards
+on a buffer of its own, fed from the net above the leaf buffer nearest to it.
+The western data pairs have no register within about 100 um, so those
+buffers drove long wires, and the SRAMs were clocked up to 200 ps after the
+registers::
+
+    before repair
+    slow     setup  -135.3  tns    -974.5  hold   -97.4  hold tns   -6979.6
+    fast     setup   162.0  tns       0.0  hold   -99.7  hold tns  -37705.3
+
+In bank-cts-2 the SRAM pins stay on the clock net as plain sinks of the one
+tree. The layout tool then balances them with the registers, and the SRAMs
+lie inside the registers' spread.
+
+====================================== ============== ==============
+figure (SS, placement parasitics)      bank-cts-1     bank-cts-2
+====================================== ============== ==============
+register latency (ps)                  250 to 283     304 to 337
+SRAM clock arrival (ps)                243 to 482     283 to 354
+hold WNS at FF before repair (ps)      -99.7          -47.4
+hold buffers added                     2,836          1,511
+setup WNS after repair (ps)            +2.3           +27.7
+====================================== ============== ==============
+
+Routing
+-------
+
+Bank-route-1 stopped at detailed routing, because 4,872 pins of the data and
+check macros lay between M4 tracks. The pins are M4 squares at 0.012 um past
+a multiple of 0.048 um in the macro, and the rows are 0.27 um, so only every
+eighth row puts them on a track. The floorplan now moves each macro row down
+to the next such row (at most 1.9 um).
+
+Bank-route-2 routed with seven markers, all M4 spacing between the data pairs,
+which stood back to back 0.02 um apart. The pairs now stand 4 um apart (the
+two halos), which narrows the pair channels from 16.4 to 12.9 um. Filling
+then stopped for want of LVT and SLVT fill cells, since each flavour has its
+own implant layer. Fill now takes the DECAP and FILLER cells of all three.
+
+Bank-route-3 routed clean and gave the first GDS. Sign-off then found hold at
+FF 1.65 ps short on one input, ``din_data[202]`` to ``data_in[202]``, where the
+flow's own extraction read +1.2 ps. Hold on the extracted routes read about 9
+ps worse than on the global routes, after which the repair had aimed at 10
+ps. Bank-route-4 adds a last repair on the extracted routes, which reroutes
+what it changes: 1,224 hold buffers took hold at FF from +1.2 to +13.3 ps and
+setup at SS from +57.9 to +54.5 ps, with no router marker::
+
+    detailed route: 0 DRC markers
+    detailed route, extracted
+    slow     setup    54.5  tns       0.0  hold    30.7  hold tns       0.0
+    fast     setup   175.9  tns       0.0  hold    13.3  hold tns       0.0
+
+The floorplan check (``make check-bank``) then failed on the placement of
+bank-route-4, because placement repair had put a CKINVDCx20 between two
+flops of scan chain 0, and the check traces chains through BUF, INV and HB
+cells only. The clock inverters are now kept out of the whole flow. That moved
+synthesis by two cells (27,738) and gave bank-route-5, whose four chains
+trace whole (1,671, 1,671, 1,671 and 1,669 flops) and which meets timing
+with less setup slack (+38.8 ps extracted, against +54.5).
+
+The global route of bank-route-5 ends with 203 gcell edges over the capacity
+that is left after the 25% reserve for detailed routing, by 209 tracks in all
+(140 of them on M6), and with free tracks on each of those edges. On the
+routes of bank-route-4, a reserve of 10% counted none, but then 1.2% of the
+die was over what detailed routing can fill, against 0.2% at 25%, so we kept
+the kit's 25%.
+
+Views for the top
+-----------------
+
+``build/slc_bank/views_cts`` holds a first set from the clock tree stage, with
+wires estimated from the placement, and ``build/slc_bank/views`` the set from
+the final layout: the abstract ``slc_bank.lef``, the timing models
+``slc_bank_ss.lib``, ``slc_bank_tt.lib`` and ``slc_bank_ff.lib``, the scan
+netlist ``slc_bank.v``, ``slc_bank.spef`` and ``slc_bank.sdc``. Each model is
+written in a session with its one corner loaded, from the bank's constraints
+less ``set_driving_cell``. The clock-to-output of ``dout_data[0]`` at the
+least clock slew and load reads 418, 313 and 255 ps at SS, TT and FF. The kit
+has one set of extraction rules, so one SPEF serves all corners. The abstract
+closes every layer from M1 to M6 inside a strip of 1 um along the die's edge,
+where it keeps the drawn shapes, so that the top reaches the pins on M5 from
+the south.
+
+Hold inside the bank reads 4 to 6 ps worse in flat timing of the slice, so
+the bank keeps a hold margin of 10 ps in its repairs, and setup a margin of 37
+ps for the step from 938 to 901 ps. At sign-off of bank-route-5, setup holds
++37.6 ps at SS, on an input from its pin to its register, and hold +12.7 ps
+at FF, between two registers of the control unit.
+
+Sign-off
+--------
+
+The whole sign-off of bank-route-3 (61 minutes) failed on hold at FF, by
+1.65 ps from ``din_data[202]`` to ``data_in[202]``, in both modes. Those of
+bank-route-4 (42 minutes) and bank-route-5 (39 minutes) pass every check that
+judges the layout. For bank-route-5 these are slack (setup +37.6 ps at SS,
+hold +12.7 ps at FF), clocks, electrical, routing (0 violations, no open or
+short), drc (0 markers outside the rules that stock blocks break too), lvs,
+placement, grid, ir (0.81%, limit 1.0%), power (126.2 mW), macros, equiv and
+rtl. Its verdict is still FAIL, on items that the layout does not decide:
+
+========================= ======================================================
+item                      figure
+========================= ======================================================
+bench test=writes         last beat 14 cycles after the memory port's, 13
+                          allowed (cycle 2933, case r1_misses_under_writes), on
+                          the RTL, a run that the bench gained during this work
+coverage                  stops on the same run
+gatesim test=errors       an SRAM fault never injected (cycle 1403, case
+                          r10_tag_errors), on the synthesized and the final
+                          netlist alike
+gatesim test=writes       the same failure as the bench's
+mutants (open)            the run without a mutant fails test=writes
+record                    ``runs/signoff.csv`` has no row for the bank yet
+========================= ======================================================
+
+Unchecked
+---------
+
+The SRAMs have typical views only, and no layout, so drc and lvs take them
+as their LEF pins. The drc deck ran on 132 of the die's 656 windows. The
+early views in ``views_cts`` have not been read by the top's flow, and flat
+timing of the slice with these views has not been run.
