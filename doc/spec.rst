@@ -527,8 +527,8 @@ two fill and evict entries (6,000 scan flops at about 0.36 um2 and 20,000
 other cells at about 0.1 um2), and the first placed bank had 4,285 um2.
 Together that is 54% of 400.9 by 155.5 um. The
 sixteen data macros in one row need 16 x 16.72 = 268 um plus eight pair
-channels of 10 um and seven gaps of about 5.6 um, which sets the width at 400
-um. The plan's height of 150 um would have needed 416 um of width at 54%,
+channels of 12.9 um and seven gaps of 4 um between pairs, which sets the width
+at 400 um. The plan's height of 150 um would have needed 416 um of width at 54%,
 so the height is 576 rows (155.5 um): the 84 um of the data row plus a band
 of about 70 um for the tag macros and the logic. At four entries the cells grow to about 5,200
 um2 and the bank to 56% in the same outline.
@@ -536,7 +536,11 @@ um2 and the bank to 56% in the same outline.
 Bank floorplan. Positions here are in the bank's frame (R0), with the pins at
 the east end of the south edge. The sixteen data macros stand in one row
 along the far (north) edge. Each pair is mirrored so that the pins of both
-macros face a shared channel of about 10 um. The band between the data row
+macros face a shared channel of 12.9 um. Pairs stand 4 um apart (two
+keep-outs), because macros back to back break the M4 spacing rule between
+their obstructions, and every macro stands on a row where its M4 pins meet
+the M4 tracks, since the router reaches those pins only on a track (run
+bank-route-5). The band between the data row
 and the pins holds the logic, the tag SRAMs at the east end nearest the pins,
 and the check macros, each below its pair's channel where the tag SRAMs leave
 room and beside them otherwise. Macros block M1 to M4 only, so the bank
