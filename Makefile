@@ -191,7 +191,8 @@ image-final-bank: $(BANK)/6_final.def
 	    openroad -no_init -exit $(FLOW_LIB)/image.tcl > $(BANK)/image.log 2>&1 || { tail $(BANK)/image.log; exit 1; }
 
 # top level, once its flow exists
-CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floorplan-cases model-tests
+CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floorplan-cases model-tests \
+    check-layout-cases xcheck-bank xcheck-top xcheck-bad views-bank scan-sim-bank scan-sim-bad-bank
 -include flow/slc_top/top.mk
 
 # own checks and simulations of the layouts
@@ -200,7 +201,7 @@ CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floor
 # sign-off front end: lock, design, bench and mutants of each level
 .PHONY: front-bank
 front-bank:
-	signoff run signoff/slc_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/slc_bank.front
+	signoff run signoff/slc_bank.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/slc_bank.front
 
 # own checks
 .PHONY: check-floorplan-cases model-tests

@@ -144,7 +144,7 @@ exist, ``SIM_STAGE=3_place`` runs them on the placed ones, and each
 netlist and chain report can also be set alone (``SCAN_BANK_NETLIST``,
 ``SCAN_BANK_CHAINS``, ``SCAN_TOP_NETLIST``, ``SCAN_TOP_CHAINS``,
 ``XCHECK_BANK_NETLIST``, ``XCHECK_TOP_NETLIST``). A missing input fails
-the target. Results go to ``build/h4b``, one folder a target, with the
+the target. Results go to ``build/sim``, one folder a target, with the
 simulator's log and a report (``scan_sim.rpt`` or ``xcheck.rpt``).
 
 ======================== ===============================================

@@ -2,7 +2,7 @@
 
 BANK ?= build/slc_bank
 TOP ?= build/slc_top
-SIM_OUT ?= build/h4b
+SIM_OUT ?= build/sim
 
 # netlists under test
 # SIM_STAGE=3_place runs the gate-level checks on the placed netlists until the final ones exist.
