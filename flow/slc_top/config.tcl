@@ -25,9 +25,15 @@ set BANK_CHANNEL_MAX 12.0
 set HUB_HALO_SITES 112
 set BANK_HALO_ROWS 2
 set ROW_MIN_WIDTH 10.0
+# partial blockages inside the hub at the corners of the channel's mouths: depth, reach each way from
+# the bank edge, density in percent
+set MOUTH_DEPTH 10.0
+set MOUTH_REACH 12.0
+set MOUTH_DENSITY 40
 set TAPCELL_DISTANCE 20
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+set CLOCK_MIN_ROUTING_LAYER M4
 set IO_PLACER_H M4
 set IO_PLACER_V {M5 M7}
 
@@ -40,6 +46,29 @@ set SCAN_CHAIN_MAX 3000
 set PLACE_DENSITY 0.55
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 
+# clock tree
+set CLOCK_TRUNK_CELL BUFx12f_ASAP7_75t_R
+set CLOCK_TRUNK_STEP 130.0
+set CLOCK_TREE_CELLS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set CLOCK_PAD_CELL BUFx4_ASAP7_75t_R
+set CLOCK_MAX_SKEW 20.0
+set CLOCK_MAX_SLEW 40.0
+set CLOCK_PAD_MAX 40
+set CLOCK_PAD_TOLERANCE 15.0
+set CLOCK_GATE_FANOUT 32
+
+# timing repair after the tree
+# The setup margin is the step from 938 to 901 ps that the ECO rounds will take.
+set SETUP_MARGIN 37.0
+set HOLD_MARGIN 10.0
+
 # global route
 set ROUTING_ADJUSTMENT 0.25
+set ROUTING_LAYER_ADJUSTMENTS {M6 0.10 M7 0.10}
 set ROUTE_SKIP_FANOUT 1000
+
+# fill and detailed route
+# A gap between cells of one threshold flavour takes a filler or decap of that flavour.
+set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set ROUTE_ITERATIONS 64

@@ -43,7 +43,7 @@ def read_bank(lef):
     for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
         if "USE POWER" in body or "USE GROUND" in body:
             continue
-        for rect in re.findall(r"RECT (\S+) \S+ (\S+) \S+ ;", body):
+        for rect in re.findall(r"RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;", body):
             xs += [float(value) for value in rect]
     if not match or not xs:
         raise SystemExit(f"{lef}: no slc_bank size or signal pins")

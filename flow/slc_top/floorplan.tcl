@@ -179,12 +179,38 @@ foreach side {west east} {
         [ord::microns_to_dbu $high] [ord::microns_to_dbu $spine_top]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region spine_$side]
+    set spine_group($side) $group
     foreach inst $cells {
         $group addInst $inst
         set in_spine([$inst getName]) 1
     }
     puts [format "floorplan: spine_%s (%s) from %.3f to %.3f, %d cells" $side $spine $low $high [llength $cells]]
 }
+
+# Synthesis leaves the inverters behind the spine registers' QN outputs at the top level, outside the
+# spine hierarchy. Each cell that drives a bank pin, or is driven by one, joins the spine of that bank's
+# side. Held in the hub, every such cell drew its bank net through the channel to the hub and back (741
+# nets on the west side).
+set glue 0
+foreach inst [$block getInsts] {
+    if {[info exists in_spine([$inst getName])] || [[$inst getMaster] getType] ne "CORE"} continue
+    set side ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {![[[$other getInst] getMaster] isBlock]} continue
+            if {[$iterm isOutputSignal] == [$other isOutputSignal]} continue
+            regexp {u_bank([0-7])$} [[$other getInst] getName] -> index
+            set side [expr {[string match west_* [lindex [dict get $slots $index] 0]] ? "west" : "east"}]
+        }
+    }
+    if {$side eq ""} continue
+    $spine_group($side) addInst $inst
+    set in_spine([$inst getName]) 1
+    incr glue
+}
+puts "floorplan: $glue cells between the spine stages and the bank pins join their spine"
 
 # hub
 # Everything else of the top is held to the hub column. Left free, the placer draws the hub's registers
@@ -203,6 +229,23 @@ foreach inst [$block getInsts] {
     incr count
 }
 puts [format "floorplan: hub from %.3f to %.3f, %d cells" [expr {$hub_left + $halo_x}] [expr {$hub_right - $halo_x}] $count]
+
+# mouths
+# The spine channel's wires enter the hub at its mouths, and the hub's rows come full to its edges there.
+# Partial blockages at the four corners of each mouth, inside the hub, keep part of those rows free for
+# the wires that turn into the hub. They are soft, because taps and end caps stand under them.
+set mouth_count 0
+foreach x [list [expr {$hub_left + $halo_x}] [expr {$hub_right - $halo_x - $MOUTH_DEPTH}]] {
+    foreach y [list [expr {$spine_bottom - $MOUTH_REACH}] [expr {$spine_top - $MOUTH_REACH}]] {
+        set blockage [odb::dbBlockage_create $block \
+            [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
+            [ord::microns_to_dbu [expr {$x + $MOUTH_DEPTH}]] [ord::microns_to_dbu [expr {$y + 2 * $MOUTH_REACH}]]]
+        $blockage setSoft
+        $blockage setMaxDensity $MOUTH_DENSITY
+        incr mouth_count
+    }
+}
+puts "floorplan: $mouth_count partial blockages at the mouths, $MOUTH_DENSITY% at most"
 
 # power grid
 source $::env(FLOW_DIR)/pdn.tcl

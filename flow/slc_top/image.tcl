@@ -22,3 +22,8 @@ foreach inst [$block getInsts] {
 set junction_y [expr {[ord::dbu_to_microns [[$block getDieArea] dy]] / 2.0}]
 set area [list [expr {$junction_x - 70}] [expr {$junction_y - 35}] [expr {$junction_x + 70}] [expr {$junction_y + 35}]]
 save_image -area $area -width 2000 {*}$hidden $::env(IMAGE_JUNCTION)
+
+# a small copy of the whole strip, for the README
+if {[info exists ::env(IMAGE_SMALL)]} {
+    save_image -width 800 {*}$hidden $::env(IMAGE_SMALL)
+}

@@ -5,9 +5,18 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/macros.tcl
 source $::env(FLOW_LIB)/scan.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(LAYOUT_HOOKS)
 
 load_stage 2_floorplan
 read_constraints $::env(SDC_FILE)
+
+# Repairs would also buffer long nets against crosstalk, which no sign-off limit asks for and which fills
+# the spine channel with repeaters. The setting stays in the database for the later stages.
+skip_noise_repair
+
+# Repairs took the port buffers off 18 ports whose logic is timing-critical (run top-route-6), and
+# sign-off wants a buffer at every port.
+keep_port_buffers
 
 # first placement, for the chain order
 global_placement -density $PLACE_DENSITY
@@ -34,8 +43,14 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The partial blockages at the mouths go with them. OpenROAD's DEF reader refuses a blockage that is
+# both soft and partial, and the later stages, pictures and sign-off read the DEF.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
 # repair
-repair_design
+repair_design_all_ports
 detailed_placement
 estimate_parasitics -placement
 set unrepaired [format "before timing repair: wns %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
