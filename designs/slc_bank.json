@@ -63,7 +63,9 @@
       "+test=reset",
       "+test=forms",
       "+test=config",
-      "+test=random"
+      "+test=random",
+      "+test=protocol",
+      "+test=writes"
     ]
   },
   "spec": "doc/spec.rst",

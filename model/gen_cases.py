@@ -7,6 +7,7 @@ predictions. Run from the project root: python3 model/gen_cases.py
 """
 
 import copy
+import inspect
 import os
 import random
 import sys
@@ -15,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from slc_model import (  # noqa: E402
     ACTIVATE, ACTIVE, DEACTIVATE, DECERR, FIXED, INCR, OKAY, PRIORITY, REASSIGN, SLVERR, WRAP,
-    Request, SliceModel, command_word, make_address)
+    Request, SliceModel, command_word, line_of, make_address)
 
 SLICE = 5
 ALL = 0xFFFFFFFF
@@ -29,6 +30,28 @@ CHECK_SRAM = "fakeram7_256x32"
 
 def line(tag, set_index, bank, beat=0, byte=0):
     return make_address(tag, set_index, bank, SLICE, beat, byte)
+
+
+# instance paths of the macros, as the fault hook matches them
+def tag_sram(bank, way):
+    return f"u_bank{bank}.u_tag.u_sram{way // 8}"
+
+
+def data_sram(bank, way, high=False):
+    return f"u_bank{bank}.u_data.g_pair[{way // 2}].u_{'high' if high else 'low'}"
+
+
+def check_sram(bank, way):
+    return f"u_bank{bank}.u_data.g_pair[{way // 2}].u_check"
+
+
+def entry_bits(way, *positions):
+    """Bits of way's tag entry within the row of its tag SRAM."""
+    return bits(*(32 * (way % 8) + position for position in positions))
+
+
+def data_row(way, set_index, beat):
+    return (way & 1) << 7 | set_index << 1 | beat
 
 
 def spread(index, tag):
@@ -61,6 +84,26 @@ class Case:
 
     def note(self, text):
         self.lines.append(f"# {text}")
+
+    def prose(self, text):
+        """A text kept verbatim as comment lines, such as a protocol model's counterexample."""
+        for row in inspect.cleandoc(text).splitlines():
+            self.lines.append(f"# {row}".rstrip())
+
+    def fault(self, kind, row, flip, target):
+        self.emit("fault", kind, f"{row:x}", f"{flip:x}", target)
+
+    def memqos(self, address, write, priority):
+        self.emit("memqos", f"{line_of(address):x}", "w" if write else "r", f"{priority:x}")
+
+    # The bench has seen the error by the next sync, so the log is settled too.
+    def log_tag_error(self, bank, set_index, way):
+        self.model.log_tag_error(bank, set_index, way)
+        self.settled.log_tag_error(bank, set_index, way)
+
+    def log_data_error(self):
+        self.model.log_data_error()
+        self.settled.log_data_error()
 
     # accesses
     def read(self, identifier, address, length=1, size=5, burst=INCR, part=0, opcode=0, flags=(),
@@ -344,7 +387,7 @@ def memory_errors():
     case.config(6, DEACTIVATE, p=1, checked=False)
     case.sync()
     case.emit("memfaultcheck")
-    case.cread(2, 17, mask=~(0xFF << 16))
+    case.cread(2, 17)
     case.read(6, line(0x31, 8, 7))
     return case
 
@@ -410,6 +453,40 @@ def r1_hits_with_misses():
         else:
             case.read(index % 32, spread(index % 64, 0x50))
     case.sync()
+    return case
+
+
+def r1_misses_under_writes():
+    case = Case("r1_misses_under_writes", "the 13-cycle bound of a miss's last beat while write data holds its side")
+    case.activate(0, 0xFFFF)
+    hot = [line(0x3A0, index // 4, index % 4) for index in range(32)]
+    far = [line(0x3A1, index // 4, 4 + index % 4) for index in range(32)]
+    for index, address in enumerate(hot + far):
+        case.read(index % 16, address)
+    case.emit("memsync")
+    case.wait(64)
+
+    # Full-line writes hit lines of banks 0 to 3 as fast as the slice takes
+    # their beats, so that write data holds side 0 in most cycles, while hits
+    # on side 1 take R slots. Every fourth read is a miss of side 0, in turn
+    # allocating and pass-through, under an ID of its own. Memory answers
+    # within a few cycles, so that the miss data meets the write data, with
+    # three ranges of delay for more meetings.
+    miss = 0
+    for low, high in ((2, 6), (1, 3), (3, 9)):
+        case.emit("memdelay", low, high)
+        for index in range(160):
+            case.write(index % 16, hot[index % 32])
+            if index % 4 == 3:
+                part = 0 if miss % 2 else 3
+                case.read(0x80 + miss % 64, line(0x3B0 + miss, miss % 64, miss % 4), part=part,
+                          flags=["miss", "bound=400", "fill=13"])
+                miss += 1
+            else:
+                case.read(0x40 + index % 16, far[index % 32], flags=["hit"])
+        case.sync()
+    case.emit("memdelay", 4, 24)
+    case.memcheck()
     return case
 
 
@@ -607,39 +684,40 @@ def r9_concurrent_walks():
 def r10_tag_errors():
     case = Case("r10_tag_errors", "single and double bit errors in tag entries")
     way = 3
+    bank = 2
     case.activate(1, 1 << way)
-    single = line(0xF0, 5, 2)
-    double = line(0xF1, 7, 2)
-    written = line(0xF2, 6, 4)
+    single = line(0xF0, 5, bank)
+    double = line(0xF1, 7, bank)
+    written = line(0xF2, 6, bank)
     for address in (single, double, written):
         case.read(1, address, part=1)
     case.emit("memsync")
     case.wait(32)
 
     case.note("a single flip is corrected and not logged")
-    case.emit("fault", TAG_SRAM, "5", f"{bits(32 * way + 4):x}")
-    case.read(2, single, part=1)
+    case.fault(TAG_SRAM, 5, entry_bits(way, 4), tag_sram(bank, way))
+    case.read(2, single, part=1, flags=["hit", "lat"])
     case.sync()
     case.emit("faultcheck")
     case.cread(3, 17)
 
     case.note("a double flip answers SLVERR, and the entry is rewritten invalid")
-    case.emit("fault", TAG_SRAM, "7", f"{bits(32 * way + 1, 32 * way + 9):x}")
+    case.fault(TAG_SRAM, 7, entry_bits(way, 1, 9), tag_sram(bank, way))
     case.read(2, double, part=1, response=SLVERR, flags=["nodata"])
     case.sync()
     case.emit("faultcheck")
-    case.model.log_tag_error(2, 7, way)
-    case.cread(3, 17, mask=~(1 << 36))
-    case.read(2, double, part=1)
+    case.log_tag_error(bank, 7, way)
+    case.cread(3, 17)
+    case.read(2, double, part=1, flags=["miss"])
     case.sync()
 
     case.note("a write that meets a double flip is refused and changes nothing")
-    case.emit("fault", TAG_SRAM, "6", f"{bits(32 * way + 2, 32 * way + 20):x}")
+    case.fault(TAG_SRAM, 6, entry_bits(way, 2, 20), tag_sram(bank, way))
     case.write(4, written, part=1, response=SLVERR, flags=["noeffect"])
     case.sync()
     case.emit("faultcheck")
-    case.model.log_tag_error(4, 6, way)
-    case.cread(3, 17, mask=~(1 << 36))
+    case.log_tag_error(bank, 6, way)
+    case.cread(3, 17)
     case.read(4, written, part=1)
     case.read(4, single, part=1)
     case.sync()
@@ -651,35 +729,39 @@ def r10_data_errors():
     case = Case("r10_data_errors", "single and double bit errors in data and check bits")
     way = 5
     set_index = 9
+    bank = 1
     case.activate(1, 1 << way)
-    target = line(0xF8, set_index, 1)
+    target = line(0xF8, set_index, bank)
     case.read(1, target, part=1)
     case.emit("memsync")
     case.wait(32)
 
-    def row(beat):
-        return (way & 1) << 7 | set_index << 1 | beat
-
     case.note("a single flip in a data word is corrected and not logged")
-    case.emit("fault", DATA_SRAM, f"{row(0):x}", f"{bits(3):x}")
+    case.fault(DATA_SRAM, data_row(way, set_index, 0), bits(3), data_sram(bank, way))
     case.read(2, target, part=1)
     case.sync()
     case.emit("faultcheck")
     case.cread(3, 17)
 
     case.note("a single flip in the check bits of another word is corrected")
-    case.emit("fault", CHECK_SRAM, f"{row(0):x}", f"{bits(9):x}")
+    case.fault(CHECK_SRAM, data_row(way, set_index, 0), bits(9), check_sram(bank, way))
     case.read(2, target, part=1)
     case.sync()
     case.emit("faultcheck")
     case.cread(3, 17)
 
-    case.note("a double flip in one 64-bit word answers SLVERR for that beat only")
-    case.emit("fault", DATA_SRAM, f"{row(1):x}", f"{bits(2, 40):x}")
+    case.note("a double flip in one 64-bit word of the upper half answers SLVERR for that beat only")
+    case.fault(DATA_SRAM, data_row(way, set_index, 1), bits(2, 40), data_sram(bank, way, high=True))
     case.read(2, target, part=1, flags=["nodata", "beat1=2"])
     case.sync()
     case.emit("faultcheck")
-    case.model.log_data_error()
+    case.log_data_error()
+    case.cread(3, 17)
+
+    case.note("a write that covers the damaged beat only in part is refused and changes nothing")
+    case.write(4, target | 0x20, length=0, part=1, strobes=(0x0000FF00, 0), response=SLVERR, flags=["noeffect"])
+    case.sync()
+    case.log_data_error()
     case.cread(3, 17)
 
     case.note("a full-line write replaces the damaged beat")
@@ -688,6 +770,186 @@ def r10_data_errors():
     case.read(4, target | 0x20, burst=WRAP, part=1)
     case.sync()
     case.memcheck()
+    return case
+
+
+def every_bank():
+    case = Case("every_bank", "bit flips, errors and walks over every way of every bank")
+    owners = {5: 2, 10: 3, 12: 1}
+
+    # The activates send one walk step to every bank at once. Each bank's
+    # row 20 holds a double flip in one way, so the eight banks log in the
+    # same cycle and the log keeps the highest bank.
+    case.note("the activates' walk step meets uncorrectable entries in all eight banks")
+    for bank in range(8):
+        way = (3 * bank + 1) % 16
+        case.fault(TAG_SRAM, 20, entry_bits(way, bank % 24, 24 + bank % 6), tag_sram(bank, way))
+    case.config(0xE, ACTIVATE, p=5, priority=owners[5], mask=0x5555)
+    case.config(0xE, ACTIVATE, p=10, priority=owners[10], mask=0xAAAA)
+    case.config(0xE, PRIORITY, p=12, priority=owners[12])
+    case.sync()
+    case.emit("faultcheck")
+    for bank in range(8):
+        case.log_tag_error(bank, 20, (3 * bank + 1) % 16)
+    case.cread(2, 17)
+
+    # A two-beat read with a double flip in each beat logs data errors in two
+    # cycles in a row, and a read of another set of the bank right behind it
+    # logs its tag error in the next cycle, so the bank reports three errors
+    # in three cycles.
+    case.note("a tag error of one bank right behind its data errors")
+    target = line(0x3C0, 30, 0)
+    case.read(3, target, part=5, flags=["miss"])
+    case.emit("memsync")
+    case.wait(16)
+    for beat in range(2):
+        case.fault(DATA_SRAM, data_row(0, 30, beat), bits(5 + beat, 40 + beat), data_sram(0, 0))
+    case.fault(TAG_SRAM, 31, entry_bits(9, 3, 17), tag_sram(0, 9))
+    case.read(3, target, part=5, response=SLVERR, flags=["nodata"])
+    case.read(5, line(0x3C1, 31, 0), part=5, response=SLVERR, flags=["nodata"])
+    case.sync()
+    case.emit("faultcheck")
+    case.log_data_error()
+    case.log_data_error()
+    case.log_tag_error(0, 31, 9)
+    case.cread(2, 17)
+
+    def owner(way):
+        return 10 if way % 2 else 5
+
+    # Set 13 of every bank takes sixteen lines, written whole so that no line
+    # fill is needed, the even ways' partition first.
+    case.note("every way of set 13 of every bank holds a dirty line")
+    lines = {}
+    for way in list(range(0, 16, 2)) + list(range(1, 16, 2)):
+        for bank in range(8):
+            lines[bank, way] = line((0x1B3C5 + 0x2E9 * way + 0x5A1 * bank) & 0x3FFFF, 13, bank)
+            case.memqos(lines[bank, way], True, owners[owner(way)])
+            case.write(bank, lines[bank, way], part=owner(way))
+    case.sync()
+    for way in range(16):
+        for bank in range(8):
+            case.read(8 + bank, lines[bank, way], length=0, part=owner(way), flags=["hit"])
+    case.sync()
+
+    # A round flips one bit in all sixteen entries of the row in every bank.
+    # A bit that a row write left wrong meets it as a double error.
+    def tag_round(set_index, bit, address_of):
+        for bank in range(8):
+            for half in (0, 1):
+                case.fault(TAG_SRAM, set_index, bits(*(32 * entry + bit for entry in range(8))),
+                           tag_sram(bank, 8 * half))
+        for bank in range(8):
+            address, part, flags = address_of(bank)
+            case.read(bank, address, part=part, flags=flags)
+        case.sync()
+        case.emit("faultcheck")
+
+    case.note("one bit flipped in all entries of the row in every bank, a round per bit")
+    for bit in (3, 11, 17, 18, 19, 22, 24, 29):
+        tag_round(13, bit, lambda bank, bit=bit: (lines[bank, bit % 16], owner(bit % 16), ["hit"]))
+
+    # A data round flips one bit of each 64-bit word of both beats of one
+    # line per bank, in the data or in the check macro, and the read corrects
+    # all eight. A full-line write then clears the flips from the array.
+    case.note("one bit flipped in each word of both beats, a pair of ways per round")
+    for round_number in range(8):
+        way = 2 * round_number + round_number % 2
+        for bank in range(8):
+            for beat in range(2):
+                flips = {DATA_SRAM + "low": 0, DATA_SRAM + "high": 0, CHECK_SRAM: 0}
+                for word in range(4):
+                    position = (5 * (2 * round_number + beat) + 19 * word) % 72
+                    if position >= 64:
+                        flips[CHECK_SRAM] |= 1 << (8 * word + position - 64)
+                    else:
+                        flips[DATA_SRAM + ("high" if word >= 2 else "low")] |= 1 << (64 * (word % 2) + position)
+                row = data_row(way, 13, beat)
+                for kind, flip in flips.items():
+                    if flip == 0:
+                        continue
+                    if kind == CHECK_SRAM:
+                        case.fault(CHECK_SRAM, row, flip, check_sram(bank, way))
+                    else:
+                        case.fault(DATA_SRAM, row, flip, data_sram(bank, way, high=kind.endswith("high")))
+        for bank in range(8):
+            case.read(bank, lines[bank, way], part=owner(way))
+        case.sync()
+        case.emit("faultcheck")
+        for bank in range(8):
+            case.write(bank, lines[bank, way], part=owner(way))
+        case.sync()
+
+    # Partition 10's ways move to partition 12 while partition 5 drains. Both
+    # own a dirty line in set 63 of every bank, the last set that the walks
+    # step, and the memory answers writes slowly, so a command answered
+    # before the write responses of its walk finds the memory port busy.
+    case.note("a reassign and a deactivate over dirty lines of every bank, with slow write responses")
+    for bank in range(8):
+        for part in (5, 10):
+            address = line(0x2B000 + 16 * bank + part, 63, bank)
+            case.memqos(address, True, owners[part])
+            case.write(bank, address, part=part)
+    case.sync()
+    case.emit("memdelay", 60, 90)
+    case.config(1, REASSIGN, p=10, q=12, mask=0xAAAA)
+    case.config(2, DEACTIVATE, p=5)
+    case.sync()
+    case.emit("memidle")
+    case.emit("memdelay", 4, 24)
+    case.note("the retagged entries corrected again, then written by their new owner")
+    for bit in (5, 21, 26):
+        tag_round(13, bit, lambda bank, bit=bit: (lines[bank, 2 * (bit % 8) + 1], 12, ["hit"]))
+    for way in range(1, 16, 2):
+        for bank in range(8):
+            case.memqos(lines[bank, way], True, owners[12])
+            case.write(bank, lines[bank, way], part=12)
+    case.sync()
+
+    case.note("flips in empty entries of set 50 of every bank")
+    for bit in (1, 17, 28):
+        tag_round(50, bit, lambda bank, bit=bit: (line(0x2C000 + bit, 50, bank), 0, ["miss"]))
+    case.cread(3, 17)
+    case.memcheck()
+    return case
+
+
+def error_responses():
+    case = Case("error_responses", "refused reads answered from every table entry, and every R buffer line in use")
+
+    # Writes whose B is held keep the lowest table entries, so that four
+    # refused reads take the entries above them and are answered in turn. A
+    # fifth then takes the lowest free entry, below the last one answered.
+    def refused(index):
+        return make_address(0x40 + index, index % 64, index % 8, SLICE ^ 3)
+
+    case.emit("memdelay", 2, 4)
+    for held in range(28):
+        case.emit("hold", "b", 1)
+        for index in range(held):
+            case.write(0x40 + index, line(0x3D0 + index, held, index % 8), length=0, strobes=(0xF << index % 29, 0))
+        case.wait(held + 4)
+        for index in range(4):
+            case.read(0x80 + index, refused(index))
+        case.wait(10)
+        case.read(0x90, refused(held))
+        case.wait(6)
+        case.emit("hold", "b", 0)
+        case.sync()
+
+    # Reads of memory under a held up_rready fill every line of the R buffer,
+    # and drain in order once it rises. Refused reads wait among them.
+    case.note("every line of the R buffer filled while up_rready is low")
+    for rounds in range(3):
+        case.emit("hold", "r", 1)
+        for index in range(14):
+            case.read(0xA0 + index, line(0x3E0 + rounds, index, index % 8), length=1 if index % 3 else 0)
+            if index % 5 == 4:
+                case.read(0xB0 + index, refused(index))
+        case.wait(60)
+        case.emit("hold", "r", 0)
+        case.sync()
+    case.emit("memdelay", 4, 24)
     return case
 
 
@@ -768,80 +1030,116 @@ def r15_latency():
 
 
 def r10_tag_positions():
-    case = Case("r10_tag_positions", "a single flip in every bit of a tag entry, in every way, is corrected")
+    case = Case("r10_tag_positions", "a single flip in every bit of every tag entry of bank 0 is corrected")
     case.reset()
 
-    case.note("a double flip met by the first lookup after reset")
-    for bank in range(2):
-        case.emit("fault", TAG_SRAM, "0", f"{bits(32 * 6 + 1, 32 * 6 + 9):x}")
-        case.read(2, line(0x50, 0, bank), response=SLVERR, flags=["nodata"])
-        case.sync()
-        case.emit("faultcheck")
-        case.model.log_tag_error(bank, 0, 6)
-        case.cread(3, 17, mask=~(1 << 36))
-        case.sync()
-    case.activate(9, 0xF7F7, 1, 0xE, (10, 0x0808))
+    case.note("a double flip met by the first lookup after reset, in either tag SRAM")
+    for bank in (0, 1):
+        for way in (6, 14):
+            case.fault(TAG_SRAM, 0, entry_bits(way, 1, 9), tag_sram(bank, way))
+            case.read(2, line(0x50 + way, 0, bank), response=SLVERR, flags=["nodata"])
+            case.sync()
+            case.emit("faultcheck")
+            case.log_tag_error(bank, 0, way)
+            case.cread(3, 17)
 
-    def part(way):
-        return 10 if way % 8 == 3 else 9
+    # Partitions 5 and 10 own the even and the odd ways. Their part fields
+    # differ in every bit, and a flip of any one bit names an inactive
+    # partition of priority 0, so a part field left wrong shows in the AxQOS
+    # of the line's writeback.
+    owners = {5: 2, 10: 3}
+    case.config(0xE, ACTIVATE, p=5, priority=owners[5], mask=0x5555)
+    case.config(0xE, ACTIVATE, p=10, priority=owners[10], mask=0xAAAA)
+    case.sync()
 
-    # Way 3 takes a flip in every bit, the others in every third bit, each in
-    # an entry of its own. Both tag SRAMs read every row at once and the hook
-    # flips the first one that the simulator happens to evaluate, so the
-    # entries of way W and way W + 8 in the flipped row both hold lines.
-    flips = {way: list(range(30)) if way == 3 else list(range(way % 3, 30, 3)) for way in range(8)}
+    def owner(way):
+        return 10 if way % 2 else 5
 
-    # Every flipped entry holds a dirty line, so a missed correction reads
-    # stale memory. Lines of one set fill the ways of the mask in order.
+    # In set 21 each entry takes a flip just after its install, so that the
+    # first lookup to decode it is the next write's, and the check bits that
+    # the install encoded are the ones corrected.
+    case.note("every way of sets 21 and 42 of bank 0 holds a dirty line, with tags that complement each other")
+    sets = (21, 42)
     rows = {}
-    for way in range(16):
-        for set_index in range(len(flips[way % 8])):
-            tag = (0x2D5A5 ^ ((set_index * 16 + way) * 0x1F3B)) & 0x3FFFF
-            rows[set_index, way] = line(tag, set_index, set_index % 8)
-            case.write(way, rows[set_index, way], part=part(way))
+    for set_index in sets:
+        for way in range(16):
+            tag = (0x2D5A5 ^ (way * 0x1F3B)) & 0x3FFFF
+            if set_index == sets[1]:
+                tag ^= 0x3FFFF
+            rows[set_index, way] = line(tag, set_index, 0)
+            case.memqos(rows[set_index, way], True, owners[owner(way)])
+            case.write(way, rows[set_index, way], part=owner(way))
+            if set_index == sets[0]:
+                case.sync()
+                if way > 0:
+                    case.emit("faultcheck")
+                case.fault(TAG_SRAM, set_index, entry_bits(way, (7 * way + 3) % 30), tag_sram(0, way))
+    case.read(15, rows[sets[0], 15], part=owner(15), flags=["hit"])
+    case.sync()
+    case.emit("faultcheck")
 
     case.note("two writes back to back mark a clean line of each way dirty once")
     clean = {}
     for way in range(16):
-        clean[way] = line(0x2A000 + 0x111 * way, 35, 3)
-        case.read(way, clean[way], part=part(way))
+        clean[way] = line(0x2A000 + 0x111 * way, 35, 0)
+        case.memqos(clean[way], True, owners[owner(way)])
+        case.read(way, clean[way], part=owner(way))
     case.emit("memsync")
     for way in range(16):
-        case.write(5, clean[way], part=part(way), strobes=(0x000000FF, 0))
-        case.write(5, clean[way] | 0x20, length=0, part=part(way), strobes=(0xFF000000, 0))
+        case.write(5, clean[way], part=owner(way), strobes=(0x000000FF, 0))
+        case.write(5, clean[way] | 0x20, length=0, part=owner(way), strobes=(0xFF000000, 0))
     case.sync()
     for way in range(16):
-        case.read(6, clean[way], part=part(way))
-    case.sync()
-
-    case.note("a second write to a dirty line of each way leaves its check bits right")
-    for way in range(16):
-        case.write(3, rows[0, way] | 0x20, length=0, part=part(way), strobes=(0x0F0F0F0F, 0))
-    case.emit("memsync")
-    case.wait(32)
-    for way in range(16):
-        case.read(4, rows[0, way], part=part(way))
+        case.read(6, clean[way], part=owner(way), flags=["hit"])
     case.sync()
 
-    for way in range(8):
-        for set_index, bit in enumerate(flips[way]):
-            case.emit("fault", TAG_SRAM, f"{set_index:x}", f"{bits(32 * way + bit):x}")
-            case.read(way, rows[set_index, way], part=part(way))
-            case.read(way, rows[set_index, way + 8], part=part(way))
+    # Each round flips one bit in all eight entries of one tag SRAM row. A
+    # write hit meets the flips first, so its row update both corrects the
+    # row and marks an already dirty line. A bit that a round leaves wrong
+    # meets the next round's flip in the same entry as a double error.
+    case.note("rounds of one flipped bit in all eight entries of a row, every bit of both tag SRAMs")
+    generator = random.Random(31)
+    for bit in range(30):
+        for half in (0, 1):
+            set_index = sets[bit % 2]
+            way = 8 * half + (3 * bit + half) % 8
+            case.fault(TAG_SRAM, set_index, bits(*(32 * entry + bit for entry in range(8))), tag_sram(0, 8 * half))
+            case.write(way, rows[set_index, way] | 0x20, length=0, part=owner(way),
+                       strobes=(generator.getrandbits(32) | 1, 0))
+            case.read(way, rows[set_index, way], part=owner(way), flags=["hit"])
             case.sync()
             case.emit("faultcheck")
-    case.cread(3, 17, mask=~(1 << 36))
+    for set_index in sets:
+        for half in (0, 1):
+            case.fault(TAG_SRAM, set_index, bits(*(32 * entry + 7 for entry in range(8))), tag_sram(0, 8 * half))
+            case.read(1, rows[set_index, 8 * half], part=owner(8 * half), flags=["hit"])
+            case.sync()
+            case.emit("faultcheck")
+    for set_index in sets:
+        for way in range(16):
+            case.read(way, rows[set_index, way], part=owner(way), flags=["hit"])
+    case.sync()
+    case.cread(3, 17)
 
-    case.note("double flips in empty entries of each way answer SLVERR and are logged")
-    for index in range(24):
-        way, set_index, bank = index % 8, 40 + index, index % 8
-        first, second = ((1, 9), (3 * way % 30, (3 * way + 13) % 30), (way, 24 + way % 6))[index // 8]
-        case.emit("fault", TAG_SRAM, f"{set_index:x}", f"{bits(32 * way + first, 32 * way + second):x}")
-        case.read(5, line(0x155AA, set_index, bank), response=SLVERR, flags=["nodata"])
+    case.note("double flips in empty entries of each way of bank 0, then of two ways of the other banks, are logged")
+    for way in range(16):
+        set_index = 48 + way
+        first, second = ((1, 9), (3 * way % 24, 24 + way % 6), (way, (way + 13) % 30))[way % 3]
+        case.fault(TAG_SRAM, set_index, entry_bits(way, first, second), tag_sram(0, way))
+        case.read(5, line(0x155AA, set_index, 0), response=SLVERR, flags=["nodata"])
         case.sync()
         case.emit("faultcheck")
-        case.model.log_tag_error(bank, set_index, way)
-        case.cread(3, 17, mask=~(1 << 36))
+        case.log_tag_error(0, set_index, way)
+        case.cread(3, 17)
+    for bank in range(1, 8):
+        for way in ((5 * bank) % 16, 15 - (5 * bank) % 16):
+            set_index = 63 - bank
+            case.fault(TAG_SRAM, set_index, entry_bits(way, bank, 29 - bank), tag_sram(bank, way))
+            case.read(5, line(0x155AB, set_index, bank), response=SLVERR, flags=["nodata"])
+            case.sync()
+            case.emit("faultcheck")
+            case.log_tag_error(bank, set_index, way)
+            case.cread(3, 17)
     case.memcheck()
     return case
 
@@ -886,11 +1184,14 @@ def plru_victims():
     masks = {1: 0x0FF0, 2: 0xF00F}
     case.activate(1, masks[1], 1, 0xE, (2, masks[2]))
 
-    # Lines the tree should keep are read with the hit latency bound, so a
-    # wrong victim shows up as a late hit. Misses are synced to memory so
-    # that no writeback is still queued when the next hit is timed.
+    # Lines the tree should keep are read with the hit flag, so a wrong
+    # victim shows up as a memory read. The four sets are in different banks
+    # and take their steps side by side, with a sync after each step,
+    # because the AR and AW channels keep no order between each other.
+    plans = []
     for set_index, bank in ((57, 3), (7, 6), (20, 0), (42, 5)):
         state = ReplacementSet()
+        plan = []
         for step in range(40):
             part = generator.choice((1, 2))
             mask = masks[part]
@@ -898,9 +1199,8 @@ def plru_victims():
             full = len(resident) == bin(mask).count("1")
             if full and generator.random() < 0.6:
                 way, tag = generator.choice(resident)
-                case.read(generator.randrange(16), line(tag, set_index, bank), part=part, flags=["lat"])
+                plan.append(("read", generator.randrange(16), line(tag, set_index, bank), part, ["hit"]))
                 state.touch(way)
-                case.sync()
                 continue
             tag = generator.getrandbits(18)
             while tag in state.lines.values():
@@ -908,11 +1208,17 @@ def plru_victims():
             way = state.victim(mask)
             state.lines[way] = tag
             state.touch(way)
-            if generator.random() < 0.5:
-                case.read(generator.randrange(16), line(tag, set_index, bank), part=part)
+            kind = "read" if generator.random() < 0.5 else "write"
+            plan.append((kind, generator.randrange(16), line(tag, set_index, bank), part, []))
+        plans.append(plan)
+    for step in range(40):
+        for plan in plans:
+            kind, identifier, address, part, flags = plan[step]
+            if kind == "read":
+                case.read(identifier, address, part=part, flags=flags)
             else:
-                case.write(generator.randrange(16), line(tag, set_index, bank), part=part)
-            case.emit("memsync")
+                case.write(identifier, address, part=part)
+        case.sync()
 
     case.note("dirty victims of every way, with tags of mostly ones and then mostly zeros")
     for part, set_index, bank in ((1, 33, 1), (2, 34, 2)):
@@ -924,11 +1230,511 @@ def plru_victims():
     return case
 
 
+def plru_every_set():
+    case = Case("plru_every_set", "every set of bank 0 keeps its own pseudo-LRU row, and every way gives up a clean"
+                " victim")
+    case.reset()
+
+    # Partition 1 owns ways 3 and 12, which part at the root of the tree.
+    # Partition 2 owns the other fourteen.
+    case.config(0xE, ACTIVATE, p=1, priority=2, mask=bits(3, 12))
+    case.config(0xE, ACTIVATE, p=2, priority=1, mask=0xFFFF & ~bits(3, 12))
+    case.sync()
+    case.emit("memdelay", 1, 3)
+
+    # In every set, A and B fill ways 3 and 12, and a hit on one of them
+    # makes the other the victim of C, which the kept line's second hit
+    # shows. Sets keep A and B in turn in groups of eight. A and B are
+    # written in every other group of sixteen sets, so that their evictions
+    # are writebacks, and only read in the others, where a writeback fails
+    # the memory model's check. Each step goes over all sets and ends with a
+    # sync, so the set decided just before a C miss has made the same step,
+    # and a row that its update overwrote points the wrong way.
+    steps = {}
+    for set_index in range(64):
+        tags = [(0x3A5C3 + 0x2F1 * set_index + 0x10000 * index) & 0x3FFFF for index in range(3)]
+        a, b, c = (line(tag, set_index, 0) for tag in tags)
+        for address in (a, b, c):
+            case.memqos(address, False, 2)
+            case.memqos(address, True, 2)
+        if (set_index // 16) % 2:
+            fill = [("write", a, []), ("write", b, [])]
+        else:
+            fill = [("read", a, ["miss"]), ("read", b, ["miss"])]
+        kept = b if (set_index // 8) % 2 else a
+        steps[set_index] = fill + [("read", kept, ["hit"]), ("read", c, ["miss"]), ("read", kept, ["hit"])]
+    for step in range(5):
+        for set_index in range(64):
+            kind, address, flags = steps[set_index][step]
+            if kind == "write":
+                case.write(set_index % 16, address, part=1)
+            else:
+                case.read(set_index % 16, address, part=1, flags=flags)
+        case.sync()
+
+    # Partition 2 fills set 9 with clean lines, and as many misses again
+    # evict each of its ways once.
+    case.note("every way of partition 2 gives up a clean line in set 9 of bank 0")
+    for index in range(28):
+        address = line(0x1C00 + index, 9, 0)
+        case.memqos(address, False, 1)
+        case.read(index % 16, address, part=2, flags=["miss"])
+    case.sync()
+    case.memcheck()
+    return case
+
+
+def murphi_case(builder):
+    """A case whose title and comments are the protocol model's counterexample, kept as written."""
+    text = inspect.cleandoc(builder.__doc__).splitlines()
+    case = Case(builder.__name__, text[0])
+    case.prose("\n".join(text[1:]))
+    return case
+
+
+def murphi_activate_walking():
+    """Activate of a partition that is the target of a reassign in flight
+
+    Origin: message model, make counterexamples run cx-activate-walking.
+    Rule under test: activate p is illegal while p has a walk in flight or
+    queued, including as the target q of a reassign.
+
+    Setup
+      Activate partition 0 with way 0 and wait for its B.
+      AW ID 0, partition 0, full-line write of line A. It allocates way 0.
+
+    Sequence
+      1. Reassign way 0 from partition 0 to partition 1 (partition 1 INACTIVE).
+      2. Before that command's B, activate partition 1 with way 1.
+
+    Expected
+      The activate is answered SLVERR and changes nothing.
+      After the reassign's B, descriptor 1 is ACTIVE with mask way 0 and zero
+      pending mask. Way 1 is free. A read of A hits.
+
+    Failure seen in the model
+      The activate was legal as the command table reads (partition 1 INACTIVE,
+      way 1 free) and set the pending mask to way 1, which dropped way 0 from
+      every mask while it still held A.
+    """
+    case = murphi_case(murphi_activate_walking)
+    a = line(0x300, 0, 0)
+    case.activate(0, 0x0001)
+    case.write(0, a)
+    case.sync()
+    case.config(1, REASSIGN, p=0, q=1, mask=0x0001)
+    case.config(2, ACTIVATE, p=1, mask=0x0002, racing=True)
+    case.sync()
+    case.descriptors()
+    case.read(0, a, part=1, flags=["hit"])
+    case.sync()
+    case.memcheck()
+    return case
+
+
+def murphi_entry_credits():
+    """Dirty walk step and dirty-victim miss in one bank at one entry
+
+    Origin: pipeline model, make counterexamples run cx-entry-credits.
+    Rule under test: every issued request and walk step reserves one fill and
+    one evict entry of its bank at issue, returned at tag check when not
+    needed, so the bank never needs more entries than it has.
+
+    Setup
+      FILL_EVICT_ENTRIES = 1.
+      Partition 0 ACTIVE with way 0 and partition 1 ACTIVE with way 1.
+      Line A (bank 0, set 0) dirty in way 0. Line B (bank 0, set 1) dirty in
+      way 1.
+
+    Sequence
+      1. Hold dn_awready low.
+      2. Deactivate partition 0. Its walk step on set 0 of bank 0 copies A into
+         bank 0's evict entry, where A waits for the memory port.
+      3. AR ID 0, partition 1, for a line of bank 0, set 1 that misses and
+         evicts B.
+      4. After 100 cycles, raise dn_awready.
+      5. After reset, three reads to bank 0 that miss, back to back.
+
+    Expected
+      The miss of step 3 issues only after A's write response, when bank 0's
+      evict entry is back in the hub's count. Both writebacks reach memory with
+      their data, the read returns the memory copy, and the deactivate's B
+      follows the write response of A.
+      The three reads of step 5 issue one at a time as the fill entry returns.
+
+    Failure seen in the model (entries not reserved at issue)
+      The walk step was sent at edge 2 and copied A into the only evict entry
+      at edge 6. A miss issued at edge 4, which no credit held back, reached its
+      tag check at edge 8 and found no evict entry for its dirty victim.
+    """
+    case = murphi_case(murphi_entry_credits)
+    case.note("The bench runs at two fill and evict entries per bank. Partition 1 owns ways 1 and 2 and")
+    case.note("holds dirty lines in sets 1 and 2, so that two misses with dirty victims meet the walk")
+    case.note("step's copy of A, and the second of them finds no evict entry free until A's B.")
+    case.config(0xE, ACTIVATE, p=0, priority=1, mask=0x0001)
+    case.config(0xE, ACTIVATE, p=1, priority=2, mask=0x0006)
+    case.sync()
+    a = line(0x310, 0, 0)
+    case.memqos(a, True, 1)
+    case.write(0, a)
+    dirty = [line(0x311 + index, 1 + index // 2, 0) for index in range(4)]
+    for address in dirty:
+        case.memqos(address, True, 2)
+        case.write(1, address, part=1)
+    case.sync()
+    case.emit("hold", "dnaw", 1)
+    case.config(3, DEACTIVATE, p=0)
+    for set_index in (1, 2):
+        address = line(0x320 + set_index, set_index, 0)
+        case.memqos(address, False, 2)
+        case.read(4 + set_index, address, part=1, flags=["miss"])
+    case.wait(100)
+    case.emit("hold", "dnaw", 0)
+    case.sync()
+    case.emit("memidle")
+    case.read(4, a, flags=["miss"])
+    case.sync()
+    case.memcheck()
+    case.note("after reset, more misses to one bank than it has entries, back to back")
+    case.reset()
+    for index in range(5):
+        case.read(index, line(0x330 + index, index, 0), flags=["miss"])
+    case.sync()
+    return case
+
+
+def murphi_entry_release():
+    """Same-ID responses behind a freed table entry
+
+    Origin: message model, make counterexamples run cx-entry-release.
+    Rule under test: a table entry stays allocated until its last response has
+    left the slice, so the predecessor link of a younger same-ID request never
+    skips a response that still waits in the R or B buffer.
+
+    Setup
+      Partition 0 ACTIVE with ways 0 and 1. Partition 1 INACTIVE.
+      Memory model answers the pass-through write of step 2 with BRESP SLVERR,
+      so that the two B responses can be told apart.
+      up_bready low from cycle 0.
+
+    Sequence
+      1. AW ID 0, partition 0, full-line write of line A (bank 0, set 0).
+         It allocates and completes in the bank.
+      2. AW ID 0, partition 1, one-beat write of line C (bank 1, set 1).
+         It goes to memory and completes with SLVERR.
+      3. AW ID 0, partition 0, one-beat write of line A. It hits.
+      4. Once all three writes are complete in the bank (about 40 cycles),
+         raise up_bready.
+
+    Expected
+      Three B responses on ID 0 in acceptance order: OKAY, SLVERR, OKAY.
+      The same sequence with reads (ID 0 reads A, then C through memory, then
+      A, with up_rready low) must return R data in acceptance order.
+
+    Failure seen in the model
+      The entry of write 1 was freed when its B entered the B buffer. Write 3
+      took the same entry with no predecessor and its B left first.
+    """
+    case = murphi_case(murphi_entry_release)
+    a = line(0x340, 0, 0)
+    c = line(0x341, 1, 1)
+    case.activate(0, 0x0003)
+    case.emit("memfault", f"{c:x}", "w", f"{SLVERR:x}")
+    case.emit("hold", "b", 1)
+    case.write(0, a)
+    case.write(0, c, length=0, part=1, memory_response=SLVERR)
+    case.write(0, a, length=0, strobes=(0x00FF00FF, 0))
+    case.wait(40)
+    case.emit("hold", "b", 0)
+    case.sync()
+    case.emit("memfaultcheck")
+    case.note("the same with reads")
+    case.emit("memfault", f"{c:x}", "r", f"{SLVERR:x}")
+    case.emit("hold", "r", 1)
+    case.read(0, a, flags=["hit"])
+    case.read(0, c, part=1, memory_response=SLVERR)
+    case.read(0, a | 0x20, length=0, flags=["hit"])
+    case.wait(40)
+    case.emit("hold", "r", 0)
+    case.sync()
+    case.emit("memfaultcheck")
+    case.cread(1, 17)
+    case.memcheck()
+    return case
+
+
+def murphi_install_hold():
+    """Access to a set whose read miss has returned its data but not installed
+
+    Origin: message model, make counterexamples run cx-install-hold.
+    Rule under test: an allocating read miss keeps its set (stall rule 1 and
+    the walker's wait) until the bank gives back its fill entry, which is after
+    the line is written, even though the read data has already left on R.
+    Needs FILL_EVICT_ENTRIES of 2 or more.
+
+    Setup
+      FILL_EVICT_ENTRIES = 2.
+      Partition 0 ACTIVE with ways 0 and 1. Every tag entry invalid.
+      Memory model returns read data 2 cycles after dn_arvalid.
+
+    Sequence
+      1. Cycle 0: AR ID 0, partition 0, line A (bank 0, set 0). It misses and
+         allocates.
+      2. Cycle 1: AW ID 1, partition 0, full-line write of line A with a
+         pattern different from memory.
+      3. Hold the memory model ready so that A's data reaches the hub while
+         the write is waiting.
+
+    Expected
+      The read returns the memory copy of A.
+      The write issues only after sts_fill_free for A's fill entry has reached
+      the hub, then hits A and is answered OKAY.
+      A later read of A returns the written pattern, and exactly one way of
+      set 0 holds A.
+
+    Failure seen in the model
+      The write issued after A's data was in the R buffer, missed because A was
+      not yet installed, allocated the way reserved for A and wrote it. The
+      install of A then found its way taken (in hardware it overwrites the
+      write or leaves two copies of A).
+    """
+    case = murphi_case(murphi_install_hold)
+    a = line(0x350, 0, 0)
+    b = line(0x351, 0, 0)
+    case.activate(0, 0x0003)
+    case.emit("memdelay", 2, 2)
+    case.read(0, a, flags=["miss"])
+    case.wait(2)
+    case.write(1, a)
+    case.sync()
+    case.read(0, a, flags=["hit"])
+    case.note("one way holds A: a partial write and B, which takes the other way, leave both readable")
+    case.write(1, a | 0x20, length=0, strobes=(0xF0F0F0F0, 0))
+    case.read(0, b, flags=["miss"])
+    case.sync()
+    case.read(0, a, flags=["hit"])
+    case.read(0, b, flags=["hit"])
+    case.sync()
+    case.emit("memdelay", 4, 24)
+    case.memcheck()
+    return case
+
+
+def murphi_late_decision():
+    """Hit to a set in the cycle a walker claims it
+
+    Origin: pipeline model, make counterexamples run cx-late-decision.
+    Rule under test: the accept decision takes one cycle and a request issued
+    in the cycle of the walker's claim is seen by the walker, so no request
+    reads or writes the set between the walk's writeback copy and its tag
+    rewrite.
+
+    Setup
+      FILL_EVICT_ENTRIES = 2.
+      Partition 0 ACTIVE with way 0. Line A (bank 0, set 5) dirty in way 0
+      with pattern P.
+
+    Sequence
+      1. Deactivate partition 0.
+      2. From the same cycle, ID 1 and ID 2 alternate one-beat writes of line A
+         (partition 0, patterns Q1, Q2, ...) and reads of A, one request every
+         cycle, until the command's B.
+
+    Expected
+      Every write is either written in way 0 before the walk step reaches
+      set 5 (its bytes are in the writeback of A) or served after the step
+      (it misses and goes to memory). Memory ends with the pattern of the
+      last accepted write. Every read returns the last write accepted before
+      it.
+
+    Failure seen in the model (decision pipelined by one cycle)
+      Edge 1: a read hit to the walked set reaches the head of the AR queue.
+      Edge 2: the hit is decided, and the walker claims the set at the same
+      edge.
+      Edge 3: the walker sees no issued entry on the set and sends the walk
+      step, which takes the bank's issue slot.
+      Edge 5: the hit reaches the bank's issue slot. Its tag read at edge 8
+      falls inside the walk step (tag read at edge 6, tag row rewrite at 9).
+    """
+    case = murphi_case(murphi_late_decision)
+    a = line(0x360, 5, 0)
+    generator = random.Random(41)
+    case.activate(0, 0x0001)
+    case.write(0, a)
+    case.sync()
+    case.config(3, DEACTIVATE, p=0)
+    for _ in range(20):
+        case.write(1, a | 0x20 * generator.randrange(2), length=0, strobes=(generator.getrandbits(32), 0))
+        case.read(2, a)
+    case.sync()
+    case.descriptors()
+    case.memcheck()
+    return case
+
+
+def murphi_slot_starvation():
+    """Read miss data under sustained read hits
+
+    Origin: pipeline model, make counterexamples run cx-slot-starvation.
+    Rule under test: memory read data takes the earliest free pair of R slots
+    when it reaches the hub, and the accept stage never reserves a slot that is
+    already taken, so miss data is not starved by hits.
+
+    Setup
+      Lines of all eight banks resident. up_rready high.
+
+    Sequence
+      1. Cycle 0: AR ID 0, a read that misses.
+      2. From cycle 2, read hits on IDs 1 to 7 spread over the banks, one line
+         every two cycles, for 2,000 cycles.
+
+    Expected
+      The miss's two R beats leave within 13 cycles of its data reaching the
+      memory port's R channel. Hits keep their 10-cycle latency except where a
+      miss's data holds their slots, and every response completes.
+
+    Failure seen in the model (miss data that waits for two free slots instead
+    of reserving them)
+      A read miss and other hits every three cycles. The miss data reached the
+      hub at cycle 11 and found no two free consecutive slots for more than
+      6 cycles.
+    """
+    case = murphi_case(murphi_slot_starvation)
+    case.note("Two misses, each among 150 hits, stand for the 2,000 cycles of hits.")
+    case.activate(0, 0xFFFF)
+    warm(case, 64, 0x370)
+    case.emit("memdelay", 10, 30)
+    for miss in range(2):
+        case.read(0, spread(miss, 0x371), flags=["miss", "fill=13", "bound=400"])
+        for index in range(150):
+            case.read(1 + index % 7, spread(index % 64, 0x370), flags=["hit"])
+    case.sync()
+    case.emit("memdelay", 4, 24)
+    return case
+
+
+def murphi_walk_evict():
+    """Walk step over more dirty lines than evict entries
+
+    Origin: message model, make counterexamples run cx-walk-evict.
+    Rule under test: a walk step writes back the dirty lines of the swept ways
+    one at a time through its one evict entry. It copies a line, rewrites that
+    way's tag entry, and waits for the entry's write response before the next.
+
+    Setup
+      FILL_EVICT_ENTRIES = 1.
+      Activate partition 0 with ways 0 and 1 and wait for its B.
+
+    Sequence
+      1. AW ID 0, partition 0, full-line write of line A (bank 0, set 0),
+         pattern P.
+      2. AW ID 0, partition 0, full-line write of line B (bank 0, set 0),
+         pattern Q. A and B are now dirty in ways 0 and 1 of set 0.
+      3. Reassign ways 0 and 1 from partition 0 to partition 1.
+      Repeat with a deactivate of partition 0 in place of step 3.
+
+    Expected
+      Two line writes for set 0 of bank 0 on the memory port, carrying P and Q.
+      The command's B follows the write responses of both.
+      After a reassign both lines are valid, clean and tagged partition 1, and
+      reads of A and B hit with P and Q. After a deactivate both miss and
+      return P and Q from memory.
+
+    Failure seen in the model
+      The walk step found two dirty lines with one evict entry reserved.
+    """
+    case = murphi_case(murphi_walk_evict)
+    case.note("The reassign of partition 0 and the deactivate of partition 2, which owns ways 2 and 3")
+    case.note("with two more dirty lines of set 0, run at once on the two walkers.")
+    case.config(0xE, ACTIVATE, p=0, priority=1, mask=0x0003)
+    case.config(0xE, ACTIVATE, p=2, priority=3, mask=0x000C)
+    case.config(0xE, PRIORITY, p=1, priority=2)
+    case.sync()
+    lines = {0: [line(0x380, 0, 0), line(0x381, 0, 0)], 2: [line(0x382, 0, 0), line(0x383, 0, 0)]}
+    for partition, priority in ((0, 1), (2, 3)):
+        for index, address in enumerate(lines[partition]):
+            case.memqos(address, True, priority)
+            case.write(partition, address, part=partition, word=0x50505050 + 0x01010101 * (partition + index))
+    case.sync()
+    case.config(1, REASSIGN, p=0, q=1, mask=0x0003)
+    case.config(2, DEACTIVATE, p=2)
+    case.sync()
+    case.emit("memidle")
+    case.descriptors()
+    for address in lines[0]:
+        case.read(3, address, flags=["hit"])
+    for address in lines[2]:
+        case.read(3, address, flags=["miss"])
+    case.sync()
+    case.note("partition 1 now owns the reassigned lines, clean, and writes them again")
+    for address in lines[0]:
+        case.memqos(address, True, 2)
+        case.write(0, address, part=1)
+    case.sync()
+    case.memcheck()
+    return case
+
+
+def murphi_write_order():
+    """Pass-through write behind a writeback of the same line
+
+    Origin: message model, make counterexamples run cx-write-order.
+    Rule under test: every write of a line to memory, writeback or pass-through
+    write, leaves the bank after the write response of every older write of
+    that line in the bank's evict entries, counted from when the older write
+    entered its evict entry.
+    Needs FILL_EVICT_ENTRIES of 2 or more.
+
+    Setup
+      FILL_EVICT_ENTRIES = 2.
+      Partition 0 ACTIVE with way 0 only. Partition 1 INACTIVE (pass-through).
+      dn_awready low from the start of step 3 until step 4 is accepted.
+
+    Sequence
+      1. AW ID 0, partition 0, full-line write of line A (bank 0, set 0) with
+         pattern P. It allocates way 0.
+      2. AW ID 0, partition 0, full-line write of line B (bank 0, set 0). It
+         evicts A, whose writeback of P waits in an evict entry.
+      3. AW ID 1, partition 1, one-beat write of line A, bytes 0 to 3 with
+         pattern Q. It misses and goes to memory.
+      4. Raise dn_awready.
+
+    Expected
+      On the memory port the writeback of A (all strobes) is sent first and
+      the pass-through write of A only after the writeback's B.
+      Memory then holds P with bytes 0 to 3 replaced by Q, and a read of A
+      returns that.
+
+    Failure seen in the model
+      The pass-through write left first because no write of A was yet on the
+      memory port. The older writeback followed and overwrote Q with P.
+    """
+    case = murphi_case(murphi_write_order)
+    a = line(0x390, 0, 0)
+    b = line(0x391, 0, 0)
+    case.activate(0, 0x0001)
+    case.write(0, a, word=0x60606060)
+    case.sync()
+    case.emit("hold", "dnaw", 1)
+    case.write(0, b)
+    case.write(1, a, length=0, part=1, strobes=(0x0000000F, 0), word=0x61616161)
+    case.wait(60)
+    case.emit("hold", "dnaw", 0)
+    case.sync()
+    case.read(2, a, flags=["miss"])
+    case.sync()
+    case.memcheck()
+    return case
+
+
 CASE_BUILDERS = [
-    forms, memory_errors, config_basic, r1_hits_with_misses, r2_same_id_miss_then_hit,
+    forms, memory_errors, config_basic, r1_hits_with_misses, r1_misses_under_writes, r2_same_id_miss_then_hit,
     r3_single_id_hit_stream, r4_three_commands, r4_walk_with_traffic, r5_reassign_then_activate,
-    r6_w_lags_aw, r8_misses_one_bank, r9_concurrent_walks, r10_tag_errors, r10_data_errors,
+    r6_w_lags_aw, r8_misses_one_bank, r9_concurrent_walks, r10_tag_errors, r10_data_errors, every_bank,
+    error_responses,
     r11_reset_mid_traffic, r12_command_then_write, r15_latency, r10_tag_positions, plru_victims,
+    plru_every_set, murphi_activate_walking, murphi_entry_credits, murphi_entry_release, murphi_install_hold,
+    murphi_late_decision, murphi_slot_starvation, murphi_walk_evict, murphi_write_order,
 ]
 
 

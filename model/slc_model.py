@@ -222,7 +222,8 @@ class SliceModel:
         line_address = line_of(request.address)
         data = [self.beat(line_address, beat) for beat in beats]
         if memory_response != OKAY:
-            self.log_memory_error()
+            # the memory port reads whole lines, and each of its two R beats carries the response
+            self.log_memory_error(LINE_BYTES // BEAT_BYTES)
         return ReadResult(memory_response, data, [memory_response] * len(beats))
 
     def write(self, request, beats_data=None, strobes=None, memory_response=OKAY, applied=True):
@@ -238,7 +239,8 @@ class SliceModel:
         if response != OKAY:
             return response, None
         if memory_response != OKAY:
-            self.log_memory_error()
+            # an allocating write meets the error in its line fill, a pass-through write in its B
+            self.log_memory_error(LINE_BYTES // BEAT_BYTES if self.allocates(request.partition) else 1)
         if applied:
             line = self.line(line_of(request.address))
             for index, beat in enumerate(burst_beats(request)):
@@ -360,5 +362,5 @@ class SliceModel:
     def log_data_error(self):
         self.errors.data_errors = min(self.errors.data_errors + 1, 255)
 
-    def log_memory_error(self):
-        self.errors.memory_errors = min(self.errors.memory_errors + 1, 255)
+    def log_memory_error(self, count=1):
+        self.errors.memory_errors = min(self.errors.memory_errors + count, 255)

@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into four chains after the first placement"
+
+[[coverage.exclude]]
+module = "slc_bank_control"
+text = ["fill_sent = (fill_total > 4'd3)", "evict_sent = (evict_total > 4'd3)"]
+reason = "at two fill and evict entries a bank gives back at most two of a kind in a cycle, so the count never passes 3"

@@ -28,12 +28,12 @@ modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
-# The bank's views are the placeholder of flow/slc_top/bank_abstract.py until its own abstract is
-# written; the GDS follows with the routed bank.
+# The routed bank's own views and GDS, as its flow leaves them.
 [[macro]]
 name = "slc_bank"
-lef = "build/slc_top/abstract/slc_bank.lef"
-lib = { slow = "build/slc_top/abstract/slc_bank_ss.lib", typical = "build/slc_top/abstract/slc_bank_tt.lib", fast = "build/slc_top/abstract/slc_bank_ff.lib" }
+lef = "build/slc_bank/views/slc_bank.lef"
+gds = "build/slc_bank/6_final.gds"
+lib = { slow = "build/slc_bank/views/slc_bank_ss.lib", typical = "build/slc_bank/views/slc_bank_tt.lib", fast = "build/slc_bank/views/slc_bank_ff.lib" }
 
 # The SRAMs sit inside the banks. Their views are the kit's, typical only, and the models are the
 # project's own, because the kit's ORs a write into the row and ships none for the 64x256.
@@ -67,3 +67,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the hub's eight chains are stitched after the first placement"
+
+[[coverage.exclude]]
+module = "slc_bank_control"
+text = ["fill_sent = (fill_total > 4'd3)", "evict_sent = (evict_total > 4'd3)"]
+reason = "at two fill and evict entries a bank gives back at most two of a kind in a cycle, so the count never passes 3"

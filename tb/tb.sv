@@ -210,6 +210,7 @@ module tb;
     rst_n <= 0;
     step(cycles);
     u_noc.drop_all();
+    u_noc.lines_written = 0;
     u_noc.shadow = u_memory.store;
     u_noc.unknown.delete();
     rst_n <= 1;
@@ -290,25 +291,34 @@ module tb;
     int unsigned number = u_noc.issue(register_read(id, index));
     longint start = cycle;
     while (!u_noc.captured.exists(number) && cycle - start < ACCESS_BOUND) @(posedge clk);
-    value = u_noc.captured.exists(number) ? u_noc.captured[number] : 64'hx;
+    value = 64'hx;
+    if (u_noc.captured.exists(number)) value = u_noc.captured[number];
   endtask
 
   // deactivate every active partition, then memory must hold what the NoC wrote
-  task automatic flush_and_compare();
+  task automatic flush_and_compare(bit skip_clean = 0);
     bit [63:0] descriptor [16];
+    int unsigned number [16];
     int differences = 0;
     sync();
+    for (int partition = 0; partition < 16; partition++)
+      number[partition] = u_noc.issue(register_read(8'hF0, partition));
+    sync();
     for (int partition = 0; partition < 16; partition++) begin
-      read_register(8'hF0, partition, descriptor[partition]);
+      descriptor[partition] = 64'hx;
+      if (u_noc.captured.exists(number[partition])) descriptor[partition] = u_noc.captured[number[partition]];
+      else fail($sformatf("flush: descriptor %0d was not read", partition));
       if (descriptor[partition][35:34] == 2'd2 || descriptor[partition][35:34] == 2'd3)
         fail($sformatf("partition %0d still walking with no request outstanding: %h", partition,
                        descriptor[partition]));
     end
+    // With no access written since the last flush no line can be dirty, so a case leaves the walks out.
     for (int partition = 0; partition < 16; partition++) begin
-      if (descriptor[partition][35:34] == 2'd1)
+      if (descriptor[partition][35:34] == 2'd1 && !(skip_clean && u_noc.lines_written == 0))
         void'(u_noc.issue(command(8'hF1, {16'b0, 2'b0, 2'b0, 4'b0, 4'(partition), 4'd2})));
     end
     memory_sync();
+    u_noc.lines_written = 0;
     foreach (u_noc.shadow[line]) begin
       bit [511:0] stored = u_memory.line_value(line);
       bit [63:0] lost = u_noc.unknown_bytes(line);
@@ -355,6 +365,8 @@ module tb;
     for (int i = first; i < words.size(); i++) begin
       string word = words[i];
       if (word == "lat") request.latency = 1;
+      else if (word == "hit") request.hit = 1;
+      else if (word == "miss") request.miss = 1;
       else if (word == "zero") request.zero = 1;
       else if (word == "nodata") request.nodata = 1;
       else if (word == "noeffect") request.noeffect = 1;
@@ -396,6 +408,7 @@ module tb;
     int file = $fopen(path, "r");
     int number = 0;
     int wlag = 0;
+    bit flushed = 0;
     if (file == 0) begin
       fail($sformatf("case %s: cannot open %s", name, path));
       return;
@@ -405,10 +418,14 @@ module tb;
       string op;
       bit last = !$fgets(text, file);
       number++;
-      if (last) text = "memcheck";
+      if (last) text = flushed ? "" : "memcheck";
       split(text, words, " ");
-      if (words.size() == 0) continue;
+      if (words.size() == 0) begin
+        if (last) break;
+        continue;
+      end
       op = words[0];
+      flushed = op == "memcheck";
       if (op == "slice") begin
         if (hex32(words[1]) != 32'(slice_id)) fail($sformatf("case %s: written for slice %s", name, words[1]));
       end else if (op == "read" || op == "write") begin
@@ -443,18 +460,29 @@ module tb;
         sync();
       end else if (op == "memsync") begin
         memory_sync();
+      end else if (op == "memidle") begin
+        if (!u_memory.idle())
+          fail($sformatf("case %s line %0d: %s", name, number, u_memory.state()));
       end else if (op == "memcheck") begin
-        flush_and_compare();
+        flush_and_compare(1);
       end else if (op == "fault") begin
-        fault_count = sram_fault_pkg::injected;
-        sram_fault_pkg::kind = words[1];
-        sram_fault_pkg::row = int'(hex32(words[2]));
-        sram_fault_pkg::flip = hex256(words[3]);
-        sram_fault_pkg::armed = 1;
+        if (sram_fault_pkg::armed == 0) fault_count = sram_fault_pkg::injected;
+        sram_fault_pkg::arm(words[1], int'(hex32(words[2])), hex256(words[3]), words.size() > 4 ? words[4] : "");
       end else if (op == "faultcheck") begin
-        if (sram_fault_pkg::injected == fault_count)
-          fail($sformatf("case %s line %0d: the SRAM fault was never injected", name, number));
-        sram_fault_pkg::armed = 0;
+        if (sram_fault_pkg::armed != 0)
+          fail($sformatf("case %s line %0d: %0d SRAM faults were never injected, %0d were", name, number,
+                         sram_fault_pkg::armed, sram_fault_pkg::injected - fault_count));
+        sram_fault_pkg::disarm();
+      end else if (op == "memqos") begin
+        u_memory.qos_expected[{words[2] == "w", 30'(hex256(words[1]) >> 6)}] = 4'(hex32(words[3]));
+      end else if (op == "hold") begin
+        bit low = words[2] == "1";
+        if (words[1] == "r") u_noc.rready_percent = low ? 0 : 100;
+        else if (words[1] == "b") u_noc.bready_percent = low ? 0 : 100;
+        else if (words[1] == "dnar") u_memory.stop_ar = low;
+        else if (words[1] == "dnaw") u_memory.stop_aw = low;
+        else if (words[1] == "dnw") u_memory.stop_w = low;
+        else fail($sformatf("case %s line %0d: unknown channel %s", name, number, words[1]));
       end else if (op == "memfault") begin
         u_memory.add_fault(30'(hex256(words[1]) >> 6), words[2] == "w", 2'(hex32(words[3])));
       end else if (op == "memfaultcheck") begin
@@ -487,6 +515,11 @@ module tb;
       if (last) break;
     end
     $fclose(file);
+    sram_fault_pkg::disarm();
+    u_memory.stop_ar = 0;
+    u_memory.stop_aw = 0;
+    u_memory.stop_w = 0;
+    u_memory.qos_expected.delete();
     set_pressure(0);
     u_memory.delay_min = 4;
     u_memory.delay_max = 24;
@@ -625,7 +658,7 @@ module tb;
     void'($urandom(seed));
     failures = 0;
     cycle = 0;
-    sram_fault_pkg::armed = 0;
+    sram_fault_pkg::disarm();
     $display("run %s seed %0d slice %0d period %0.3f ns", test, seed, slice_id, period_ns);
 
     case (test)
@@ -633,16 +666,21 @@ module tb;
       "latency":  plan = "case r15_latency; latency";
       "misses":   plan = {"partitions 0003 0030; traffic 500 0; flush; reset; case r1_hits_with_misses; ",
                           "case r8_misses_one_bank"};
+      "writes":   plan = "case r1_misses_under_writes";
       "ordering": plan = {"case r2_same_id_miss_then_hit; case r3_single_id_hit_stream; case r6_w_lags_aw; ",
                           "case r12_command_then_write"};
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
                           "case r9_concurrent_walks"};
-      "errors":   plan = "case r10_tag_errors; case r10_data_errors; case memory_errors; case r10_tag_positions";
+      "errors":   plan = {"case r10_tag_errors; case r10_data_errors; case memory_errors; case r10_tag_positions; ",
+                          "case every_bank"};
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
                           "partitions 000f; traffic 200 0; flush"};
-      "forms":    plan = "case forms; case plru_victims";
+      "forms":    plan = "case forms; case error_responses; case plru_victims; case plru_every_set";
       "config":   plan = "case config_basic";
       "random":   plan = "pressure 40; partitions 0003 0030; traffic 700 1; flush";
+      "protocol": plan = {"case murphi_entry_release; case murphi_install_hold; case murphi_write_order; ",
+                          "case murphi_walk_evict; case murphi_activate_walking; case murphi_late_decision; ",
+                          "case murphi_slot_starvation; case murphi_entry_credits"};
       "case":     plan = {"case ", name};
       default:    fail($sformatf("unknown test %s", test));
     endcase

@@ -64,6 +64,9 @@ module tb_memory
 
   // settings, changed by the bench between phases
   int ready_percent = 100;
+  bit stop_ar = 0;
+  bit stop_aw = 0;
+  bit stop_w = 0;
   int delay_min = 4;
   int delay_max = 24;
   int gap_percent = 0;
@@ -79,14 +82,19 @@ module tb_memory
   transfer_t responses [$];
   beat_t     beats [$];
   fault_t    faults [$];
+  bit [3:0]  qos_expected [bit [30:0]];
+  bit        read_id_busy [bit [4:0]];
   int unsigned read_count;
   int unsigned write_count;
   int unsigned faults_hit;
   int        read_current;
   int        response_current;
 
+  // Both arms of a ?: are evaluated in the simulator, which adds a missing key on the read, so these
+  // take an if.
   function automatic bit [511:0] line_value(bit [29:0] line);
-    return store.exists(line) ? store[line] : initial_line(line);
+    if (store.exists(line)) return store[line];
+    return initial_line(line);
   endfunction
 
   function automatic void add_fault(bit [29:0] line, bit write, bit [1:0] resp);
@@ -156,9 +164,20 @@ module tb_memory
       fail($sformatf("memory port %s: qos %h", name, qos));
   endfunction
 
+  // AxQOS against the case's expectation for the line, and one line read per fill entry. A write ID
+  // may repeat, because a walk step sends its writebacks through one evict entry without waiting.
+  function automatic void check_transfer(string name, bit write, bit [4:0] id, bit [29:0] line, bit [3:0] qos);
+    if (qos_expected.exists({write, line}) && qos != qos_expected[{write, line}])
+      fail($sformatf("memory port %s: line %h qos %h, expected %h", name, {line, 6'b0}, qos,
+                     qos_expected[{write, line}]));
+    if (!write && read_id_busy.exists(id))
+      fail($sformatf("memory port %s: id %h is still in use by an outstanding read", name, id));
+    if (!write) read_id_busy[id] = 1;
+  endfunction
+
   // handshake stability of the slice's channels
   logic         hold_ar, hold_aw, hold_w;
-  logic [53:0]  held_ar, held_aw;
+  logic [57:0]  held_ar, held_aw;
   logic [288:0] held_w;
 
   always @(posedge clk) begin
@@ -167,12 +186,12 @@ module tb_memory
       hold_aw <= 0;
       hold_w <= 0;
     end else begin
-      if (hold_ar && (dn_arvalid !== 1'b1 || {dn_arid, dn_araddr, dn_arlen, dn_arsize, dn_arburst} !== held_ar))
+      if (hold_ar && (dn_arvalid !== 1'b1 || {dn_arid, dn_araddr, dn_arlen, dn_arsize, dn_arburst, dn_arqos} !== held_ar))
         fail($sformatf("memory port AR: id %h addr %h not held until ready, now valid %b id %h addr %h",
-                       held_ar[53:49], held_ar[48:13], dn_arvalid, dn_arid, dn_araddr));
-      if (hold_aw && (dn_awvalid !== 1'b1 || {dn_awid, dn_awaddr, dn_awlen, dn_awsize, dn_awburst} !== held_aw))
+                       held_ar[57:53], held_ar[52:17], dn_arvalid, dn_arid, dn_araddr));
+      if (hold_aw && (dn_awvalid !== 1'b1 || {dn_awid, dn_awaddr, dn_awlen, dn_awsize, dn_awburst, dn_awqos} !== held_aw))
         fail($sformatf("memory port AW: id %h addr %h not held until ready, now valid %b id %h addr %h",
-                       held_aw[53:49], held_aw[48:13], dn_awvalid, dn_awid, dn_awaddr));
+                       held_aw[57:53], held_aw[52:17], dn_awvalid, dn_awid, dn_awaddr));
       if (hold_w && (dn_wvalid !== 1'b1 || {dn_wdata, dn_wstrb, dn_wlast} !== held_w))
         fail("memory port W: valid dropped or payload changed before ready");
       if ($isunknown({dn_arvalid, dn_awvalid, dn_wvalid, dn_rready, dn_bready}))
@@ -180,8 +199,8 @@ module tb_memory
       hold_ar <= dn_arvalid && !dn_arready;
       hold_aw <= dn_awvalid && !dn_awready;
       hold_w <= dn_wvalid && !dn_wready;
-      held_ar <= {dn_arid, dn_araddr, dn_arlen, dn_arsize, dn_arburst};
-      held_aw <= {dn_awid, dn_awaddr, dn_awlen, dn_awsize, dn_awburst};
+      held_ar <= {dn_arid, dn_araddr, dn_arlen, dn_arsize, dn_arburst, dn_arqos};
+      held_aw <= {dn_awid, dn_awaddr, dn_awlen, dn_awsize, dn_awburst, dn_awqos};
       held_w <= {dn_wdata, dn_wstrb, dn_wlast};
     end
   end
@@ -194,6 +213,7 @@ module tb_memory
       responses.delete();
       beats.delete();
       busy.delete();
+      read_id_busy.delete();
       read_current <= -1;
       response_current <= -1;
       dn_arready <= 0;
@@ -217,6 +237,8 @@ module tb_memory
       if (dn_arvalid === 1'b1 && dn_arready) begin
         transfer_t transfer;
         check_form("AR", dn_arid, dn_araddr, dn_arlen, dn_arsize, dn_arburst, dn_arqos, 0);
+        check_transfer("AR", 0, dn_arid, dn_araddr[35:6], dn_arqos);
+        read_started[dn_araddr[35:6]] = cycle;
         transfer.id = dn_arid;
         transfer.line = dn_araddr[35:6];
         transfer.first = dn_araddr[5];
@@ -231,6 +253,7 @@ module tb_memory
       if (dn_awvalid === 1'b1 && dn_awready) begin
         transfer_t transfer;
         check_form("AW", dn_awid, dn_awaddr, dn_awlen, dn_awsize, dn_awburst, dn_awqos, 1);
+        check_transfer("AW", 1, dn_awid, dn_awaddr[35:6], dn_awqos);
         transfer.id = dn_awid;
         transfer.line = dn_awaddr[35:6];
         transfer.first = 0;
@@ -284,6 +307,7 @@ module tb_memory
         if (reads[current_read].sent == 2) begin
           read_done[reads[current_read].line] = cycle;
           release_line(reads[current_read].line);
+          read_id_busy.delete(reads[current_read].id);
           reads.delete(current_read);
           current_read = -1;
         end
@@ -328,9 +352,9 @@ module tb_memory
 
       read_current <= current_read;
       response_current <= current_response;
-      dn_arready <= $urandom_range(99) < ready_percent;
-      dn_awready <= $urandom_range(99) < ready_percent;
-      dn_wready <= $urandom_range(99) < ready_percent;
+      dn_arready <= !stop_ar && $urandom_range(99) < ready_percent;
+      dn_awready <= !stop_aw && $urandom_range(99) < ready_percent;
+      dn_wready <= !stop_w && $urandom_range(99) < ready_percent;
     end
   end
 

@@ -74,6 +74,10 @@ module tb_noc
   bit [63:0]   unknown [bit [29:0]];
   bit [63:0]   captured [int unsigned];
 
+  // Accesses to one set of one bank are served one at a time in acceptance order, so a memory read
+  // of a line after the last response on its set belongs to the read that is answered next.
+  longint      set_done [bit [8:0]];
+
   // figures
   int          worst_latency;
   int unsigned latency_reads;
@@ -82,17 +86,22 @@ module tb_noc
   longint      rate_times [$];
   int unsigned accepted_reads;
   int unsigned accepted_writes;
+  int unsigned lines_written;
   longint      last_accept;
 
   request_t    current_read;
   request_t    current_write;
 
+  // Both arms of a ?: are evaluated in the simulator, which adds a missing key on the read, so these
+  // take an if.
   function automatic bit [511:0] shadow_line(bit [29:0] line);
-    return shadow.exists(line) ? shadow[line] : initial_line(line);
+    if (shadow.exists(line)) return shadow[line];
+    return initial_line(line);
   endfunction
 
   function automatic bit [63:0] unknown_bytes(bit [29:0] line);
-    return unknown.exists(line) ? unknown[line] : 64'b0;
+    if (unknown.exists(line)) return unknown[line];
+    return 64'b0;
   endfunction
 
   function automatic bit idle();
@@ -120,6 +129,7 @@ module tb_noc
       deadline_write[id].delete();
     end
     pending_count = 0;
+    set_done.delete();
     beats_queued = 0;
     beats_sent = 0;
   endfunction
@@ -171,6 +181,7 @@ module tb_noc
       end
       shadow[line] = value;
       unknown[line] = lost;
+      lines_written++;
     end
     if (deadline_write[request.id].size() > 0 && deadline_write[request.id][$] + 64 > deadline)
       deadline = deadline_write[request.id][$] + longint'(bound_of(request));
@@ -264,6 +275,16 @@ module tb_noc
         fail($sformatf("last beat %0d cycles after the memory port's, expected within %0d: %s",
                        cycle - 1 - read_done[request.addr[35:6]], request.fill, describe(request)));
     end
+    if (index == int'(request.len) && (request.hit || request.miss)) begin
+      bit fetched = read_started.exists(request.addr[35:6]) && read_started[request.addr[35:6]] >= pending.accepted
+                    && !(set_done.exists(request.addr[17:9]) && read_started[request.addr[35:6]] <= set_done[request.addr[17:9]]);
+      if (request.hit && fetched)
+        fail($sformatf("expected a hit but the memory port read the line: %s", describe(request)));
+      if (request.miss && !fetched)
+        fail($sformatf("expected a miss but the memory port never read the line: %s", describe(request)));
+    end
+    if (index == int'(request.len) && request.user[7:4] == 4'd0 && !request.zero)
+      set_done[request.addr[17:9]] = cycle;
     if (index == int'(request.len)) begin
       void'(reads_pending[up_rid].pop_front());
       void'(deadline_read[up_rid].pop_front());
@@ -291,6 +312,8 @@ module tb_noc
                      request.due, describe(request)));
     if (request.check_resp && up_bresp !== request.resp[0])
       fail($sformatf("B resp %0d, expected %0d: %s", up_bresp, request.resp[0], describe(request)));
+    if (request.user[7:4] == 4'd0 && !request.zero)
+      set_done[request.addr[17:9]] = cycle;
   endfunction
 
   function automatic string state();

@@ -15,7 +15,8 @@ package tb_pkg;
   longint cycle = 0;
   int failures = 0;
 
-  // cycle of the memory port's last R handshake of each line
+  // cycles of the memory port's last AR handshake and last R handshake of each line
+  longint read_started [bit [29:0]];
   longint read_done [bit [29:0]];
 
   function automatic void fail(string message);
@@ -41,6 +42,8 @@ package tb_pkg;
     bit        noeffect;
     bit        unknown;
     bit        latency;
+    bit        hit;
+    bit        miss;
     bit        capture;
     bit        check_value;
     bit [63:0] value;

@@ -105,7 +105,7 @@ def test_memory_error_is_returned_and_logged():
     model = SliceModel(SLICE)
     result = model.read(Request(address(tag=9)), memory_response=DECERR)
     assert result.response == DECERR
-    assert model.register(17) >> 16 & 0xFF == 1
+    assert model.register(17) >> 16 & 0xFF == 2
 
 
 # configuration

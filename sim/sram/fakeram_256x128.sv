@@ -12,6 +12,9 @@ module fakeram_256x128 (
   localparam int DEPTH = 256;
 
   logic [BITS-1:0] memory [DEPTH];
+  string path;
+
+  initial path = $sformatf("%m");
 
   // A write replaces the whole row. The read output after a write cycle is
   // left undefined, so that nothing can come to depend on it.
@@ -20,12 +23,12 @@ module fakeram_256x128 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         rd_out <= 'x;
-      end else if (sram_fault_pkg::armed && sram_fault_pkg::kind == "fakeram_256x128" && sram_fault_pkg::row == int'(addr_in)) begin
-        // the flipped bits stay in the array, and the first instance to read disarms the hook
-        rd_out <= memory[addr_in] ^ sram_fault_pkg::flip[BITS-1:0];
-        memory[addr_in] <= memory[addr_in] ^ sram_fault_pkg::flip[BITS-1:0];
-        sram_fault_pkg::armed = 0;
-        sram_fault_pkg::injected = sram_fault_pkg::injected + 1;
+      end else if (sram_fault_pkg::armed != 0) begin
+        // the flipped bits stay in the array
+        logic [255:0] flip;
+        flip = sram_fault_pkg::take("fakeram_256x128", int'(addr_in), path);
+        rd_out <= memory[addr_in] ^ flip[BITS-1:0];
+        memory[addr_in] <= memory[addr_in] ^ flip[BITS-1:0];
       end else begin
         rd_out <= memory[addr_in];
       end
