@@ -192,7 +192,7 @@ image-final-bank: $(BANK)/6_final.def
 
 # top level, once its flow exists
 CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floorplan-cases model-tests \
-    check-layout-cases xcheck-bank xcheck-top xcheck-bad views-bank scan-sim-bank scan-sim-bad-bank
+    check-layout-cases xcheck-bank xcheck-top xcheck-bad views-bank gds-bank scan-sim-bank scan-sim-bad-bank
 -include flow/slc_top/top.mk
 
 # own checks and simulations of the layouts
