@@ -190,9 +190,28 @@ side of the clock only.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``signoff run --only slack,electrical`` on top-route-6
+(``build/signoff/top_slack``) ended FAIL::
+
+    slack       setup/func/SS  -0.064412 ns, up_awvalid to u_upstream/queue[1][28]$_DFFE_PP_/D;
+                               173 of 40737 endpoints miss, by 4.38 ns in all
+    electrical  slew/func/SS   46 pins over; worst load_slew61773/A 0.6028 ns (at most 0.32)
+    electrical  port_buffers   18 ports meet logic with no buffer or pad between: dn_wready,
+                               up_arlen[0], up_arlen[1], up_arlen[2], up_arlen[3] and 13 more
+
+Hold passed at every corner (+1.0 ps at SS, +12.1 ps at FF). The port buffers
+and the scan enable's slew led to top-route-7, which keeps the port buffers
+through the repairs and repairs the scan enable's tree. A whole ``signoff
+run`` of top-route-7 (``build/signoff/slc_top``) had not ended when this
+record was written, so no sign-off figure of that run is given here.
 
 Not checked or open
 -------------------
 
-OPEN_SECTION
+* Setup misses at SS on input-port paths (-38.1 ps in the flow's extraction
+  of top-route-7, -64.4 ps at sign-off on top-route-6).
+* The whole sign-off of top-route-7, and the own layout checks (flat timing,
+  skew across the hierarchy, the top's IR) on the top's final layout, have
+  not been read.
+* The synthesized top is 55,377 cells against the 48,000 that its size
+  limit allows.
