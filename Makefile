@@ -203,6 +203,18 @@ CI_TARGETS := front-bank place-bank equiv-bank early-bank check-bank check-floor
 front-bank:
 	signoff run signoff/slc_bank.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/slc_bank.front
 
+# Whole sign-off: every level from its sources to GDS, the bank's run before the top's, whose levels
+# check reads it, then the project's own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-bank
+signoff-bank: $(BANK)/6_final.gds views-bank
+	signoff run signoff/slc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/slc_bank
+
+signoff:
+	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k layout-checks sim-checks
+
 # own checks
 .PHONY: check-floorplan-cases model-tests
 check-floorplan-cases:

@@ -74,6 +74,11 @@ top-route-6     slc_top   3555043          GDS            -81.5 / -10,843     +1
 top-route-7     slc_top   3555043          GDS            -88.5 / -4,479      +11.7      28 gcells over    1,740 x 359.1, 82%   0
                                                           behind the tree;               the reserve
                                                           -38.1 / -852
+top-route-8     slc_top   3555043          GDS            -60.7 / -7,105      +12.4;     74 gcells over    1,740 x 359.1, 82%   0
+                                                          behind the tree;    +12.1 at   the reserve
+                                                          -7.9 / -25.4;       sign-off
+                                                          -13.8 / -104 at
+                                                          sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank

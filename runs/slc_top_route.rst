@@ -6,47 +6,52 @@ final layout to a GDS with the banks' own layouts in it (``make cts-top
 route-top final-top gds-top``). The banks come in by the routed bank's views
 and GDS (``TOP_BANK_VIEWS_FROM=routed``, the default). Runs top-route-1 to 4
 place the 54,096-cell synthesis of top-place-2 (RTL 7bc9235) and judge it at
-global route. Runs top-route-5 to 7 go to the GDS on the RTL of commit
+global route. Runs top-route-5 to 8 go to the GDS on the RTL of commit
 3555043, which takes ``up_rready`` off the hub's decision paths.
 
 Result
 ------
 
-Top-route-7 is routed with no marker of the router's checker, and its
-extracted timing misses setup at SS by 38.1 ps on 56 endpoints, all of them
-on paths from input ports. Hold is met at both corners. The spine channel is
-40% full and no gcell of it, nor of a junction, is over capacity. Run
-top-route-6 read 64.4 ps of setup miss at sign-off against 88.1 ps in the
-flow's own extraction.
+Top-route-8 is routed with no marker of the router's checker. Its extracted
+timing misses setup at SS by 7.9 ps on 5 endpoints, all of them paths from
+``up_rready`` into the enables of the clock gates of the R output and skid
+registers, and hold is met at both corners. The spine channel is 40% full,
+and at the global route of the placement only 5 gcells of the die are over
+capacity. It is the first run whose pins are placed again next to their
+logic after the first global placement, which took the placed WNS from +17.1
+to +45.7 ps and the extracted one from -38.1 to -7.9 ps.
 
 =============================================== ============ ============ ============
-figure                                          top-route-5  top-route-6  top-route-7
+figure                                          top-route-6  top-route-7  top-route-8
 =============================================== ============ ============ ============
-cells synthesized                               55,265       55,377       55,377
-setup WNS, SS, placement (ps)                   +28.6        +26.0        +17.1
-setup WNS / TNS, SS, global route look (ps)     -79.7 / -119 -107.4 /     -108.6 /
-                                                             -283         -232
-setup WNS / TNS, SS, behind the tree (ps)       -71.1 /      -81.5 /      -88.5 /
-                                                -8,217       -10,843      -4,479
-setup WNS / TNS, SS, extracted (ps)             -16.5 / -78  -88.1 /      -38.1 / -852
-                                                             -9,988
-hold WNS, FF and SS, extracted (ps)             +12.6, +24.7 +12.4, +26.2 +11.7, +27.9
-gcells over the reserve, global route behind    15           12           28
+cells synthesized                               55,377       55,377       55,377
+setup WNS, SS, placement (ps)                   +26.0        +17.1        +45.7
+setup WNS / TNS, SS, global route look (ps)     -107.4 /     -108.6 /     -3.2 / -3
+                                                -283         -232
+setup WNS / TNS, SS, behind the tree (ps)       -81.5 /      -88.5 /      -60.7 /
+                                                -10,843      -4,479       -7,105
+setup WNS / TNS, SS, extracted (ps)             -88.1 /      -38.1 / -852 -7.9 / -25
+                                                -9,988
+hold WNS, FF and SS, extracted (ps)             +12.4, +26.2 +11.7, +27.9 +12.4, +28.2
+gcells over the reserve, global route behind    12           28           74
 the tree
 router markers after mending                    0            0            0
-logic cells (taps and fill aside)               108,099      109,534      108,421
-SLVT share                                      20.0%        20.0%        18.3%
+logic cells (taps and fill aside)               109,534      108,421      109,324
+SLVT share                                      20.0%        18.3%        19.8%
 utilization (cells, taps and banks over core)   82%          82%          82%
 =============================================== ============ ============ ============
 
-Top-route-5 read the bank's views of bank-route-4, and top-route-6 and 7
-those of bank-route-5, whose insertion delay is 19 ps longer. Top-route-6
-puts the clock pads ahead of each head buffer rather than behind it, and
-top-route-7 keeps the port buffers through the repairs, repairs the scan
-enable's tree, and lengthens the trunk's steps from 90 to 130 um.
+Top-route-5 read the bank's views of bank-route-4, placed at +28.6 ps and
+reached -16.5 ps on the extracted routes. Top-route-6 to 8 read those of
+bank-route-5, whose insertion delay is 19 ps longer. Top-route-6 puts the
+clock pads ahead of each head buffer rather than behind it. Top-route-7 keeps
+the port buffers through the repairs, repairs the scan enable's tree, and
+lengthens the trunk's steps from 90 to 130 um. Top-route-8 gives the trunk's
+nets names of their own, takes the power stacks to the deck's V6 spacing and
+M5 width, and places the pins again after the first global placement.
 
 The pictures are ``slc_top_final.png``, ``slc_top_final_junction.png`` (the
-west junction) and ``slc_top_final_small.png``, all of run top-route-7
+west junction) and ``slc_top_final_small.png``, all of run top-route-8
 (``make image-final-top``).
 
 Clock tree
@@ -67,12 +72,12 @@ Liberty view gives that delay as the early and late clock tree paths of its
 clock pin, and we take their mean at the slew that the pin sees (286.5 ps at
 SS for bank-route-5). BUFx4 pads go in ahead of each head until the group's
 mean latency is within 15 ps of that target. ``cts_latency.rpt`` of
-top-route-7, at SS::
+top-route-8, at SS::
 
     bank insertion delay (view) 286.5
-    hub         target   759.6  mean   771.6  pads 3
-    spine_west  target   761.1  mean   768.9  pads 2
-    spine_east  target   758.2  mean   762.0  pads 1
+    hub         target   759.1  mean   752.4  pads 3
+    spine_west  target   760.7  mean   758.1  pads 2
+    spine_east  target   757.5  mean   771.4  pads 2
 
 A clock gate of the RTL drives up to about 290 registers spread over the hub,
 and the tree builder put such a gate high in its tree. On the placement of
@@ -80,7 +85,9 @@ top-place-2 the gates were clocked at 315 to 415 ps and their registers at
 about 595 ps (SS), so every path into a gate's enable lost 200 ps or more.
 Each gate is now copied once for every 32 of its registers, so that each copy
 stands at the foot of the tree beside them (400 copies). The copies were
-clocked at about 480 ps against 610 ps for their registers.
+clocked at about 480 ps against 610 ps for their registers. The enables that
+``up_rready`` drives still lose that gap, and they set the WNS of
+top-route-8.
 
 Congestion at the junctions and the mouths
 ------------------------------------------
@@ -105,7 +112,7 @@ corners where the channel opens into the hub. A smaller reserve on M6 and M7
 40% at the four corners of each mouth inside the hub cut it further.
 
 ========================= ========= ========= ============ ======== ======= ======== =========
-run (54,096 cells)        placed    global    overflow     channel  junc-   mouths   elsewhere
+run                       placed    global    overflow     channel  junc-   mouths   elsewhere
                           WNS (ps)  route WNS (tracks on   (west)   tions
                                     (ps)      edges)
 ========================= ========= ========= ============ ======== ======= ======== =========
@@ -118,6 +125,8 @@ top-route-3, M6 and M7    -192.9    -179.6    54 on 53     41.4%    1       4   
 reserve 10%
 top-route-4, blockages    -211.7    -189.8    37 on 34     40.1%    2       8        20
 at the mouths
+top-route-8, RTL 3555043, +45.7     -3.2      6 on 6       38.5%    2       1        2
+pins placed again
 ========================= ========= ========= ============ ======== ======= ======== =========
 
 The last four columns come from the congestion map (``make congestion-top``):
@@ -126,33 +135,27 @@ spine stage and the hub takes, and the gcells over capacity by place.
 Top-route-1 read the bank's views after its clock tree, whose pins stand
 where the routed views have them. Placement moves from run to run by some
 20 ps at equal settings, so the WNS of top-route-4 does not tell against the
-blockages. The segment of top-route-7 reads::
-
-    segment  layer   tracks   wires   share
-    west     all       2997    1179   39.3%
-    east     all       2997    1197   39.9%
-    gcells over capacity: 0 segments, 3 mouths, 0 junctions, 20 elsewhere
-
-About 1,190 wires cross each segment, close to the specification's 992 nets,
-and 40% of the tracks against its estimate of 76% after the trunk and
+blockages. About 1,180 wires cross each segment of the channel in
+top-route-8, close to the specification's 992 nets, and take 40% of its
+tracks against the specification's estimate of 76% after the trunk and
 repeaters.
 
 Routing
 -------
 
-Behind the tree the global router still leaves some edges over the reserve,
-most of them at the mouths' south corners, where the wires turn round the
-banks into the hub's strips beside them (12 to 28 gcells, each one to three
-tracks over, all with free tracks). The router ends its rounds once no edge
-is short of tracks, so a smaller reserve only moves the leftovers: on the
-tree of top-route-4, 20% left 32 edges over where 25% left 26. The route
-stage therefore asks the router's routability check, which found in every
-run that the design will route. ``route_timing.rpt`` of top-route-7::
+Behind the tree the global router still leaves edges over the reserve, most
+of them at the mouths' south corners, where the wires turn round the banks
+into the hub's strips beside them (12 to 74 gcells, each one to three tracks
+over, all with free tracks). The router ends its rounds once no edge is short
+of tracks, so a smaller reserve only moves the leftovers: on the tree of
+top-route-4, 20% left 32 edges over where 25% left 26. The route stage
+therefore asks the router's routability check, which found in every run that
+the design will route. ``route_timing.rpt`` of top-route-8::
 
-    global route: 28 gcells over the reserve
-    global route, before repair: setup -106.0 (slow), hold 2.0 (fast)
-    global route, after repair: setup -71.5 (slow), hold 10.0 (fast)
-    detailed route, after repair: setup -38.0 (slow), hold 11.7 (fast)
+    global route: 74 gcells over the reserve
+    global route, before repair: setup -103.5 (slow), hold -11.0 (fast)
+    global route, after repair: setup -29.4 (slow), hold 10.5 (fast)
+    detailed route, after repair: setup -7.9 (slow), hold 12.4 (fast)
     detailed route: 0 markers of the router's checker
 
 The detailed router left about 40 end-of-line markers on M2 in each run, all
@@ -164,28 +167,30 @@ antenna check finds nothing by construction.
 The kit has one set of extraction rules, so ``6_final.spef`` serves both
 corners. Sign-off extracts afresh.
 
-Stage times of top-route-7 on 6 threads, with other runs on the machine:
-synthesis 21 s, floorplan 26 s, placement 1 min 36 s, global route look 17 s,
-clock tree about 1 min 30 s, routing 2 min 12 s, final layout 40 s, GDS merge
-about 5 min.
+Stage times of top-route-8 on 8 threads, with two sign-off runs on the
+machine for the last minutes: synthesis 22 s, floorplan 33 s, placement
+1 min 55 s, global route look 14 s, clock tree 1 min 11 s, routing 3 min 2 s,
+final layout 29 s, GDS merge 6 min 17 s.
 
 Timing at the ports
 -------------------
 
-Every path that misses starts at an input port. The worst run from
-``up_rready`` into the enables of the clock gates of the R output and skid
-registers, and from ``up_awvalid`` into the request queues. Port budgets
-count from the mean clock arrival, and
-the constraint's reference register shares no clock path with the register
-that captures, so the 5% derates act on the whole latency of both: about 77
-ps of the period at the hub's 770 ps. The same spread sets hold, which needs
-some 95 ps of delay on each input path at SS. Hold repair puts that delay
-near each end, so a path that fans out collects it more than once. The worst
-path of top-route-6 carried 240 ps of hold cells on top of 220 ps of logic
-and wire. The pads that bring the hub to the banks' latency (about 100 ps in
-top-route-7) cost each input path about 10 ps of setup and 10 ps more of hold
-delay. The specification's estimate of 30 ps for OCV at a port counts one
-side of the clock only.
+Every path that missed in top-route-6 and 7 started at an input port. Port
+budgets count from the mean clock arrival, and the constraint's reference
+register shares no clock path with the register that captures, so the 5%
+derates act on the whole latency of both: about 77 ps of the period at the
+hub's 770 ps. The same spread sets hold, which needs some 95 ps of delay on
+each input path at SS. Hold repair puts that delay near each end, so a path
+that fans out collects it more than once. The worst path of top-route-6
+carried 240 ps of hold cells on top of 220 ps of logic and wire. The pads
+that bring the hub to the banks' latency (about 100 ps) cost each input path
+about 10 ps of setup and 10 ps more of hold delay. The specification's
+estimate of 30 ps for OCV at a port counts one side of the clock only.
+
+The floorplan places the pins before any cell stands. Placement now places
+them again after its first global placement, so that each pin comes next to
+the logic it feeds, and the paths from the ports shortened enough to close
+but for the two clock gate enables.
 
 Sign-off
 --------
@@ -199,19 +204,101 @@ Sign-off
     electrical  port_buffers   18 ports meet logic with no buffer or pad between: dn_wready,
                                up_arlen[0], up_arlen[1], up_arlen[2], up_arlen[3] and 13 more
 
-Hold passed at every corner (+1.0 ps at SS, +12.1 ps at FF). The port buffers
-and the scan enable's slew led to top-route-7, which keeps the port buffers
-through the repairs and repairs the scan enable's tree. A whole ``signoff
-run`` of top-route-7 (``build/signoff/slc_top``) had not ended when this
-record was written, so no sign-off figure of that run is given here.
+Hold passed at every corner (+1.0 ps at SS, +12.1 ps at FF).
+
+We ran the whole sign-off once, on top-route-7 (``signoff run
+signoff/slc_top.toml -j 8 --out build/signoff/slc_top``), and stopped it after
+116 minutes in its drc check, which had finished 369 of the top's 1,253
+windows at about 3.5 a minute. It therefore gave no verdict. The checks that
+it finished:
+
+=================== ========= ==============================================================
+check               result    item
+=================== ========= ==============================================================
+lock, design,       pass      lvs traces metal and vias to the cells' pins (the kit has no
+placement, corners,           LVS deck) and the banks to their pins
+grid, macros, lvs,
+routing
+size                fail      55,254 cells synthesized, 48,000 allowed
+rtl, structure,     error     the netlist that sign-off writes from the layout gave a trunk
+crossings, equiv,             buffer and its net one name (``clk_east_1``), which Yosys
+power, ir                     refuses
+parasitics          fail      the 22 trunk nets carried no parasitics, by the same names
+slack               fail      setup at SS -35.1 ps on 8 ends (hub to the request clock gate
+                              of the west spine stage), hold at SS -41.7 ps on 11 ends (spine
+                              status into the partition table), both with the trunk's wires
+                              unannotated
+electrical          fail      31 pins over the slew limit at SS, up to 0.54 ns against
+                              0.32 ns, all on the scan enable's tree, most at SE pins of
+                              clock gate copies
+sdc, exceptions,    error     the timing audit had not finished after 60 minutes
+clocks, constrained
+bench, coverage     fail      bench runs ``errors`` (a missing case file) and ``writes``
+gatesim             fail      every run of the synthesized netlist stops on the bank
+                              control's assertion "request without a free fill and evict
+                              entry"
+mutants             open      as pending
+=================== ========= ==============================================================
+
+In the drc windows that had run, two rules beyond those that the bank's
+layout also breaks (and passes with) came from the top's power grid:
+V6.S.1-2-3 (105,210 markers, V6 cuts 34 nm apart in the stacks from the rails
+to M7) and M5.W.2 (15,403, M5 pads of 0.488 um in the same stacks, against
+0.48). Top-route-8 takes V6 in those stacks at a pitch of 78 nm and its M7
+straps at 0.416 um, which leaves M5 pads of 0.336 um. V6.M7.AUX.2 (120,809)
+and V7.M8.AUX.2 (174,596) say that a V6 or V7 cut is narrower than the strap
+above it, the kind of marker that the bank's layout has on V2, V4 and V5 and
+passes with. Whether sign-off passes them on V6 and V7 is not known yet. A
+few hundred markers of other rules have not been traced: M5.W.5 (52), M2.A.1
+(48), PSELECT.W.1 (39), NSELECT.W.1 (38), V1.M2.EN.2 (27), M3.A.1 (13),
+M2.S.2 and M2.S.6 (6 each), M3.W.1 (5), M6.W.5 (4), M3.S.2 and M3.S.6 (1
+each).
+
+On top-route-8, ``--only slack,electrical`` (``build/signoff/top_slack``, 18
+minutes) passes electrical, with every port buffered and no slew over the
+limit, and fails setup by 13.8 ps at SS on the same clock gate enables::
+
+    slack       setup/func/SS  -0.013793 ns, up_rready to u_upstream/u_out_gate/u_cell_copy387/ENA;
+                               18 of 40737 endpoints miss, by 0.104 ns in all
+    figures: period_ns=0.938 setup_slack_ns=-0.013793 hold_slack_ns=0.012054
+
+``--only rtl,structure,crossings,equiv,parasitics``
+(``build/signoff/top_netlist``) passes equiv (the routed netlist, clock gate
+copies included, against the RTL with ``scan_en`` at 0), crossings and
+parasitics, the trunk's nets now annotated. Structure fails on 26 constant
+outputs and 12 unread inputs of the RTL's ports, which no ``[[allow]]`` entry
+lists yet. The rtl check (33 minutes) fails on 253 of 18,189 registers
+whose next states differ from the RTL's (``u_accept.fm_first`` the first),
+with 458 registers of the RTL and 456 of the netlist left without a partner
+(``u_downstream.write_priority`` against ``u_downstream.req_grant_valid``, for
+one). Equiv proves the same netlist equal, so these are registers that
+synthesis merged or recoded, which the register pairing cannot follow.
+
+Top-route-8's power stacks were checked in its DEF rather than by the deck:
+the V6 arrays under the M7 straps have 46 nm between cuts, and the M5 pads are
+0.336 um wide.
 
 Not checked or open
 -------------------
 
-* Setup misses at SS on input-port paths (-38.1 ps in the flow's extraction
-  of top-route-7, -64.4 ps at sign-off on top-route-6).
-* The whole sign-off of top-route-7, and the own layout checks (flat timing,
-  skew across the hierarchy, the top's IR) on the top's final layout, have
-  not been read.
-* The synthesized top is 55,377 cells against the 48,000 that its size
-  limit allows.
+* Setup misses at SS on the two clock gate enables that ``up_rready`` drives:
+  7.9 ps in the flow's extraction of top-route-8 and 13.8 ps at sign-off. No
+  run has the 37 ps of margin that the ECO rounds ask for.
+* No whole sign-off has given a verdict. Its drc on the whole top would take
+  about six hours at the pace seen, and its timing audit (sdc, exceptions,
+  clocks, constrained) did not finish within 60 minutes, so the clock checks
+  (latency spread of the port registers, clock slew) are unjudged.
+* The drop at the bump feed (ir) and power have not been read. Both stopped
+  on the netlist's names in top-route-7 and were not run on top-route-8, and
+  drc has not run on top-route-8's GDS.
+* The global route behind the tree leaves 12 to 74 gcells over the reserve,
+  and detailed routing starts on the routability check, not on zero.
+* The levels check needs the bank's own sign-off to pass on the same GDS and
+  RTL, and the bank's whole run of bank-route-5 ended FAIL.
+* The own layout checks (flat timing, skew across the hierarchy, the top's
+  IR) have not been run on the top's final layout.
+* Outside the layout, the rtl check fails on registers that synthesis merged
+  or recoded, structure on the RTL's constant outputs and unread inputs, and
+  gate simulation of the synthesized netlist on a bank assertion.
+* The synthesized top is 55,377 cells against the 48,000 that its size limit
+  allows.

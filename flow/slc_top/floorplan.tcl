@@ -4,6 +4,7 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/macros.tcl
 source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_DIR)/pins.tcl
 
 # netlist
 read_views
@@ -251,29 +252,11 @@ puts "floorplan: $mouth_count partial blockages at the mouths, $MOUTH_DENSITY% a
 source $::env(FLOW_DIR)/pdn.tcl
 
 # pins
-# Upstream pins and rst_n go on the hub's north edge, the memory port and scan on its south edge, both
-# within the middle third of the strip. clk enters at the middle of the north edge. The pins take the
-# hub's whole width, less a micron on each side to keep their wires off the banks.
-set pin_left [expr {max($hub_left + 1.0, $die_width / 3.0)}]
-set pin_right [expr {min($hub_right - 1.0, 2.0 * $die_width / 3.0)}]
-set north_pins {}
-set south_pins {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[$port getSigType] in {POWER GROUND} || $name eq "clk"} continue
-    if {[string match up_* $name] || $name eq "rst_n"} {
-        lappend north_pins $name
-    } elseif {[string match dn_* $name] || [string match scan_* $name]} {
-        lappend south_pins $name
-    } else {
-        error "port $name has no side"
-    }
-}
-set_io_pin_constraint -pin_names $north_pins -region top:$pin_left-$pin_right
-set_io_pin_constraint -pin_names $south_pins -region bottom:$pin_left-$pin_right
+# clk enters at the middle of the north edge, the other pins as pins.tcl places them. They are placed
+# again after the first global placement, next to their logic.
 set clk_x [expr {round(($die_width / 2.0 - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x $die_height] -force_to_die_boundary
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -exclude left:* -exclude right:*
+place_top_pins $hub_left $hub_right
 
 # checks
 check_supplies floorplan

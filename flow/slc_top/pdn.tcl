@@ -16,11 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.416 -spacing 4.984 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to M7 get no M6 strap on the way. Default V6 arrays in them stand 34 nm apart,
+# and the deck wants 45. An M7 strap of 0.544 um also left M5 pads wider than the deck's 0.48 um.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays break the deck's cut spacing on the wide M8 and M9 straps.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -5,6 +5,7 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/macros.tcl
 source $::env(FLOW_LIB)/scan.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/pins.tcl
 source $::env(LAYOUT_HOOKS)
 
 load_stage 2_floorplan
@@ -25,6 +26,23 @@ foreach iterm [[[ord::get_db_block] findNet rst_n] getITerms] {
     if {[[$iterm getMTerm] getName] eq "D"} { set first_stage [[$iterm getInst] getName] }
 }
 stitch_top_chains $SCAN_FIRST_CHAIN $SCAN_CHAINS 10.0 $SCAN_CHAIN_MAX $first_stage $build/scan_chains.txt
+
+# pins next to their logic
+# The floorplan placed the pins before any cell stood. Placed again now, each port's pin comes near the
+# logic it feeds within the hub's edge, which shortens the paths from the ports (run top-route-8).
+set hub_left 0.0
+set hub_right 1e9
+set mid [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 2}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box xMax]] < $mid} {
+        set hub_left [expr {max($hub_left, [ord::dbu_to_microns [$box xMax]])}]
+    } else {
+        set hub_right [expr {min($hub_right, [ord::dbu_to_microns [$box xMin]])}]
+    }
+}
+place_top_pins $hub_left $hub_right
 
 # port buffers
 # Port buffering leaves out scan_en, which case analysis holds in this mode. It gets a buffer of its

@@ -31,7 +31,7 @@ FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TOP_LIBS := $(SLOW_CELL_LIBS) $(TOP_VIEWS)/slc_bank_ss.lib
 TOP_FAST_LIBS := $(FAST_CELL_LIBS) $(TOP_VIEWS)/slc_bank_ff.lib
 TOP_LAYOUT_INPUTS := $(filter-out %/image.tcl,$(wildcard $(FLOW_LIB)/*.tcl)) \
-    $(TOP_FLOW)/config.tcl $(TOP_FLOW)/scan.tcl $(TOP_SDC) $(TOP)/views.stamp tools/layout_hooks.tcl
+    $(TOP_FLOW)/config.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/pins.tcl $(TOP_SDC) $(TOP)/views.stamp tools/layout_hooks.tcl
 TOP_KIT := $(TECH_LEF) $(CELL_LEFS) $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS)
 
 $(TOP)/%: export FLOW_CONFIG = $(TOP_FLOW)/config.tcl
@@ -174,7 +174,7 @@ early-top-placed: $(TOP)/3_place.odb $(TOP_MODE_SDCS)
 # whole sign-off may run on the machine at a time.
 .PHONY: signoff-top slack-top
 signoff-top: $(TOP)/6_final.gds
-	signoff run signoff/slc_top.toml -j $(THREADS) --out build/signoff/slc_top
+	signoff run signoff/slc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/slc_top
 
 slack-top: $(TOP)/6_final.def
 	signoff run signoff/slc_top.toml -j $(THREADS) --only slack,electrical --out build/signoff/top_slack
