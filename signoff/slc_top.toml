@@ -72,3 +72,23 @@ reason = "scan flops are swapped in after the floorplan and the hub's eight chai
 module = "slc_bank_control"
 text = ["fill_sent = (fill_total > 4'd3)", "evict_sent = (evict_total > 4'd3)"]
 reason = "at two fill and evict entries a bank gives back at most two of a kind in a cycle, so the count never passes 3"
+
+# The memory port's bursts are always two beats of 32 bytes, reads wrapping at the beat and writes
+# incrementing from beat 0, so their length, size and burst type are constant outputs.
+[[allow]]
+what = "constant_output"
+names = ["dn_arlen", "dn_arsize", "dn_arburst", "dn_awlen", "dn_awsize", "dn_awburst"]
+reason = "every memory transfer is one 64-byte line in two 32-byte beats, so AxLEN, AxSIZE and AxBURST are fixed"
+
+# Address bits below the 32-byte beat select a byte within the beat, which the strobes and the
+# beat-aligned checks of the request already cover.
+[[allow]]
+what = "unread_input"
+names = ["up_araddr[0]", "up_araddr[1]", "up_araddr[2]", "up_araddr[3]", "up_araddr[4]",
+         "up_awaddr[0]", "up_awaddr[1]", "up_awaddr[2]", "up_awaddr[3]", "up_awaddr[4]"]
+reason = "the byte offset within a 32-byte beat selects no beat and no line: a read returns the whole beat, and a write's strobes mark its bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["up_arlock", "up_awlock"]
+reason = "exclusive accesses are served as normal ones and answered OKAY, as the interface states"
