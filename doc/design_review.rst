@@ -176,6 +176,72 @@ wait for each other under the one-request-per-set rule. That rule is what
 makes the read-modify-write of a tag row and of a partial beat safe, and the
 throughput target is stated for lines spread over the banks.
 
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six more
+cases. Each now has a directed case in ``tests/cases/``, which the named
+run plays. Cases 1 to 3 held for the design as built, and cases 4 to 6 were
+faults that the design had, which the RTL now fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 25 32
+
+   * - case
+     - failing case
+     - outcome
+     - covered by
+   * - 1
+     - A read miss frees its table entry before the bank has installed the
+       line. A write that hits another line of the set in that gap marks it
+       dirty, and the install then writes back the tag row that the miss
+       read, so the line is clean again and the write is lost. A walk step
+       in the gap would be undone the same way.
+     - held: every tag row update in the bank reads the row again, changes
+       it and writes it back, and a later access or walk step to the set
+       waits in the bank until the pending install is done
+     - run ``protocol``, case ``review2_1_install_gap``
+   * - 2
+     - Younger misses of one ID fill the R buffer while the oldest one's
+       data has no room, and the memory port's R channel waits for ever.
+     - held: a read takes its line of R buffer room at issue and keeps it
+       until its response has left, also when it misses, so every issued
+       miss has room for its data
+     - run ``misses``, case ``review2_2_rbuffer_order``
+   * - 3
+     - A walk step copies dirty lines into evict entries that the accept
+       stage has counted as free for requests, and a request that relies on
+       its entry finds it taken.
+     - held: a walk step uses only the evict entry that it reserved in the
+       accept stage's count
+     - run ``walks``, case ``review2_3_walk_entries``
+   * - 4
+     - Read hits to one side reserve every outbound slot of that side, so a
+       writeback or a pass-through write of a bank on that side never gets
+       a slot while the stream lasts.
+     - fixed: after 16 cycles of waiting, the accept stage books the next
+       free outbound pair of that side for the write and reads keep off it
+       ("Larissa-SLC specification", section Responses)
+     - run ``latency``, case ``review2_4_side_starvation``
+   * - 5
+     - An activate that gives an ACTIVE partition more ways replaced its
+       mask with the new ways, leaving its old ways with dirty lines in no
+       mask, where a later deactivate would not sweep them.
+     - fixed: an activate of an ACTIVE partition is legal, the partition
+       keeps allocating in its own mask during the walk, and the handoff
+       adds the new ways to it
+     - run ``config``, case ``review2_5_activate_more``
+   * - 6
+     - A walk held a set until every dirty line of it had been written back
+       through one evict entry, hundreds of cycles at a slow memory. Two
+       writes to that set fill the W buffer meanwhile, so no other write can
+       deliver its data, and hits to other sets stop.
+     - fixed: a walk step copies at most one dirty line and the walker
+       releases the set after each step, so a claim lasts the drain of the
+       set plus one step
+     - run ``config``, case ``review2_6_walk_w_buffer``
+
 Case files
 ----------
 

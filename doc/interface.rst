@@ -234,8 +234,9 @@ bits     field
 ========== ============================================= ======================================== ===================================
 command    legal when                                    at acceptance                            at handoff (B response)
 ========== ============================================= ======================================== ===================================
-activate   p INACTIVE and not walking, M nonzero, every  p ACTIVATING, pending mask M, priority   p ACTIVE with mask M
-           way of M free                                 set, walk queued
+activate   p INACTIVE or ACTIVE, not walking, M nonzero, p ACTIVATING (from INACTIVE) or still    p ACTIVE with its mask and M
+           every way of M free                           ACTIVE and allocating, pending mask M,
+                                                         priority set, walk queued
 deactivate p ACTIVE and not walking                      p DRAINING, mask moves to pending,       p INACTIVE, mask and pending zero
                                                          walk queued
 reassign   p ACTIVE, q INACTIVE or ACTIVE, p and q       p's mask loses M, q's pending mask       q's mask gains M, q ACTIVE
@@ -354,9 +355,13 @@ sts_init             1     tag initialization running
 sts_hold             1     background work has waited too long; skip this bank
 sts_miss_valid       1     a read has missed (its data will come from memory)
 sts_miss_entry       6
-sts_done_valid       1     a write or walk step is complete
+sts_done_valid       1     a write or walk step is complete, or a walk
+                           writeback has its response
 sts_done_entry       6
-sts_done_resp        2
+sts_done_resp        2     a write's response; for a walk step (entries 62
+                           and 63): 0 nothing copied, 1 one line copied,
+                           3 copied with dirty lines left, 2 a writeback of
+                           the walk has its response
 sts_mreq_valid       1     a memory request
 sts_mreq_write       1     0 line read into a fill entry, 1 line write from an
                            evict entry

@@ -116,13 +116,22 @@ in "Larissa-SLC interface", section Configuration.
 =========== ============================= =============================== ============================
 command     at acceptance                 walker on the swept ways        at handoff (B response)
 =========== ============================= =============================== ============================
-activate    p ACTIVATING, pending mask M, write back dirty lines,         p ACTIVE with mask M
-            non-allocating                invalidate
+activate    p ACTIVATING and non-         write back dirty lines,         p ACTIVE with its mask
+            allocating (from INACTIVE),   invalidate                      and M
+            or still ACTIVE; pending
+            mask M
 deactivate  p DRAINING, its mask moves to write back dirty lines,         p INACTIVE, its ways free
             pending, non-allocating       invalidate
 reassign    p's mask loses M, q's pending write back dirty lines,         q's mask gains M, q ACTIVE
             mask gains M                  retag to q as clean
 =========== ============================= =============================== ============================
+
+An activate also serves to give an ACTIVE partition more ways. The
+partition then keeps allocating in its own mask during the walk, and at the
+handoff M is added to that mask, as a reassign adds M to its target's.
+Replacing the mask instead would leave the old ways in no mask while they
+still hold the partition's dirty lines, and a later deactivate would sweep
+only M.
 
 Pending masks make the ways of a walk count as taken from acceptance to
 handoff. For example, while ways 8 to 11 move from p to q, an activate of r
@@ -143,7 +152,9 @@ Ordering and hazards
 
 The hub keeps order with one structure, the hazard table. A request takes an
 entry when the accept stage first sees it, and keeps it until its last
-response is in the R or B buffer. A request that can't issue yet waits in its
+response has left the slice. Once that response is in the R or B buffer,
+the entry no longer holds its set (rule 1 below) and counts only for the
+order of its ID. A request that can't issue yet waits in its
 entry while the queue behind it moves on, so hits to other sets are not held
 up behind a stalled request. Only a full table stops a queue.
 
@@ -183,7 +194,8 @@ order, and an AW is older than an AR that completed its handshake in the same
 cycle. In that cycle the stage decides whether the candidate issues. It
 issues unless one of these rules holds:
 
-1. An older entry, issued or waiting, has the same bank and set.
+1. An older entry, issued or waiting, has the same bank and set. An entry
+   whose last response is already buffered does not count.
 2. A walker has claimed the candidate's set (in any bank).
 3. The bank's issue slot is taken (one request per bank every two cycles),
    the bank has no free fill or evict entry to reserve, or the bank holds its
@@ -218,10 +230,40 @@ other beat in the R buffer (memory data of a miss, a configuration read, an
 error response, or a hit beat held while ``up_rready`` was low) takes the
 earliest free slots once its predecessor has left, and the accept stage does
 not reserve a slot that is already taken. Memory data wins when both ask in
-the same cycle. Because hits reserve at most ten slots ahead, memory data
-cannot starve. With ``up_rready`` high and no older response of its ID
-pending, the last beat of a miss leaves the R port at most 13 cycles after
-the memory port's R handshake of its last beat.
+the same cycle.
+
+Memory data also goes to its bank's fill entry over the side's inbound bus,
+and it has that bus before write data. No write issues to a side while a
+memory beat for that side waits in the memory port's two-beat R queue, so a
+beat waits only for write data issued before it was queued, and the last
+beat of a line enters the R buffer at most three cycles after the memory
+port's R handshake. The line claims its R slots in the cycle after that
+handshake. It takes the earliest free pair (one slot for a one-beat read)
+from slot 2 if its last beat moves in that cycle, and from slot 4
+otherwise. Reads hold slots up to slot 10, and the read decided in the same
+cycle keeps off the claim, so the pair starts at slot 11 at the latest. With
+``up_rready`` high and no older response of its ID pending, the last beat of
+a miss therefore leaves the R port at most 13 cycles after the memory port's
+R handshake of that beat. When the last beats of several lines reach the
+memory port in consecutive cycles, each claim lands one slot after the one
+before, so the n-th line of such a run (counting from 0) leaves within
+13 + n cycles. Two cases lengthen the bound. If hit beats held by a low
+``up_rready`` take the R buffer's single write port until after a line's
+slot, the line claims again, up to 13 more cycles each time. A multi-beat
+error response holds the output register for its whole length.
+
+Because reads reserve their side's outbound slots at issue, hits to one side
+can take every slot that a writeback or a pass-through write needs at the
+grant slots 6 and 7. The memory port counts the cycles in which a side has a
+line write queued and its grant pair taken. At 16, the accept stage books
+the pair right behind its own reservations on that side (slots 11 and 12,
+or 12 and 13 when a two-beat read of that side issues in the same cycle),
+reads to that side keep off it, and only that side's writes take part in
+the next grant. The count restarts with each grant of the side. A line
+write that finds its pair taken is therefore granted within 22 cycles, plus
+any cycles in which the memory port holds AW or W, for each write of its
+side granted before it. A booking delays reads to that side by at most two
+cycles.
 
 A read also reserves room in the R buffer when it issues: one line of two
 beats, out of twelve, which a one-beat read takes whole. It keeps that room
@@ -240,7 +282,9 @@ Fill and evict credits
 Each issued request and walk step reserves one fill and one evict entry of
 its bank, counted in the hub. The bank gives back what it doesn't need when
 its tag check resolves, and the rest when the line is installed or written
-back (``sts_fill_free``, ``sts_evict_free``). A bank therefore sees no more
+back (``sts_fill_free``, ``sts_evict_free``). A walk step's fill entry comes
+back when the step answers, and its evict entry when the copied line's write
+response arrives, or with the answer if nothing was copied. A bank therefore sees no more
 misses than it has entries, and its fixed-slot pipeline does not have to wait
 or replay. A credit given back at tag check is in the hub's register at a+7,
 so it can serve the next request issued at a+8.
@@ -249,14 +293,33 @@ Walkers
 ~~~~~~~
 
 A walker claims a set only when the other walker does not hold it, because
-both would rewrite the same tag rows. From the claim on, the accept stage
-issues nothing to that set in any bank. The walker waits until no issued
-entry holds the set, sends the walk step to all eight banks, and releases the
-set when all eight have answered. A bank copies each dirty line of the swept
-ways into an evict entry before it rewrites the tag row. With more dirty
-lines than free evict entries, it copies them in turn as entries free, and
-rewrites the row after the last copy. The handoff waits for the write
-responses of all writebacks of the walk.
+both would rewrite the same tag rows. Before it claims, it keeps one fill and
+one evict entry of every bank in the accept stage's count. From the claim on,
+the accept stage issues nothing to that set in any bank. The walker waits
+until no issued entry holds the set, sends the walk step to all eight banks,
+and releases the set when all eight have answered.
+
+A bank copies at most one dirty line per step, the lowest dirty way of the
+swept ways, into the step's own evict entry. In the same row update it
+invalidates or retags the clean lines of the swept ways and that line, and
+it leaves any other dirty line as it is. It answers once the line is in its
+evict entry, and the writeback then goes to memory like a victim's. For a
+retag, lines already tagged to the target are left alone, so writes between
+steps cannot make a walk repeat. The answer tells the walker whether dirty
+lines are left (``sts_done_resp``). The walker claims the set again while
+any bank has lines left, and moves to the next set otherwise. It waits for
+the write responses of its writebacks before each claim and before the
+handoff.
+
+A claim therefore lasts the drain of the accesses already issued to the set
+plus one step, 16 to 21 cycles in the testbench's walks. The step does not
+grow with the memory's write latency or with the number of dirty lines, so
+requests waiting on the set, and the W buffer room that their data takes,
+are freed between steps. Write hits and read hits to other sets go on during
+a walk over dirty lines (review case 6 of the second review). A walk over
+dirty lines takes longer than when a step copied all of them: at 150 to 200
+cycles of memory write latency, a deactivate of 16 dirty ways took 5,091
+cycles against 1,753.
 
 Memory port
 ~~~~~~~~~~~
@@ -352,8 +415,9 @@ write miss, allocating           line read unless all 64 strobes are set,
                                  merged in the fill entry, installed dirty
 write miss, non-allocating       strobed write to memory from an evict entry
 victim dirty                     line copied to an evict entry, written back
-walk step                        dirty lines of the swept ways written back,
-                                 then the row rewritten
+walk step                        one dirty line of the swept ways copied to
+                                 the step's evict entry, the row rewritten,
+                                 the line written back
 ================================ ===========================================
 
 Errors. A correctable tag error costs nothing, as above. An uncorrectable tag
@@ -791,11 +855,11 @@ protocol models". These rules follow from them and hold in the RTL:
   write response, and every later transfer of that line waits for it.
 * An activate also needs its partition not to be walking, so that the
   target of a reassign in flight cannot be activated.
-* A walk step with more dirty lines than evict entries writes them back in
-  turn through its one evict entry.
+* A walk step copies at most one dirty line, through its one evict entry,
+  and the walker claims the set again for the rest.
 
-The counterexamples are also directed cases in ``tests/cases/murphi_*.txt``.
-They are written as prose and are not yet read by the testbench.
+The counterexamples are also directed cases in ``tests/cases/murphi_*.txt``,
+which the testbench's run ``protocol`` plays.
 
 Implementation decisions
 ------------------------
@@ -806,8 +870,12 @@ four, so two comes nearest the planned 26,000. Hit throughput does not
 depend on it.
 
 The R output register has a skid register behind it. The accept stage
-pushes a beat whenever the skid register is empty, so ``up_rready`` only
-enables these two registers and no decision of the hub waits for it. A beat
+pushes a beat whenever the skid register is empty, so no decision of the
+hub waits for ``up_rready``. The output register's clock gate is enabled by
+a push or a full skid register, and ``up_rready`` only selects between
+loading and holding in its data path, because the gates' clock runs about
+130 ps ahead of their registers' clock (run top-route-8). The skid register
+takes every beat pushed while the output register holds one. A beat
 pushed while the output register is held waits in the skid register, and
 the beats after it go to the R buffer until it has moved on. The latency
 table above is unchanged. The R order follows the pushes, which keep their
@@ -820,7 +888,8 @@ Three more paths were cut at registers. The memory port's ``dn_rid`` only
 indexes the fill map, because the waiting entry's R buffer line and length
 are looked up in the cycle after its line read is sent, and no beat of it can
 come back sooner. The retry pick starts from a registered view of the waiting
-entries as they stand after the present decision. The R buffer beat for the
+entries, and of the banks' readiness, as they stand after the present
+decision. The R buffer beat for the
 output register is chosen from registers, and the push alone decides whether
 the register takes it.
 

@@ -164,7 +164,6 @@ module slc_bank
   logic                   rmw_install;
   logic                   rmw_mark_dirty;
   logic                   rmw_sweep;
-  logic                   rmw_scan;
   logic [SET_BITS-1:0]    rmw_set;
   logic [3:0]             rmw_way;
   logic [TAG_BITS-1:0]    rmw_tag;
@@ -176,6 +175,7 @@ module slc_bank
   logic                   rmw_accept;
   logic                   rmw_complete;
   logic                   scan_found;
+  logic                   scan_more;
   logic [3:0]             scan_way;
   logic [TAG_BITS-1:0]    scan_tag;
   logic [PART_BITS-1:0]   scan_part;
@@ -271,7 +271,6 @@ module slc_bank
     .rmw_install        (rmw_install),
     .rmw_mark_dirty     (rmw_mark_dirty),
     .rmw_sweep          (rmw_sweep),
-    .rmw_scan           (rmw_scan),
     .rmw_set            (rmw_set),
     .rmw_way            (rmw_way),
     .rmw_tag            (rmw_tag),
@@ -283,6 +282,7 @@ module slc_bank
     .rmw_accept         (rmw_accept),
     .rmw_complete       (rmw_complete),
     .scan_found         (scan_found),
+    .scan_more          (scan_more),
     .scan_way           (scan_way),
     .scan_tag           (scan_tag),
     .scan_part          (scan_part),
@@ -443,7 +443,6 @@ module slc_bank
     .rmw_install              (rmw_install),
     .rmw_mark_dirty           (rmw_mark_dirty),
     .rmw_sweep                (rmw_sweep),
-    .rmw_scan                 (rmw_scan),
     .rmw_set                  (rmw_set),
     .rmw_way                  (rmw_way),
     .rmw_tag                  (rmw_tag),
@@ -455,6 +454,7 @@ module slc_bank
     .rmw_accept               (rmw_accept),
     .rmw_complete             (rmw_complete),
     .scan_found               (scan_found),
+    .scan_more                (scan_more),
     .scan_way                 (scan_way),
     .scan_tag                 (scan_tag),
     .scan_part                (scan_part),

@@ -57,7 +57,6 @@ module slc_bank_control
   output logic                   rmw_install,
   output logic                   rmw_mark_dirty,
   output logic                   rmw_sweep,
-  output logic                   rmw_scan,
   output logic [SET_BITS-1:0]    rmw_set,
   output logic [3:0]             rmw_way,
   output logic [TAG_BITS-1:0]    rmw_tag,
@@ -69,6 +68,7 @@ module slc_bank_control
   input  logic                   rmw_accept,
   input  logic                   rmw_complete,
   input  logic                   scan_found,
+  input  logic                   scan_more,
   input  logic [3:0]             scan_way,
   input  logic [TAG_BITS-1:0]    scan_tag,
   input  logic [PART_BITS-1:0]   scan_part,
@@ -154,6 +154,12 @@ module slc_bank_control
 
   localparam logic [ENTRY_BITS-1:0] NO_ENTRY = '1;
 
+  // Walk steps and their writebacks answer with their own codes, which the
+  // hub does not read as AXI responses.
+  localparam logic [1:0] RESP_WALK_COPIED = 2'b01;
+  localparam logic [1:0] RESP_WALK_LEFT = 2'b11;
+  localparam logic [1:0] RESP_WALK_WRITTEN = 2'b10;
+
   typedef enum logic [3:0] {
     JOB_IDLE,
     JOB_LOOKUP,
@@ -168,7 +174,6 @@ module slc_bank_control
     JOB_SCAN,
     JOB_READ,
     JOB_READ_WAIT,
-    JOB_WRITEBACK,
     JOB_DONE,
     JOB_LINGER
   } job_phase_t;
@@ -206,7 +211,7 @@ module slc_bank_control
     logic [E-1:0]           predecessors;
     logic [WAYS-1:0]        sweep;
     logic                   retag;
-    logic [WAYS-1:0]        swept;
+    logic                   copy;
     logic [3:0]             line_way;
     logic [TAG_BITS-1:0]    line_tag;
     logic [PART_BITS-1:0]   line_part;
@@ -231,13 +236,12 @@ module slc_bank_control
     logic [PART_BITS-1:0]  part;
     logic [ENTRY_BITS-1:0] entry;
     logic                  passthrough;
-    logic                  to_job;
+    logic                  walk;
     logic [1:0]            response;
     logic [1:0]            landed;
     logic [E-1:0]          blocked_by;
     logic                  owned;
     logic [BUFFER_BITS-1:0] owner;
-    logic [4:0]            responses_owed;
   } evict_t;
 
   job_t   job [E];
@@ -558,7 +562,6 @@ module slc_bank_control
 
   always_ff @(posedge clk) begin
     if (rmw_accept) begin
-      rmw_scan <= candidate.phase == JOB_SCAN;
       rmw_install <= (candidate.kind == KIND_READ_MISS && candidate.install) || (candidate.kind == KIND_WRITE_MISS);
       rmw_mark_dirty <= candidate.kind == KIND_WRITE_HIT;
       rmw_sweep <= candidate.kind == KIND_WALK;
@@ -567,7 +570,7 @@ module slc_bank_control
       rmw_part <= candidate.part;
       rmw_dirty <= candidate.kind == KIND_WRITE_MISS;
       rmw_ways <= candidate.sweep;
-      rmw_scan_ways <= candidate.sweep & ~candidate.swept;
+      rmw_scan_ways <= (candidate.phase == JOB_SCAN) ? candidate.sweep : '0;
       rmw_retag <= candidate.retag;
       rmw_set_held <= candidate.set;
     end
@@ -827,18 +830,6 @@ module slc_bank_control
     end
   end
 
-  // a walk step answers once every writeback of it has its response
-  logic [E-1:0] responses_pending;
-
-  always_comb begin
-    for (int index = 0; index < E; index++) begin
-      responses_pending[index] = 1'b0;
-      for (int other = 0; other < E; other++)
-        if (job[index].evict == BUFFER_BITS'(other))
-          responses_pending[index] = evict[other].responses_owed != '0;
-    end
-  end
-
   always_comb begin
     read_grant = '0;
     write_grant = '0;
@@ -849,7 +840,7 @@ module slc_bank_control
         read_grant = '0;
         read_grant[index] = 1'b1;
       end
-      if ((job[index].phase == JOB_DONE) && !(job[index].kind == KIND_WALK && responses_pending[index])) begin
+      if (job[index].phase == JOB_DONE) begin
         done_job_grant = '0;
         done_job_grant[index] = 1'b1;
       end
@@ -919,7 +910,7 @@ module slc_bank_control
       end
       if (done_evict_grant[index]) begin
         sts_done_entry <= evict[index].entry;
-        sts_done_resp <= evict[index].response;
+        sts_done_resp <= evict[index].walk ? RESP_WALK_WRITTEN : evict[index].response;
       end
     end
   end
@@ -946,7 +937,6 @@ module slc_bank_control
       logic landed;
       logic [1:0] landed_beats;
       logic [1:0] old_reads;
-      logic returned;
       logic old_error;
       logic tag_done;
       logic committed;
@@ -959,11 +949,9 @@ module slc_bank_control
       arrived = data_valid && data_fill && (data_buffer == BUFFER_BITS'(index));
       both_arrived = arrived && ((current.fill_beats | (2'b01 << data_beat)) == 2'b11);
       landed_beats = '0;
-      returned = 1'b0;
       for (int other = 0; other < E; other++) begin
         if (current.evict == BUFFER_BITS'(other)) begin
           landed_beats = evict[other].landed;
-          returned = evict[other].state == EVICT_HELD;
         end
       end
       landed = landed_beats == 2'b11;
@@ -1002,7 +990,7 @@ module slc_bank_control
             next.evict = check_stage.evict;
             next.sweep = check_stage.ways;
             next.retag = check_stage.retag;
-            next.swept = '0;
+            next.copy = 1'b0;
             next.fill_beats = '0;
             next.beat = 1'b0;
             next.write_pending = 1'b0;
@@ -1018,7 +1006,7 @@ module slc_bank_control
             next.mark_dirty = !hit_dirty || correctable_error;
             next.scrub = correctable_error || uncorrectable_error;
             next.reply = lookup_write || lookup_walk;
-            next.response = uncorrectable_error ? RESP_SLVERR : RESP_OKAY;
+            next.response = (uncorrectable_error && !lookup_walk) ? RESP_SLVERR : RESP_OKAY;
             next.predecessors = '0;
             for (int other = 0; other < E; other++)
               if ((other != index) && job_busy[other] && (job[other].set == check_stage.set))
@@ -1120,20 +1108,23 @@ module slc_bank_control
             next.phase = current.scrub ? JOB_ORDER : JOB_IDLE;
         end
 
+        // The row is written with the chosen dirty line already invalid or
+        // retagged, and the line is copied after it. Nothing else can reach
+        // the set before the step is done, so the data is still there.
         JOB_SCAN: begin
           if (rmw_accept && (tag_candidate == BUFFER_BITS'(index)))
             next.tag_started = 1'b1;
+          if (scan_found && rmw_busy && (rmw_owner == BUFFER_BITS'(index))) begin
+            next.copy = 1'b1;
+            next.response = scan_more ? RESP_WALK_LEFT : RESP_WALK_COPIED;
+            next.line_way = scan_way;
+            next.line_tag = scan_tag;
+            next.line_part = scan_part;
+          end
           if (tag_done) begin
             next.tag_started = 1'b0;
-            if (scan_found) begin
-              next.line_way = scan_way;
-              next.line_tag = scan_tag;
-              next.line_part = scan_part;
-              next.beat = 1'b0;
-              next.phase = JOB_READ;
-            end else begin
-              next.phase = JOB_DONE;
-            end
+            next.beat = 1'b0;
+            next.phase = current.copy ? JOB_READ : JOB_DONE;
           end
         end
 
@@ -1147,14 +1138,7 @@ module slc_bank_control
 
         JOB_READ_WAIT: begin
           if (landed)
-            next.phase = JOB_WRITEBACK;
-        end
-
-        JOB_WRITEBACK: begin
-          if (returned) begin
-            next.swept = current.swept | (WAYS'(1) << current.line_way);
-            next.phase = JOB_SCAN;
-          end
+            next.phase = JOB_DONE;
         end
 
         JOB_DONE: begin
@@ -1235,7 +1219,6 @@ module slc_bank_control
             next.state = EVICT_HELD;
             next.landed = '0;
             next.owned = 1'b0;
-            next.responses_owed = '0;
           end
         end
 
@@ -1249,7 +1232,7 @@ module slc_bank_control
             next.set = check_stage.set;
             next.part = victim_part;
             next.passthrough = 1'b0;
-            next.to_job = 1'b0;
+            next.walk = 1'b0;
           end else if (current.owned && (owner.phase == JOB_COPY_WAIT) && (current.landed == 2'b11)) begin
             make_ready = 1'b1;
             next.tag = owner.tag;
@@ -1257,14 +1240,15 @@ module slc_bank_control
             next.part = owner.part;
             next.entry = owner.entry;
             next.passthrough = 1'b1;
-            next.to_job = 1'b0;
+            next.walk = 1'b0;
           end else if (current.owned && (owner.phase == JOB_READ_WAIT) && (current.landed == 2'b11)) begin
             make_ready = 1'b1;
             next.tag = owner.line_tag;
             next.set = owner.set;
             next.part = owner.line_part;
+            next.entry = owner.entry;
             next.passthrough = 1'b0;
-            next.to_job = 1'b1;
+            next.walk = 1'b1;
           end else if (owner_done) begin
             next.state = EVICT_IDLE;
           end
@@ -1285,23 +1269,14 @@ module slc_bank_control
             next.state = EVICT_SENDING;
         end
 
-        // A walk step takes its entry back once the beats are out and counts
-        // the write responses it still waits for. Its lines cannot be asked
-        // for before the step is done, so no line order is lost.
         EVICT_SENDING: begin
-          if (current.to_job) begin
-            next.state = EVICT_HELD;
-            next.landed = '0;
-            next.responses_owed = current.responses_owed + 5'd1;
-          end else begin
-            next.state = EVICT_WAIT_B;
-          end
+          next.state = EVICT_WAIT_B;
         end
 
         EVICT_WAIT_B: begin
           if (bresp_valid && (bresp_buffer == BUFFER_BITS'(index))) begin
             next.response = bresp_resp;
-            next.state = current.passthrough ? EVICT_DONE : EVICT_IDLE;
+            next.state = (current.passthrough || current.walk) ? EVICT_DONE : EVICT_IDLE;
           end
         end
 
@@ -1310,9 +1285,6 @@ module slc_bank_control
             next.state = EVICT_IDLE;
         end
       endcase
-
-      if (bresp_valid && (bresp_buffer == BUFFER_BITS'(index)) && (current.state != EVICT_WAIT_B))
-        next.responses_owed = next.responses_owed - 5'd1;
 
       // A new writeback waits for older transfers of its line. The line is
       // taken from the sources that can make an entry ready, which keeps the

@@ -46,7 +46,6 @@ module slc_bank_tag
   input  logic                   rmw_install,
   input  logic                   rmw_mark_dirty,
   input  logic                   rmw_sweep,
-  input  logic                   rmw_scan,
   input  logic [SET_BITS-1:0]    rmw_set,
   input  logic [3:0]             rmw_way,
   input  logic [TAG_BITS-1:0]    rmw_tag,
@@ -58,6 +57,7 @@ module slc_bank_tag
   output logic                   rmw_accept,
   output logic                   rmw_complete,
   output logic                   scan_found,
+  output logic                   scan_more,
   output logic [3:0]             scan_way,
   output logic [TAG_BITS-1:0]    scan_tag,
   output logic [PART_BITS-1:0]   scan_part,
@@ -115,10 +115,8 @@ module slc_bank_tag
   logic row_write;
 
   assign rmw_accept = !init_active && !lookup_valid && (step == STEP_IDLE) && rmw_request;
-  // A scan that finds a dirty line ends in the hold cycle without a write.
-  // One that finds none writes the swept row.
   assign row_write = !init_active && !lookup_valid && (step == STEP_WRITE);
-  assign rmw_complete = ((step == STEP_HOLD) && rmw_scan && scan_found) || row_write;
+  assign rmw_complete = row_write;
 
   always_comb begin
     sram_enable = 1'b1;
@@ -155,7 +153,7 @@ module slc_bank_tag
       case (step)
         STEP_IDLE: if (rmw_accept) step <= STEP_READ;
         STEP_READ: step <= STEP_HOLD;
-        STEP_HOLD: step <= rmw_complete ? STEP_IDLE : STEP_WRITE;
+        STEP_HOLD: step <= STEP_WRITE;
         default: if (rmw_complete) step <= STEP_IDLE;
       endcase
     end
@@ -351,6 +349,7 @@ module slc_bank_tag
   // check bits and adds the new part's.
   logic [ENTRY_CHECK_BITS-1:0] dirty_check;
   logic [511:0]                new_row;
+  logic [WAYS-1:0]             scan_keep;
 
   slc_secded_encode #(
     .DATA_BITS (ENTRY_DATA_BITS),
@@ -365,17 +364,19 @@ module slc_bank_tag
     logic [ENTRY_DATA_BITS-1:0]  changed;
     logic [ENTRY_CHECK_BITS-1:0] flags_check;
     logic [ENTRY_CHECK_BITS-1:0] delta_check;
+    logic                        sweep;
     logic                        clear;
 
     assign base = check_data[way];
-    assign clear = check_uncorrectable[way] || update_sweep_clear[way]
+    assign sweep = update_sweep[way] && !scan_keep[way];
+    assign clear = check_uncorrectable[way] || (sweep && update_sweep_clear[way])
                    || (update_sweep[way] && !base[ENTRY_VALID]);
 
     always_comb begin
       changed = base;
       if (update_mark[way])
         changed[ENTRY_DIRTY] = 1'b1;
-      if (update_sweep[way]) begin
+      if (sweep) begin
         changed[ENTRY_DIRTY] = 1'b0;
         changed[ENTRY_PART_LSB+:PART_BITS] = update_part;
       end
@@ -393,7 +394,7 @@ module slc_bank_tag
       delta_check = '0;
       if (update_mark[way] && !base[ENTRY_DIRTY])
         delta_check = dirty_check;
-      if (update_sweep[way])
+      if (sweep)
         delta_check = flags_check ^ update_part_check;
     end
 
@@ -420,17 +421,33 @@ module slc_bank_tag
     end
   end
 
-  // next dirty line of a sweep
+  // A sweep copies one dirty line per step, the lowest way, and leaves the
+  // row's other dirty lines as they are for a later step. A retag leaves
+  // the lines it has already given to the new owner alone, so that a write
+  // between two steps cannot make it copy the same line over and over.
+  logic [WAYS-1:0] scan_dirty;
   logic [WAYS-1:0] scan_candidates;
+  logic [WAYS-1:0] scan_below;
 
   always_comb begin
+    logic below;
     scan_way = '0;
     scan_tag = '0;
     scan_part = '0;
-    for (int way = 0; way < WAYS; way++)
-      scan_candidates[way] = update_scan_ways[way] && !check_uncorrectable[way]
-                             && check_data[way][ENTRY_VALID] && check_data[way][ENTRY_DIRTY];
+    below = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      logic retagged;
+      retagged = update_sweep[way] && !update_sweep_clear[way]
+                 && (check_data[way][ENTRY_PART_LSB+:PART_BITS] == update_part);
+      scan_dirty[way] = update_scan_ways[way] && !check_uncorrectable[way]
+                        && check_data[way][ENTRY_VALID] && check_data[way][ENTRY_DIRTY];
+      scan_candidates[way] = scan_dirty[way] && !retagged;
+      scan_below[way] = below;
+      below = below || scan_candidates[way];
+    end
+    scan_keep = scan_dirty & ~(scan_candidates & ~scan_below);
     scan_found = (step == STEP_HOLD) && (scan_candidates != '0);
+    scan_more = (step == STEP_HOLD) && ((scan_candidates & scan_below) != '0);
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (scan_candidates[way]) begin
         scan_way = 4'(way);

@@ -70,6 +70,7 @@ module slc_accept
   input  logic [1:0]             walk_release,
   input  logic [1:0]             walk_handoff,
   input  logic [ENTRY_BITS-1:0]  walk_entry [2],
+  output logic                   walk_banks_free,
   output logic [1:0]             walk_step_taken,
   output logic [1:0]             walk_set_busy,
   output logic [BANKS-1:0]       walk_bank_done [2],
@@ -111,6 +112,7 @@ module slc_accept
   input  logic [1:0]             side_dout_valid,
   input  logic [1:0]             side_dout_resp [2],
   output logic [1:0]             grant_free,
+  input  logic [1:0]             write_starved,
 
   // memory read data entering and at the head of the downstream R queue
   input  logic                   read_sent,
@@ -181,7 +183,8 @@ module slc_accept
   localparam int SLOT_CONFIG = 2;
   localparam int SLOT_WRITE_FIRST = 2;
   localparam int SLOT_GRANT_FIRST = 6;
-  localparam int SLOT_CLAIM = 12;
+  localparam int SLOT_BOOK_FIRST = 11;
+  localparam int SLOT_MEMORY_WAITS = 4;
 
   // ------------------------------------------------------------------
   // the hub's input registers for bank status
@@ -446,8 +449,6 @@ module slc_accept
   logic [LINE_BITS-1:0]    rs_line [WINDOW+1];
   logic [WINDOW:1]         rs_second;
   logic [WINDOW:1]         rs_last;
-  logic [WINDOW:1]         rs_mem;
-  logic [WINDOW:1]         rs_mem_side;
   logic [WINDOW:1]         rs_drain;
   logic [WINDOW:1]         rs_drain_first;
   logic [WINDOW:1]         rs_drain_error;
@@ -455,6 +456,7 @@ module slc_accept
   logic [LINE_BITS-1:0]    rs_drain_line [WINDOW+1];
   logic [WINDOW:1]         in_write [2];
   logic [WINDOW:1]         side_out [2];
+  logic [WINDOW:1]         book_out [2];
 
   logic config_slot_free;
   logic [WINDOW+1:1] memory_claim_slots;
@@ -556,10 +558,10 @@ module slc_accept
       ok = ok && wbuf_valid[wseq[1:0]] && wbuf_tag[wseq[1:0]] == wseq[3:2]
            && (!two || (wbuf_valid[second[1:0]] && wbuf_tag[second[1:0]] == second[3:2]))
            && !in_write[side][SLOT_WRITE_FIRST] && !in_write[side][SLOT_WRITE_FIRST+1]
-           && !(rs_mem[SLOT_WRITE_FIRST] && rs_mem_side[SLOT_WRITE_FIRST] == side)
-           && !(rs_mem[SLOT_WRITE_FIRST+1] && rs_mem_side[SLOT_WRITE_FIRST+1] == side);
+           && !queued_side[side];
     end else begin
       ok = ok && free_line_valid_q && !rs_arrive[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST]
+           && !book_out[side][SLOT_READ_FIRST] && (!two || !book_out[side][SLOT_READ_FIRST+1])
            && !memory_claim_slots[SLOT_READ_FIRST]
            && (!two || (!rs_arrive[SLOT_READ_FIRST+1] && !rs_drain[SLOT_READ_FIRST+1]
                         && !memory_claim_slots[SLOT_READ_FIRST+1]));
@@ -727,7 +729,9 @@ module slc_accept
   // memory beats: the fill map is read as a beat enters the R queue, and the
   // result waits in a copy of that queue, so the head's decision starts from registers.
   // A memory beat goes to its line at once unless a hit beat falls into the R buffer
-  // in the same cycle, and claims a later edge only when write data holds its side.
+  // in the same cycle, or write data issued before the beat was queued holds its side.
+  // No write issues to a side while a beat for it is queued, so that wait is two cycles
+  // at most.
   logic [INDEX_BITS-1:0] fm_entry [BANKS][FILLS];
   logic                  fm_wait [BANKS][FILLS];
   logic                  fm_first [BANKS][FILLS];
@@ -790,8 +794,15 @@ module slc_accept
   logic [1:0]            mq_count;
   logic [1:0]            mq_beat;
   logic [LINE_BITS-1:0]  mq_line [2];
+  logic [1:0]            mq_side;
+  logic [1:0]            mq_claimed;
   logic                  mq_head;
   logic [1:0]            mq_fill;
+  logic [1:0]            mq_present;
+  logic [1:0]            queued_side;
+  logic                  claim_head;
+  logic                  claim_tail;
+  logic                  claim_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -810,6 +821,34 @@ module slc_accept
       mq_count[mq_head ^ mq_fill[0]] <= push_count;
       mq_beat[mq_head ^ mq_fill[0]] <= fm_first[push_bank][push_fill] ^ push_count;
       mq_line[mq_head ^ mq_fill[0]] <= push_line;
+      mq_side[mq_head ^ mq_fill[0]] <= push_bank[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!rst_n) begin
+        mq_claimed[e] <= 1'b0;
+      end else if (mem_push && (mq_head ^ mq_fill[0]) == 1'(e)) begin
+        mq_claimed[e] <= 1'b0;
+      end else if (memory_claim && (claim_head ? mq_head : !mq_head) == 1'(e)) begin
+        mq_claimed[e] <= 1'b1;
+      end else if (claim_missed && mq_present[e] && mq_count[e] && mq_line[e] == claim_line) begin
+        // the slots came before the line's last beat, which claims again
+        mq_claimed[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    mq_present = '0;
+    mq_present[mq_head] = mq_fill != 2'd0;
+    mq_present[!mq_head] = mq_fill == 2'd2;
+    queued_side = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (mq_present[e]) begin
+        queued_side[mq_side[e]] = 1'b1;
+      end
     end
   end
 
@@ -819,7 +858,6 @@ module slc_accept
   logic                  mem_wanted;
   logic                  mem_side;
   logic                  mem_go;
-  logic                  mem_claim;
   logic [LINE_BITS-1:0]  mem_line;
 
   assign mem_side = mem_bank[2];
@@ -830,8 +868,7 @@ module slc_accept
     mem_count = mq_count[mq_head];
     mem_wanted = mq_wanted[mq_head];
     mem_line = mq_line[mq_head];
-    mem_go = mem_valid && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1] && !arrive_open);
-    mem_claim = mem_valid && in_write[mem_side][1] && !(|rs_mem);
+    mem_go = mem_valid && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1] && !arrive_open);
   end
 
   assign mem_pop = mem_go;
@@ -917,7 +954,9 @@ module slc_accept
   logic                  drain_two;
   logic                  drain_ok;
   logic                  memory_claim;
-  logic                  memory_head_claimed_q;
+  logic [LINE_BITS-1:0]  memory_claim_line;
+  logic                  memory_claim_two;
+  logic                  memory_claim_now;
   logic [WINDOW+1:1]     fallback_slots;
 
   assign drain_two = line_two_beats[drain_line_q];
@@ -926,14 +965,15 @@ module slc_accept
   assign claim_line = rs_drain_line[1];
   assign claim_pred_ok = !line_pred_valid[claim_line] || (pushed_last_q && pushed_entry_q == line_pred[claim_line]);
 
-  // the earliest free pair, or the one slot of a single beat, up to slot last
-  function automatic logic [WINDOW+1:1] earliest_slots(input logic [WINDOW:1] taken, input logic two, input int last);
+  // the earliest free pair, or the one slot of a single beat, from slot first up to slot last
+  function automatic logic [WINDOW+1:1] earliest_slots(input logic [WINDOW:1] taken, input logic two, input int first,
+                                                       input int last);
     logic [WINDOW+1:1] slots;
     logic found;
     slots = '0;
     found = 1'b0;
     for (int k = 2; k <= WINDOW; k++) begin
-      if (k <= last && !found && !taken[k] && (!two || k == WINDOW || !taken[k+1])) begin
+      if (k >= first && k <= last && !found && !taken[k] && (!two || k == WINDOW || !taken[k+1])) begin
         found = 1'b1;
         slots[k] = 1'b1;
         slots[k+1] = two;
@@ -943,15 +983,39 @@ module slc_accept
   endfunction
 
   logic memory_claim_found;
+  logic claim_line_done;
+  logic claim_missed;
 
+  // A memory line may start in its slot as its last beat enters the R buffer, since the
+  // beat the output register takes first is already there.
+  assign claim_line_done = line_done[claim_line] || (memory_done_now && mem_line == claim_line);
+  assign claim_missed = rs_drain[1] && rs_drain_first[1] && !rs_drain_fallback[1] && !claim_line_done;
+
+  // A line claims its slots in the cycle after its last beat enters the R queue, and
+  // not when that beat reaches the head. A beat that may not go in this cycle goes within
+  // two more, so its claim starts at slot SLOT_MEMORY_WAITS and the line is complete
+  // when its slot comes. An earlier claim could pass before the line is complete, and the
+  // line would have to claim again.
+  // Claims of lines whose last beats come in consecutive cycles stack up towards the end
+  // of the window. While its last slot is claimed a pair may not be found, so an unclaimed
+  // last beat then stays at the head, because a line that left unclaimed would have to
+  // wait for such a gap too.
   always_comb begin
-    memory_claim_slots = earliest_slots(rs_arrive | rs_drain, line_two_beats[mem_line], WINDOW);
+    claim_head = mq_present[mq_head] && mq_waits[mq_head] && mq_count[mq_head] && !mq_claimed[mq_head];
+    claim_tail = mq_present[!mq_head] && mq_waits[!mq_head] && mq_count[!mq_head] && !mq_claimed[!mq_head];
+    claim_hold = claim_head && rs_drain[WINDOW];
+    memory_claim_line = claim_head ? mq_line[mq_head] : mq_line[!mq_head];
+    memory_claim_two = line_two_beats[memory_claim_line];
+    memory_claim_now = claim_head && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1]);
+    memory_claim_slots = earliest_slots(rs_arrive | rs_drain, memory_claim_two, memory_claim_now ? 2 : SLOT_MEMORY_WAITS,
+                                        WINDOW);
     memory_claim_found = |memory_claim_slots;
-    memory_claim = mem_valid && mem_last && mem_waits && !memory_head_claimed_q && memory_claim_found;
+    memory_claim = (claim_head || claim_tail) && memory_claim_found;
     if (!memory_claim) begin
       memory_claim_slots = '0;
     end
-    fallback_slots = earliest_slots(rs_arrive | rs_drain, drain_ok && drain_two, SLOT_READ_FIRST - 1 - int'(drain_ok && drain_two));
+    fallback_slots = earliest_slots(rs_arrive | rs_drain, drain_ok && drain_two, 2,
+                                    SLOT_READ_FIRST - 1 - int'(drain_ok && drain_two));
   end
 
   always_comb begin
@@ -959,7 +1023,7 @@ module slc_accept
                     && (lock_half_q ? line_in_second[lock_line_q] : line_in_first[lock_line_q])));
     buffer_ready = !lock_valid_q && out_free && !arrive_open;
     claim_line_start = rs_drain[1] && rs_drain_first[1] && !rs_drain_error[1] && buffer_ready && line_valid[claim_line]
-                       && line_done[claim_line] && !line_started[claim_line] && claim_pred_ok;
+                       && claim_line_done && !line_started[claim_line] && claim_pred_ok;
     claim_error_start = rs_drain[1] && rs_drain_error[1] && err_valid_q && buffer_ready;
     drain_start = drain_ok && buffer_ready && !rs_drain[1] && (!drain_two || (!rs_arrive[2] && !rs_drain[2]));
     err_start = err_valid_q && buffer_ready && !rs_drain[1] && !drain_start && !fallback_pending_q;
@@ -1127,8 +1191,10 @@ module slc_accept
   // ------------------------------------------------------------------
 
   // Waiting entries that may be retried are registered as they will stand after this
-  // edge, so the pick starts from registers. The bank readiness in it is a cycle late,
-  // and the decision checks the bank again.
+  // edge, so the pick starts from registers. Their bank readiness is also taken as it
+  // stands after this edge, with this cycle's issue and credits in it. A pick for a bank
+  // that has just been served fails and wastes the R slots of its cycle, and once entries
+  // wait, hits at the full rate would not catch up. The decision checks the bank again.
   logic [N-1:0] retry_wanted_q;
   logic [N-1:0] retry_request;
   logic [N-1:0] retry_grant;
@@ -1452,10 +1518,10 @@ module slc_accept
       end else if ((r_free && r_free_index == INDEX_BITS'(i)) || (b_free && b_free_index == INDEX_BITS'(i))) begin
         retry_wanted_q[i] <= 1'b0;
       end else if (candidate_now[i]) begin
-        retry_wanted_q[i] <= new_state == TABLE_WAITING && !go_sleep && (c_config || bank_ready_q[c_bank]);
+        retry_wanted_q[i] <= new_state == TABLE_WAITING && !go_sleep && (c_config || bank_ready_next[c_bank]);
       end else begin
         retry_wanted_q[i] <= ent_valid[i] && ent_state[i] == TABLE_WAITING && (!ent_sleep[i] || woken[i])
-                             && (ent_config[i] || bank_ready_q[ent_bank[i]]);
+                             && (ent_config[i] || bank_ready_next[ent_bank[i]]);
       end
     end
   end
@@ -1800,7 +1866,6 @@ module slc_accept
       drain_valid_q <= 1'b0;
       err_valid_q <= 1'b0;
       fallback_pending_q <= 1'b0;
-      memory_head_claimed_q <= 1'b0;
       b_entry_q <= '0;
     end else begin
       if (b_load) begin
@@ -1862,11 +1927,6 @@ module slc_accept
       end else if (rs_drain[1] && rs_drain_fallback[1]) begin
         fallback_pending_q <= 1'b0;
       end
-      if (mem_pop) begin
-        memory_head_claimed_q <= 1'b0;
-      end else if (memory_claim) begin
-        memory_head_claimed_q <= 1'b1;
-      end
     end
   end
 
@@ -1890,19 +1950,20 @@ module slc_accept
   // ------------------------------------------------------------------
 
   logic [WINDOW+1:1] set_arrive;
-  logic [WINDOW+1:1] set_mem;
   logic [WINDOW+1:1] set_drain;
   logic [WINDOW+1:1] set_in_write [2];
   logic [WINDOW+1:1] set_side_out [2];
+  logic [WINDOW+1:1] set_book [2];
 
   always_comb begin
     set_arrive = '0;
-    set_mem = '0;
     set_drain = '0;
     set_in_write[0] = '0;
     set_in_write[1] = '0;
     set_side_out[0] = '0;
     set_side_out[1] = '0;
+    set_book[0] = '0;
+    set_book[1] = '0;
     if (issue_read) begin
       set_arrive[SLOT_READ_FIRST] = 1'b1;
       set_arrive[SLOT_READ_FIRST+1] = c_two_beats;
@@ -1912,12 +1973,23 @@ module slc_accept
     if (execute_config_read) begin
       set_arrive[SLOT_CONFIG] = 1'b1;
     end
+    // A starved side's writes get the pair right behind this cycle's reservations. Reads
+    // to that side then lose two issue cycles at most, and the pair reaches the grant
+    // slots five or six cycles later.
+    for (int s = 0; s < 2; s++) begin
+      if (write_starved[s] && book_out[s] == '0) begin
+        if (issue_read && c_two_beats && c_side == 1'(s)) begin
+          set_book[s][SLOT_BOOK_FIRST+1] = 1'b1;
+          set_book[s][SLOT_BOOK_FIRST+2] = 1'b1;
+        end else begin
+          set_book[s][SLOT_BOOK_FIRST] = 1'b1;
+          set_book[s][SLOT_BOOK_FIRST+1] = 1'b1;
+        end
+      end
+    end
     if (issue_write) begin
       set_in_write[c_side][SLOT_WRITE_FIRST] = 1'b1;
       set_in_write[c_side][SLOT_WRITE_FIRST+1] = 1'b1;
-    end
-    if (mem_claim) begin
-      set_mem[SLOT_CLAIM] = 1'b1;
     end
     if (memory_claim) begin
       set_drain = memory_claim_slots;
@@ -1929,20 +2001,21 @@ module slc_accept
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rs_arrive <= '0;
-      rs_mem <= '0;
       rs_drain <= '0;
       in_write[0] <= '0;
       in_write[1] <= '0;
       side_out[0] <= '0;
       side_out[1] <= '0;
+      book_out[0] <= '0;
+      book_out[1] <= '0;
     end else begin
       for (int k = 1; k <= WINDOW; k++) begin
         rs_arrive[k] <= set_arrive[k+1] || (k < WINDOW && rs_arrive[k+1]);
-        rs_mem[k] <= set_mem[k+1] || (k < WINDOW && rs_mem[k+1]);
         rs_drain[k] <= set_drain[k+1] || (k < WINDOW && rs_drain[k+1]);
         for (int s = 0; s < 2; s++) begin
           in_write[s][k] <= set_in_write[s][k+1] || (k < WINDOW && in_write[s][k+1]);
           side_out[s][k] <= set_side_out[s][k+1] || (k < WINDOW && side_out[s][k+1]);
+          book_out[s][k] <= set_book[s][k+1] || (k < WINDOW && book_out[s][k+1]);
         end
       end
     end
@@ -1965,7 +2038,7 @@ module slc_accept
         rs_drain_first[k] <= set_first[k+1];
         rs_drain_error[k] <= !memory_claim && !drain_ok;
         rs_drain_fallback[k] <= !memory_claim;
-        rs_drain_line[k] <= memory_claim ? mem_line : drain_line_q;
+        rs_drain_line[k] <= memory_claim ? memory_claim_line : drain_line_q;
       end
     end
   end
@@ -1980,9 +2053,7 @@ module slc_accept
       rs_line[k] <= rs_line[k+1];
       rs_second[k] <= rs_second[k+1];
       rs_last[k] <= rs_last[k+1];
-      rs_mem_side[k] <= rs_mem_side[k+1];
     end
-    rs_mem_side[SLOT_CLAIM-1] <= mem_side;
     if (issue_read) begin
       rs_config[SLOT_READ_FIRST-1] <= 1'b0;
       rs_side[SLOT_READ_FIRST-1] <= c_side;
@@ -2048,6 +2119,14 @@ module slc_accept
     end
     if (issue_walk) begin
       issue_bank = '1;
+    end
+  end
+
+  // every bank has a fill and an evict entry that no issued request holds
+  always_comb begin
+    walk_banks_free = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      walk_banks_free = walk_banks_free && fill_credit[b] != '0 && evict_credit[b] != '0;
     end
   end
 

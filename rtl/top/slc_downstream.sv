@@ -70,6 +70,7 @@ module slc_downstream
 
   // grants
   input  logic [1:0]             grant_free,
+  output logic [1:0]             write_starved,
   output logic [BANKS-1:0]       req_grant_valid,
   output logic [BUFFER_BITS-1:0] req_grant_buffer [2],
 
@@ -308,9 +309,43 @@ module slc_downstream
     wqueue_room = wqueue_count + beats_due <= 3'(WQUEUE - 2);
   end
 
+  // Hits to a side may reserve every outbound slot of it. Once a side's writes have found
+  // no free pair for STARVE_LIMIT cycles, the accept stage books a pair for them, and only
+  // that side's writes compete until one is granted.
+  localparam int STARVE_LIMIT = 16;
+
+  logic [1:0] write_waiting;
+  logic [1:0] side_granted;
+  logic [4:0] starve_count [2];
+
+  always_comb begin
+    write_waiting = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (write_count[b] != '0) begin
+        write_waiting[b / 4] = 1'b1;
+      end
+    end
+    side_granted[0] = aw_load && !write_bank[2];
+    side_granted[1] = aw_load && write_bank[2];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n || side_granted[s] || !write_waiting[s]) begin
+        starve_count[s] <= '0;
+      end else if (!grant_free[s] && !write_starved[s]) begin
+        starve_count[s] <= starve_count[s] + 5'd1;
+      end
+    end
+  end
+
+  assign write_starved[0] = starve_count[0] == 5'(STARVE_LIMIT);
+  assign write_starved[1] = starve_count[1] == 5'(STARVE_LIMIT);
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_present[b] = write_count[b] != '0 && grant_free[b / 4];
+      write_present[b] = write_count[b] != '0 && grant_free[b / 4]
+                         && (write_starved[b / 4] || write_starved == 2'b00 || write_starved == 2'b11);
       write_level[b] = write_priority[b][0];
     end
     write_request = top_priority(write_present, write_level);

@@ -98,7 +98,8 @@ module slc_partition_table
     command_code = WALK_ACTIVATE;
     case (command)
       COMMAND_ACTIVATE: begin
-        legal = state[p] == STATE_INACTIVE && !walking[p] && ways != '0 && (ways & taken) == '0;
+        legal = (state[p] == STATE_INACTIVE || state[p] == STATE_ACTIVE) && !walking[p] && ways != '0
+                && (ways & taken) == '0;
         command_walk = 1'b1;
       end
       COMMAND_DEACTIVATE: begin
@@ -147,7 +148,7 @@ module slc_partition_table
           case (handoff_code[k])
             WALK_ACTIVATE: begin
               state[handoff_p[k]] <= STATE_ACTIVE;
-              mask[handoff_p[k]] <= pending[handoff_p[k]];
+              mask[handoff_p[k]] <= mask[handoff_p[k]] | pending[handoff_p[k]];
               pending[handoff_p[k]] <= '0;
               walking[handoff_p[k]] <= 1'b0;
             end
@@ -170,8 +171,11 @@ module slc_partition_table
 
       if (command_valid && legal) begin
         case (command)
+          // an active partition keeps allocating in its mask while the new ways are swept
           COMMAND_ACTIVATE: begin
-            state[p] <= STATE_ACTIVATING;
+            if (state[p] == STATE_INACTIVE) begin
+              state[p] <= STATE_ACTIVATING;
+            end
             pending[p] <= ways;
             prio[p] <= new_priority;
             walking[p] <= 1'b1;

@@ -167,6 +167,8 @@ module slc_top
   // walkers
   logic [1:0]            walk_claimed;
   logic [1:0]            walk_claiming;
+  logic [1:0]            walk_holding;
+  logic                  walk_banks_free;
   logic [SET_BITS-1:0]   walk_set [2];
   logic [1:0]            walk_step;
   logic [1:0]            walk_reserve;
@@ -248,6 +250,7 @@ module slc_top
   logic [ENTRY_BITS-1:0]  fill_entry [BANKS];
   logic [BANKS-1:0]       fill_first_beat;
   logic [1:0]             grant_free;
+  logic [1:0]             write_starved;
   logic                   read_sent;
   logic [DN_ID_BITS-1:0]  read_sent_id;
   logic                   mem_push;
@@ -462,6 +465,7 @@ module slc_top
     .walk_release      (walk_release),
     .walk_handoff      (walk_handoff),
     .walk_entry        (walk_entry),
+    .walk_banks_free   (walk_banks_free),
     .walk_step_taken   (walk_step_taken),
     .walk_set_busy     (walk_set_busy),
     .walk_bank_done    (walk_bank_done),
@@ -495,6 +499,7 @@ module slc_top
     .side_dout_valid   (side_dout_valid),
     .side_dout_resp    (side_dout_resp),
     .grant_free        (grant_free),
+    .write_starved     (write_starved),
     .read_sent         (read_sent),
     .read_sent_id      (read_sent_id),
     .mem_push          (mem_push),
@@ -583,13 +588,17 @@ module slc_top
       .pending_mask   (pending_mask),
       .other_claimed  (walk_claimed[1-k]),
       .other_claiming (walk_claiming[1-k]),
+      .other_holding  (walk_holding[1-k]),
       .other_set      (walk_set[1-k]),
+      .banks_free     (walk_banks_free),
       .set_busy       (walk_set_busy[k]),
       .step_taken     (walk_step_taken[k]),
       .bank_done      (walk_bank_done[k]),
+      .bank_done_resp (sts_done_resp),
       .idle           (walk_idle[k]),
       .claimed        (walk_claimed[k]),
       .claiming       (walk_claiming[k]),
+      .holding        (walk_holding[k]),
       .reserve        (walk_reserve[k]),
       .step           (walk_step[k]),
       .set            (walk_set[k]),
@@ -666,6 +675,7 @@ module slc_top
     .read_sent          (read_sent),
     .read_sent_id       (read_sent_id),
     .grant_free         (grant_free),
+    .write_starved      (write_starved),
     .req_grant_valid    (req_grant_valid),
     .req_grant_buffer   (req_grant_buffer),
     .side_dout_valid    (side_dout_valid),

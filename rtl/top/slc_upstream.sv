@@ -616,8 +616,8 @@ module slc_upstream
   // ------------------------------------------------------------------
 
   // The accept stage pushes a beat whenever the skid register is empty, so none of its
-  // decisions wait for up_rready, which only enables these registers. A beat pushed while
-  // the output register is held waits in the skid register for the next handshake.
+  // decisions wait for up_rready. A beat pushed while the output register is held waits in
+  // the skid register for the next handshake.
   logic [DATA_BITS-1:0]   push_data;
   logic [DATA_BITS-1:0]   skid_data;
   logic [ID_BITS-1:0]     skid_id;
@@ -632,7 +632,8 @@ module slc_upstream
   logic                   r_valid_q;
   logic                   skid_valid_q;
   logic                   out_free;
-  logic                   out_take;
+  logic                   out_load;
+  logic                   skid_load;
   logic                   skid_take;
   logic                   out_clock;
   logic                   skid_clock;
@@ -647,14 +648,19 @@ module slc_upstream
     end
   end
 
+  // Keep up_rready out of the clock gate enables. Their gate clock runs well ahead of the
+  // registers' clock, and the port arrives late. The skid register therefore takes every
+  // beat pushed while the output register is full, and up_rready selects a hold in the
+  // output register's data path.
   assign out_free = !r_valid_q || up_rready;
-  assign out_take = out_free && (skid_valid_q || out_push);
+  assign out_load = skid_valid_q || out_push;
+  assign skid_load = out_push && r_valid_q;
   assign skid_take = out_push && !out_free;
   assign out_ready = !skid_valid_q;
 
   slc_clock_gate u_skid_gate (
     .clk      (clk),
-    .enable   (skid_take),
+    .enable   (skid_load),
     .scan_en  (scan_en),
     .gated_clk(skid_clock)
   );
@@ -671,28 +677,30 @@ module slc_upstream
 
   slc_clock_gate u_out_gate (
     .clk      (clk),
-    .enable   (out_take),
+    .enable   (out_load),
     .scan_en  (scan_en),
     .gated_clk(out_clock)
   );
 
   // nothing is pushed while the skid register is full, so the two sources can be ORed
   always_ff @(posedge out_clock) begin
-    up_rdata <= push_data | ({DATA_BITS{skid_valid_q}} & skid_data);
-    if (skid_valid_q) begin
-      up_rid <= skid_id;
-      up_rresp <= skid_resp;
-      up_rlast <= skid_last;
-      out_entry_q <= skid_entry;
-      out_line_q <= skid_line;
-      out_lined_q <= skid_lined;
-    end else begin
-      up_rid <= out_id;
-      up_rresp <= out_resp;
-      up_rlast <= out_last;
-      out_entry_q <= out_entry;
-      out_line_q <= out_line;
-      out_lined_q <= out_lined;
+    if (out_free) begin
+      up_rdata <= push_data | ({DATA_BITS{skid_valid_q}} & skid_data);
+      if (skid_valid_q) begin
+        up_rid <= skid_id;
+        up_rresp <= skid_resp;
+        up_rlast <= skid_last;
+        out_entry_q <= skid_entry;
+        out_line_q <= skid_line;
+        out_lined_q <= skid_lined;
+      end else begin
+        up_rid <= out_id;
+        up_rresp <= out_resp;
+        up_rlast <= out_last;
+        out_entry_q <= out_entry;
+        out_line_q <= out_line;
+        out_lined_q <= out_lined;
+      end
     end
   end
 
