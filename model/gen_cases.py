@@ -775,7 +775,7 @@ def r10_data_errors():
 
 def every_bank():
     case = Case("every_bank", "bit flips, errors and walks over every way of every bank")
-    owners = {5: 2, 10: 3, 12: 1}
+    owners = {5: 2, 10: 3, 4: 1}
 
     # The activates send one walk step to every bank at once. Each bank's
     # row 20 holds a double flip in one way, so the eight banks log in the
@@ -786,7 +786,7 @@ def every_bank():
         case.fault(TAG_SRAM, 20, entry_bits(way, bank % 24, 24 + bank % 6), tag_sram(bank, way))
     case.config(0xE, ACTIVATE, p=5, priority=owners[5], mask=0x5555)
     case.config(0xE, ACTIVATE, p=10, priority=owners[10], mask=0xAAAA)
-    case.config(0xE, PRIORITY, p=12, priority=owners[12])
+    case.config(0xE, PRIORITY, p=4, priority=owners[4])
     case.sync()
     case.emit("faultcheck")
     for bank in range(8):
@@ -849,61 +849,91 @@ def every_bank():
     for bit in (3, 11, 17, 18, 19, 22, 24, 29):
         tag_round(13, bit, lambda bank, bit=bit: (lines[bank, bit % 16], owner(bit % 16), ["hit"]))
 
-    # A data round flips one bit of each 64-bit word of both beats of one
-    # line per bank, in the data or in the check macro, and the read corrects
-    # all eight. A full-line write then clears the flips from the array.
-    case.note("one bit flipped in each word of both beats, a pair of ways per round")
-    for round_number in range(8):
-        way = 2 * round_number + round_number % 2
+    # A data round flips one bit of each 64-bit word of both beats of four
+    # lines per bank, in the data or in the check macro, and the reads correct
+    # them all. Over nine rounds each word's decoder of every bank meets a
+    # flip at every one of its 72 bits, and every pair of ways is read. Writes
+    # of the whole lines then clear the flips from the arrays.
+    case.note("one bit flipped in each word of both beats of four lines per bank, every bit over the rounds")
+    for round_number in range(9):
+        ways = [2 * ((round_number + 2 * index) % 8) + (round_number + index) % 2 for index in range(4)]
         for bank in range(8):
-            for beat in range(2):
-                flips = {DATA_SRAM + "low": 0, DATA_SRAM + "high": 0, CHECK_SRAM: 0}
-                for word in range(4):
-                    position = (5 * (2 * round_number + beat) + 19 * word) % 72
-                    if position >= 64:
-                        flips[CHECK_SRAM] |= 1 << (8 * word + position - 64)
-                    else:
-                        flips[DATA_SRAM + ("high" if word >= 2 else "low")] |= 1 << (64 * (word % 2) + position)
-                row = data_row(way, 13, beat)
-                for kind, flip in flips.items():
-                    if flip == 0:
-                        continue
-                    if kind == CHECK_SRAM:
-                        case.fault(CHECK_SRAM, row, flip, check_sram(bank, way))
-                    else:
-                        case.fault(DATA_SRAM, row, flip, data_sram(bank, way, high=kind.endswith("high")))
-        for bank in range(8):
-            case.read(bank, lines[bank, way], part=owner(way))
+            for index, way in enumerate(ways):
+                for beat in range(2):
+                    flips = {"low": 0, "high": 0, "check": 0}
+                    for word in range(4):
+                        position = (8 * round_number + 2 * index + beat + 19 * word) % 72
+                        if position >= 64:
+                            flips["check"] |= 1 << (8 * word + position - 64)
+                        else:
+                            flips["high" if word >= 2 else "low"] |= 1 << (64 * (word % 2) + position)
+                    row = data_row(way, 13, beat)
+                    if flips["check"]:
+                        case.fault(CHECK_SRAM, row, flips["check"], check_sram(bank, way))
+                    for half in ("low", "high"):
+                        if flips[half]:
+                            case.fault(DATA_SRAM, row, flips[half], data_sram(bank, way, high=half == "high"))
+        for way in ways:
+            for bank in range(8):
+                case.read(bank, lines[bank, way], part=owner(way))
         case.sync()
         case.emit("faultcheck")
-        for bank in range(8):
-            case.write(bank, lines[bank, way], part=owner(way))
+        for way in ways:
+            for bank in range(8):
+                case.write(bank, lines[bank, way], part=owner(way))
         case.sync()
 
-    # Partition 10's ways move to partition 12 while partition 5 drains. Both
-    # own a dirty line in set 63 of every bank, the last set that the walks
-    # step, and the memory answers writes slowly, so a command answered
-    # before the write responses of its walk finds the memory port busy.
+    # Eight write misses of partition 5 evict each of its dirty lines in
+    # every bank in turn, and each writeback carries the owner's priority.
+    case.note("dirty victims of every even way in every bank")
+    for index in range(8):
+        for bank in range(8):
+            address = line(0x2A800 + 16 * bank + index, 13, bank)
+            case.memqos(address, True, owners[5])
+            case.write(bank, address, part=5)
+    case.sync()
+
+    # Partition 10's ways move to partition 4 while partition 5 drains. Both
+    # own dirty lines in sets 62 and 63 of every bank, the last sets that the
+    # walks step, and the memory answers writes slowly, so a command answered
+    # before the write responses of its walk finds the memory port busy. Once
+    # the walks are past set 0, a miss there in every bank waits for its AR,
+    # so that the later walk steps take the second fill entry and the first
+    # evict entry.
     case.note("a reassign and a deactivate over dirty lines of every bank, with slow write responses")
-    for bank in range(8):
-        for part in (5, 10):
-            address = line(0x2B000 + 16 * bank + part, 63, bank)
-            case.memqos(address, True, owners[part])
-            case.write(bank, address, part=part)
+    for set_index in (62, 63):
+        for bank in range(8):
+            for part in (5, 10):
+                address = line(0x2B000 + 16 * bank + part, set_index, bank)
+                case.memqos(address, True, owners[part])
+                case.write(bank, address, part=part)
     case.sync()
-    case.emit("memdelay", 60, 90)
-    case.config(1, REASSIGN, p=10, q=12, mask=0xAAAA)
+    case.emit("memdelay", 150, 200)
+    case.config(1, REASSIGN, p=10, q=4, mask=0xAAAA)
     case.config(2, DEACTIVATE, p=5)
-    case.sync()
+    case.emit("walkpoll", f"{16:x}", 3)
+    case.emit("hold", "dnar", 1)
+    for bank in range(8):
+        case.read(0x30 + bank, line(0x2D000, 0, bank), length=0, flags=["bound=10000"])
+    case.emit("walkpoll", f"{64:x}", 3)
     case.emit("memidle")
+    case.emit("hold", "dnar", 0)
+    case.sync()
     case.emit("memdelay", 4, 24)
     case.note("the retagged entries corrected again, then written by their new owner")
     for bit in (5, 21, 26):
-        tag_round(13, bit, lambda bank, bit=bit: (lines[bank, 2 * (bit % 8) + 1], 12, ["hit"]))
+        tag_round(13, bit, lambda bank, bit=bit: (lines[bank, 2 * (bit % 8) + 1], 4, []))
     for way in range(1, 16, 2):
         for bank in range(8):
-            case.memqos(lines[bank, way], True, owners[12])
-            case.write(bank, lines[bank, way], part=12)
+            case.memqos(lines[bank, way], True, owners[4])
+            case.write(bank, lines[bank, way], part=4)
+    case.sync()
+    case.note("dirty victims of every odd way in every bank, now owned by partition 4")
+    for index in range(8):
+        for bank in range(8):
+            address = line(0x2A900 + 16 * bank + index, 13, bank)
+            case.memqos(address, True, owners[4])
+            case.write(bank, address, part=4)
     case.sync()
 
     case.note("flips in empty entries of set 50 of every bank")
@@ -917,24 +947,24 @@ def every_bank():
 def error_responses():
     case = Case("error_responses", "refused reads answered from every table entry, and every R buffer line in use")
 
-    # Writes whose B is held keep the lowest table entries, so that four
-    # refused reads take the entries above them and are answered in turn. A
-    # fifth then takes the lowest free entry, below the last one answered.
+    # Reads of memory whose AR the memory port holds keep the lowest table
+    # entries, so that four refused reads take the entries above them and
+    # are answered in turn. A fifth then takes the lowest free entry, below
+    # the last one answered.
     def refused(index):
         return make_address(0x40 + index, index % 64, index % 8, SLICE ^ 3)
 
-    case.emit("memdelay", 2, 4)
     for held in range(28):
-        case.emit("hold", "b", 1)
+        case.emit("hold", "dnar", 1)
         for index in range(held):
-            case.write(0x40 + index, line(0x3D0 + index, held, index % 8), length=0, strobes=(0xF << index % 29, 0))
+            case.read(0x40 + index, line(0x3D0 + index, held, index % 8), length=0)
         case.wait(held + 4)
         for index in range(4):
             case.read(0x80 + index, refused(index))
         case.wait(10)
         case.read(0x90, refused(held))
         case.wait(6)
-        case.emit("hold", "b", 0)
+        case.emit("hold", "dnar", 0)
         case.sync()
 
     # Reads of memory under a held up_rready fill every line of the R buffer,
@@ -982,7 +1012,7 @@ def r12_command_then_write():
     case = Case("r12_command_then_write", "a command and later writes of the same ID answer in order")
     case.config(4, ACTIVATE, p=1, mask=0x000F)
     case.write(4, line(0x110, 1, 1))
-    case.config(4, ACTIVATE, p=1, mask=0x0010)
+    case.config(4, ACTIVATE, p=1, mask=0x0010, racing=True)
     case.write(4, make_address(0x110, 1, 1, SLICE ^ 1))
     case.write(4, line(0x110, 2, 2), burst=FIXED)
     case.write(4, line(0x110, 3, 3), part=1)
@@ -1247,9 +1277,10 @@ def plru_every_set():
     # shows. Sets keep A and B in turn in groups of eight. A and B are
     # written in every other group of sixteen sets, so that their evictions
     # are writebacks, and only read in the others, where a writeback fails
-    # the memory model's check. Each step goes over all sets and ends with a
-    # sync, so the set decided just before a C miss has made the same step,
-    # and a row that its update overwrote points the wrong way.
+    # the memory model's check. Each step goes over all sets under an ID per
+    # set and ends with a sync, so the set decided just before a C miss has
+    # made the same step, and a row that its update overwrote points the
+    # wrong way.
     steps = {}
     for set_index in range(64):
         tags = [(0x3A5C3 + 0x2F1 * set_index + 0x10000 * index) & 0x3FFFF for index in range(3)]
@@ -1267,9 +1298,9 @@ def plru_every_set():
         for set_index in range(64):
             kind, address, flags = steps[set_index][step]
             if kind == "write":
-                case.write(set_index % 16, address, part=1)
+                case.write(0x40 + set_index, address, part=1)
             else:
-                case.read(set_index % 16, address, part=1, flags=flags)
+                case.read(0x40 + set_index, address, part=1, flags=flags)
         case.sync()
 
     # Partition 2 fills set 9 with clean lines, and as many misses again
@@ -1727,6 +1758,266 @@ def murphi_write_order():
     return case
 
 
+def review2_1_install_gap():
+    case = Case("review2_1_install_gap", "accesses and walk steps on a set whose read miss has answered but not installed")
+    case.activate(1, 0x0003, 1, 0xE, (2, 0x000C))
+    busy = [line(0x410 + index // 8, 8 + index % 8, 0) for index in range(16)]
+    for index, address in enumerate(busy):
+        case.read(index % 8, address, part=1)
+    case.emit("memsync")
+
+    # Z is clean in set 5 of bank 0, and X misses there. A write to Z comes
+    # in at a range of times around X's answer, so that it either waits
+    # behind X or arrives as X answers. Evicting Z then needs a writeback,
+    # and a read that misses returns it.
+    case.note("a write hit to Z around the answer of X's read miss in its set")
+    case.emit("memdelay", 40, 40)
+    for number, lag in enumerate((2, 40, 56, 57, 58, 59, 60)):
+        z = line(0x420 + number, 5, 0)
+        x = line(0x440 + number, 5, 0)
+        case.read(1, z, part=1)
+        case.sync()
+        case.read(2, x, part=1, flags=["miss"])
+        case.wait(lag)
+        strobes = (ALL, ALL) if number % 2 else (0x0FF000F0, 0xF0000001)
+        case.write(3, z, part=1, strobes=strobes)
+        case.sync()
+        case.read(4, x, part=1, flags=["hit"])
+        case.read(4, line(0x460 + number, 5, 0), part=1, flags=["miss"])
+        case.read(4, line(0x480 + number, 5, 0), part=1, flags=["miss"])
+        case.sync()
+        case.read(5, z, part=3, flags=["miss"])
+        case.sync()
+
+    # Partition 2 holds dirty lines in set 5 of bank 0 and is deactivated
+    # while X's line read waits in memory, so that the walker claims set 5
+    # as soon as X has answered and its step meets the install, which read
+    # hits to other sets of bank 0 keep waiting. Lines that the step
+    # invalidated must stay invalid.
+    case.note("a walk step on the set between X's answer and its install")
+    owned = [line(0x4A0 + index, 5, 0) for index in range(2)]
+    x = line(0x4B0, 5, 0)
+    for address in owned:
+        case.memqos(address, True, 1)
+        case.write(6, address, part=2)
+    case.sync()
+    case.emit("memdelay", 160, 160)
+    case.read(2, x, part=1, flags=["miss"])
+    case.config(7, DEACTIVATE, p=2)
+    case.wait(140)
+    for index in range(48):
+        case.read(8 + index % 8, busy[index % 16], flags=["hit"])
+    case.sync()
+    case.emit("memdelay", 4, 24)
+    for address in owned:
+        case.read(5, address, part=3, flags=["miss"])
+    case.read(5, x, part=3, flags=["hit"])
+    case.sync()
+    case.cread(9, 2)
+    case.memcheck()
+    return case
+
+
+def review2_2_rbuffer_order():
+    case = Case("review2_2_rbuffer_order", "younger misses of four IDs cannot lock the R buffer against older ones")
+
+    # Sixteen reads under four IDs take both fill entries of every bank. The
+    # memory holds back the line of each ID's oldest read, so that younger
+    # lines come back first. Only twelve reads can hold R buffer room, and
+    # the last four wait for it. Once the held lines come back everything
+    # must answer, in order within each ID.
+    for number, (length, part) in enumerate(((1, 0), (0, 0), (1, 1))):
+        if part:
+            case.activate(part, 0xFFFF)
+        lines = {}
+        for index in range(16):
+            lines[index] = line(0x500 + 16 * number + index, index // 8 + 2 * number, index % 8)
+        for identifier in range(4):
+            case.emit("memhold", f"{lines[identifier]:x}")
+        for step in range(4):
+            for identifier in range(4):
+                address = lines[4 * step + identifier]
+                case.read(0x21 + identifier, address, length=length, part=part, flags=["miss", "bound=600"])
+        case.wait(300)
+        for identifier in range(4):
+            case.emit("memrelease", f"{lines[identifier]:x}")
+        case.sync()
+    return case
+
+
+def review2_3_walk_entries():
+    case = Case("review2_3_walk_entries", "walk writebacks take only the evict entry that their step reserved")
+    case.config(0xE, ACTIVATE, p=1, priority=1, mask=0x000F)
+    case.config(0xE, ACTIVATE, p=3, priority=2, mask=0x0030)
+    case.config(0xE, ACTIVATE, p=4, priority=1, mask=0x0F00)
+    case.sync()
+
+    # Partition 1, and in the second round partition 4, holds four dirty
+    # lines in set 5 of bank 0, and partition 3 two in set 10. While the
+    # walk step on set 5 copies its lines one after another, a pass-through
+    # write to set 9 and misses with dirty victims in set 10 come to bank 0
+    # behind it.
+    for round_number, (walked_part, held) in enumerate(((1, True), (4, False))):
+        walked = [line(0x600 + 8 * round_number + index, 5, 0) for index in range(4)]
+        victims = [line(0x610 + 8 * round_number + index, 10, 0) for index in range(2)]
+        for address in walked:
+            case.memqos(address, True, 1)
+            case.write(1, address, part=walked_part)
+        for address in victims:
+            case.memqos(address, True, 2)
+            case.write(3, address, part=3)
+        case.sync()
+        if held:
+            case.note("the memory port holds AW, so the step's first writeback waits in its entry")
+            case.emit("hold", "dnaw", 1)
+        else:
+            case.note("the memory port answers writes slowly, and partition 3 is deactivated beside the walk")
+            case.emit("memdelay", 60, 90)
+        case.config(2, DEACTIVATE, p=walked_part)
+        case.emit("walkpoll", f"{5:x}", 0xD)
+        case.write(4, line(0x620 + round_number, 9, 0), part=2, strobes=(0x00FFFF00, 0))
+        for index in range(2):
+            address = line(0x630 + 4 * round_number + index, 10, 0)
+            case.memqos(address, False, 2)
+            case.read(5 + index, address, part=3, flags=["miss"])
+        if held:
+            case.wait(100)
+            case.emit("hold", "dnaw", 0)
+        else:
+            case.config(2, DEACTIVATE, p=3)
+        case.sync()
+        case.emit("memidle")
+        case.emit("memdelay", 4, 24)
+        case.descriptors()
+        for address in walked + victims:
+            case.read(7, address, flags=["miss"])
+        case.sync()
+    case.memcheck()
+    return case
+
+
+def review2_4_side_starvation():
+    case = Case("review2_4_side_starvation", "evictions and pass-through writes of bank 0 while hits hold its side")
+    case.config(0xE, ACTIVATE, p=0, priority=1, mask=0xFFFE)
+    case.config(0xE, ACTIVATE, p=1, priority=2, mask=0x0001)
+    case.config(0xE, PRIORITY, p=2, priority=2)
+    case.sync()
+    hot = [line(0x700, 16 + index // 3, 1 + index % 3) for index in range(48)]
+    for index, address in enumerate(hot):
+        case.read(index % 16, address)
+    victim = line(0x710, 7, 0)
+    case.memqos(victim, True, 2)
+    case.write(1, victim, part=1)
+    case.emit("memsync")
+    case.wait(32)
+
+    # Read hits to banks 1 to 3, the other banks of bank 0's side, come at
+    # the R port's full rate, a line every two cycles. Meanwhile bank 0 must
+    # evict a dirty line and send pass-through writes to memory, and each
+    # write must be answered within 200 cycles. The pass-through write of
+    # the evicted line waits for its writeback.
+    case.note("hits at the full rate to banks 1 to 3, with writes to memory from bank 0 among them")
+    case.emit("rate_begin", 32)
+    for index in range(750):
+        case.read(0x40 + index % 32, hot[index % 48], flags=["hit"])
+    for round_number in range(3):
+        case.wait(350)
+        replacement = line(0x720 + round_number, 7, 0)
+        case.memqos(replacement, True, 2)
+        case.write(2, replacement, part=1, flags=["bound=200"])
+        case.write(3, line(0x730 + round_number, 9, 0), part=2, strobes=(0xFFFF0000, 0x0000FFFF), flags=["bound=200"])
+        evicted = victim if round_number == 0 else line(0x720 + round_number - 1, 7, 0)
+        case.write(4, evicted, length=0, part=2, strobes=(0x000000FF, 0), flags=["bound=200"])
+    case.sync()
+    case.emit("rate_end", "2.1")
+    case.memcheck()
+    return case
+
+
+def review2_5_activate_more():
+    case = Case("review2_5_activate_more", "an activate adds free ways to an active partition")
+    case.activate(3, 0x000F, 2)
+    dirty = [line(0x800, index % 16, index % 8) for index in range(16)]
+    for index, address in enumerate(dirty):
+        case.memqos(address, True, 2)
+        case.write(index % 8, address, part=3)
+    case.sync()
+
+    # The activate is legal with the partition ACTIVE. Until the handoff the
+    # partition keeps allocating in its old mask, its new ways stay pending,
+    # and commands on it or on those ways are refused.
+    case.note("activate of an active partition, with traffic and refused commands during its walk")
+    case.config(1, ACTIVATE, p=3, priority=2, mask=0x00F0)
+    case.config(1, ACTIVATE, p=3, priority=2, mask=0x0F00, racing=True)
+    case.config(1, DEACTIVATE, p=3, racing=True)
+    case.config(1, ACTIVATE, p=4, priority=1, mask=0x0030)
+    during = [line(0x810, 40 + index, index % 8) for index in range(8)]
+    for index, address in enumerate(during):
+        case.memqos(address, True, 2)
+        case.write(0x10 + index % 4, address, part=3)
+    case.cread(2, 3)
+    case.sync()
+    case.descriptors()
+    for address in during:
+        case.read(0x14, address, part=3, flags=["hit"])
+    case.sync()
+
+    # After the handoff the partition allocates in all eight ways, so eight
+    # more lines in one set of banks 0 and 1 put dirty lines into the new ways.
+    case.note("dirty lines in the added ways")
+    added = [line(0x820 + index // 2, 60, index % 2) for index in range(16)]
+    for index, address in enumerate(added):
+        case.memqos(address, True, 2)
+        case.write(0x18 + index % 4, address, part=3)
+    case.sync()
+    for address in added:
+        case.read(0x1C, address, part=3, flags=["hit"])
+    case.sync()
+
+    # The deactivate sweeps the whole mask. No line of the partition may be
+    # left, so every read misses and returns what was written.
+    case.note("the deactivate writes back the dirty lines of old and added ways")
+    case.config(5, DEACTIVATE, p=3)
+    case.sync()
+    case.descriptors()
+    for address in dirty[:8] + during[:4] + added:
+        case.read(0x1D, address, flags=["miss"])
+    case.sync()
+    case.memcheck()
+    return case
+
+
+def review2_6_walk_w_buffer():
+    case = Case("review2_6_walk_w_buffer", "writes that wait for a walked set leave hits to other sets answered")
+    case.activate(6, 0xFFFF)
+    walked = [line(0x900 + index // 8, 5, index % 8) for index in range(128)]
+    ahead = [line(0x910 + index // 32, 8 + index // 8 % 4, index % 8) for index in range(64)]
+    for index, address in enumerate(walked + ahead):
+        case.write(index % 16, address, part=6)
+    case.sync()
+
+    # Every way of set 5 holds a dirty line in every bank, and the memory
+    # port takes write data in half of the cycles, so the walk stays on set 5
+    # for hundreds of cycles. Two full-line writes to set 5 wait there with
+    # their beats in the W buffer, and the writes and reads that follow, to
+    # sets the walker has not reached, must still be answered in time.
+    case.note("deactivate over all sixteen ways, two writes waiting on set 5, hits to sets 8 to 11")
+    case.emit("memready", 50)
+    case.config(1, DEACTIVATE, p=6)
+    case.emit("walkpoll", f"{5:x}", 0xD)
+    case.write(0x50, walked[0])
+    case.write(0x51, walked[9])
+    case.wait(8)
+    for index in range(24):
+        case.write(0x60 + index, ahead[index], flags=["bound=200"])
+        case.read(0x80 + index, ahead[32 + index], flags=["hit", "bound=200"])
+    case.sync()
+    case.emit("memready", 100)
+    case.descriptors()
+    case.memcheck()
+    return case
+
+
 CASE_BUILDERS = [
     forms, memory_errors, config_basic, r1_hits_with_misses, r1_misses_under_writes, r2_same_id_miss_then_hit,
     r3_single_id_hit_stream, r4_three_commands, r4_walk_with_traffic, r5_reassign_then_activate,
@@ -1735,6 +2026,8 @@ CASE_BUILDERS = [
     r11_reset_mid_traffic, r12_command_then_write, r15_latency, r10_tag_positions, plru_victims,
     plru_every_set, murphi_activate_walking, murphi_entry_credits, murphi_entry_release, murphi_install_hold,
     murphi_late_decision, murphi_slot_starvation, murphi_walk_evict, murphi_write_order,
+    review2_1_install_gap, review2_2_rbuffer_order, review2_3_walk_entries, review2_4_side_starvation,
+    review2_5_activate_more, review2_6_walk_w_buffer,
 ]
 
 

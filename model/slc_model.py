@@ -262,7 +262,7 @@ class SliceModel:
     def legal(self, command, p, q, mask):
         descriptor = self.descriptors[p]
         if command == ACTIVATE:
-            return (descriptor.state == INACTIVE and mask != 0 and mask & ~self.free_ways() & 0xFFFF == 0
+            return (descriptor.state in (INACTIVE, ACTIVE) and mask != 0 and mask & ~self.free_ways() & 0xFFFF == 0
                     and not self.walking(p))
         if command == DEACTIVATE:
             return descriptor.state == ACTIVE and not self.walking(p)
@@ -287,7 +287,9 @@ class SliceModel:
             descriptor.priority = priority
             return OKAY, None
         if command == ACTIVATE:
-            descriptor.state = ACTIVATING
+            # an active partition keeps allocating in its mask until the new ways are handed over
+            if descriptor.state == INACTIVE:
+                descriptor.state = ACTIVATING
             descriptor.pending = mask
             descriptor.priority = priority
             walk = Walk(command, p, p, mask)
@@ -314,7 +316,7 @@ class SliceModel:
         if walk.command == ACTIVATE:
             descriptor = self.descriptors[walk.p]
             descriptor.state = ACTIVE
-            descriptor.mask = walk.ways
+            descriptor.mask |= walk.ways
             descriptor.pending = 0
         elif walk.command == DEACTIVATE:
             descriptor = self.descriptors[walk.p]

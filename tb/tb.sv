@@ -490,6 +490,12 @@ module tb;
           fail($sformatf("case %s line %0d: %0d memory faults never reached the memory port", name, number,
                          u_memory.faults.size()));
         u_memory.faults.delete();
+      end else if (op == "memhold") begin
+        u_memory.held_lines[30'(hex256(words[1]) >> 6)] = 1;
+      end else if (op == "memrelease") begin
+        u_memory.held_lines.delete(30'(hex256(words[1]) >> 6));
+      end else if (op == "memready") begin
+        u_memory.ready_percent = words[1].atoi();
       end else if (op == "memdelay") begin
         u_memory.delay_min = words[1].atoi();
         u_memory.delay_max = words[2].atoi();
@@ -520,6 +526,7 @@ module tb;
     u_memory.stop_aw = 0;
     u_memory.stop_w = 0;
     u_memory.qos_expected.delete();
+    u_memory.held_lines.delete();
     set_pressure(0);
     u_memory.delay_min = 4;
     u_memory.delay_max = 24;
@@ -663,24 +670,24 @@ module tb;
 
     case (test)
       "workload": plan = "workload; flush";
-      "latency":  plan = "case r15_latency; latency";
+      "latency":  plan = "case r15_latency; latency; case review2_4_side_starvation";
       "misses":   plan = {"partitions 0003 0030; traffic 500 0; flush; reset; case r1_hits_with_misses; ",
-                          "case r8_misses_one_bank"};
+                          "case r8_misses_one_bank; case review2_2_rbuffer_order"};
       "writes":   plan = "case r1_misses_under_writes";
       "ordering": plan = {"case r2_same_id_miss_then_hit; case r3_single_id_hit_stream; case r6_w_lags_aw; ",
                           "case r12_command_then_write"};
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
-                          "case r9_concurrent_walks"};
+                          "case r9_concurrent_walks; case review2_3_walk_entries"};
       "errors":   plan = {"case r10_tag_errors; case r10_data_errors; case memory_errors; case r10_tag_positions; ",
                           "case every_bank"};
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
                           "partitions 000f; traffic 200 0; flush"};
       "forms":    plan = "case forms; case error_responses; case plru_victims; case plru_every_set";
-      "config":   plan = "case config_basic";
+      "config":   plan = "case config_basic; case review2_5_activate_more; case review2_6_walk_w_buffer";
       "random":   plan = "pressure 40; partitions 0003 0030; traffic 700 1; flush";
       "protocol": plan = {"case murphi_entry_release; case murphi_install_hold; case murphi_write_order; ",
                           "case murphi_walk_evict; case murphi_activate_walking; case murphi_late_decision; ",
-                          "case murphi_slot_starvation; case murphi_entry_credits"};
+                          "case murphi_slot_starvation; case murphi_entry_credits; case review2_1_install_gap"};
       "case":     plan = {"case ", name};
       default:    fail($sformatf("unknown test %s", test));
     endcase

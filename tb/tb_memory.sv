@@ -83,6 +83,7 @@ module tb_memory
   beat_t     beats [$];
   fault_t    faults [$];
   bit [3:0]  qos_expected [bit [30:0]];
+  bit        held_lines [bit [29:0]];
   bit        read_id_busy [bit [4:0]];
   int unsigned read_count;
   int unsigned write_count;
@@ -135,13 +136,15 @@ module tb_memory
     if (busy.exists(line) && busy[line] != 0) busy[line]--;
   endfunction
 
-  // oldest waiting transfer of each ID is eligible, so one ID stays in order
-  function automatic int pick(ref transfer_t list [$], input int current, input bit stay);
+  // oldest waiting transfer of each ID is eligible, so one ID stays in order; a case may hold the
+  // read data of chosen lines back
+  function automatic int pick(ref transfer_t list [$], input int current, input bit stay, input bit reads);
     int candidates [$];
     if (stay && current >= 0 && current < list.size()) return current;
     foreach (list[i]) begin
       bit older = 0;
       for (int j = 0; j < i; j++) if (list[j].id == list[i].id) older = 1;
+      if (reads && list[i].sent == 0 && held_lines.exists(list[i].line)) older = 1;
       if (!older && list[i].due <= cycle) candidates.push_back(i);
     end
     if (candidates.size() == 0) return -1;
@@ -313,7 +316,7 @@ module tb_memory
         end
       end
       if (!dn_rvalid || dn_rready === 1'b1) begin
-        current_read = pick(reads, current_read, !interleave);
+        current_read = pick(reads, current_read, !interleave, 1);
         if (current_read >= 0 && reads[current_read].sent == 0 && $urandom_range(99) < gap_percent)
           current_read = -1;
         if (current_read >= 0) begin
@@ -340,7 +343,7 @@ module tb_memory
         current_response = -1;
       end
       if (!dn_bvalid || dn_bready === 1'b1) begin
-        current_response = pick(responses, -1, 0);
+        current_response = pick(responses, -1, 0, 0);
         if (current_response >= 0) begin
           dn_bvalid <= 1;
           dn_bid <= responses[current_response].id;

@@ -74,9 +74,11 @@ module tb_noc
   bit [63:0]   unknown [bit [29:0]];
   bit [63:0]   captured [int unsigned];
 
-  // Accesses to one set of one bank are served one at a time in acceptance order, so a memory read
-  // of a line after the last response on its set belongs to the read that is answered next.
-  longint      set_done [bit [8:0]];
+  // Accesses to one line are served one at a time in acceptance order, so a memory read of a line
+  // after the last response to that line belongs to the read that is answered next. The set is too
+  // coarse: the hub lets a younger access to the set issue once an older read's data is in the R
+  // buffer, which may be long before that data leaves behind older responses of its ID.
+  longint      line_done [bit [29:0]];
 
   // figures
   int          worst_latency;
@@ -129,7 +131,7 @@ module tb_noc
       deadline_write[id].delete();
     end
     pending_count = 0;
-    set_done.delete();
+    line_done.delete();
     beats_queued = 0;
     beats_sent = 0;
   endfunction
@@ -265,6 +267,9 @@ module tb_noc
                        describe(request)));
     end
     pending.beats++;
+    if (index == int'(request.len) && deadline_read[up_rid][0] < cycle)
+      fail($sformatf("read answered %0d cycles after its handshake, expected within %0d: %s",
+                     cycle - pending.accepted, bound_of(request), describe(request)));
     if (index == int'(request.len) && request.due != 0 && cycle - request.issued > longint'(request.due))
       fail($sformatf("read done %0d cycles after it was issued, expected within %0d: %s", cycle - request.issued,
                      request.due, describe(request)));
@@ -277,14 +282,15 @@ module tb_noc
     end
     if (index == int'(request.len) && (request.hit || request.miss)) begin
       bit fetched = read_started.exists(request.addr[35:6]) && read_started[request.addr[35:6]] >= pending.accepted
-                    && !(set_done.exists(request.addr[17:9]) && read_started[request.addr[35:6]] <= set_done[request.addr[17:9]]);
+                    && !(line_done.exists(request.addr[35:6])
+                         && read_started[request.addr[35:6]] <= line_done[request.addr[35:6]]);
       if (request.hit && fetched)
         fail($sformatf("expected a hit but the memory port read the line: %s", describe(request)));
       if (request.miss && !fetched)
         fail($sformatf("expected a miss but the memory port never read the line: %s", describe(request)));
     end
     if (index == int'(request.len) && request.user[7:4] == 4'd0 && !request.zero)
-      set_done[request.addr[17:9]] = cycle;
+      line_done[request.addr[35:6]] = cycle;
     if (index == int'(request.len)) begin
       void'(reads_pending[up_rid].pop_front());
       void'(deadline_read[up_rid].pop_front());
@@ -302,9 +308,12 @@ module tb_noc
       return;
     end
     pending = writes_pending[up_bid].pop_front();
+    request = pending.request;
+    if (deadline_write[up_bid][0] < cycle)
+      fail($sformatf("write answered %0d cycles after its handshake, expected within %0d: %s",
+                     cycle - pending.accepted, bound_of(request), describe(request)));
     void'(deadline_write[up_bid].pop_front());
     pending_count--;
-    request = pending.request;
     if (beats_sent < request.last_beat)
       fail($sformatf("B before the write's last W beat: %s", describe(request)));
     if (request.due != 0 && cycle - request.issued > longint'(request.due))
@@ -313,7 +322,7 @@ module tb_noc
     if (request.check_resp && up_bresp !== request.resp[0])
       fail($sformatf("B resp %0d, expected %0d: %s", up_bresp, request.resp[0], describe(request)));
     if (request.user[7:4] == 4'd0 && !request.zero)
-      set_done[request.addr[17:9]] = cycle;
+      line_done[request.addr[35:6]] = cycle;
   endfunction
 
   function automatic string state();

@@ -9,6 +9,8 @@ REVIEW_STEMS = [
     "r1_hits_with_misses", "r2_same_id_miss_then_hit", "r3_single_id_hit_stream", "r4_walk_with_traffic",
     "r4_three_commands", "r5_reassign_then_activate", "r6_w_lags_aw", "r8_misses_one_bank", "r9_concurrent_walks",
     "r10_tag_errors", "r10_data_errors", "r11_reset_mid_traffic", "r12_command_then_write", "r15_latency",
+    "review2_1_install_gap", "review2_2_rbuffer_order", "review2_3_walk_entries", "review2_4_side_starvation",
+    "review2_5_activate_more", "review2_6_walk_w_buffer",
 ]
 
 

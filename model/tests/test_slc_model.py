@@ -123,14 +123,45 @@ def test_activate_then_handoff():
     assert model.allocation_mask(2) == 0x00F0
 
 
-def test_activate_needs_free_ways_and_inactive_partition():
+def test_activate_needs_free_ways_and_no_walk():
     model = SliceModel(SLICE)
     assert config_write(model, command_word(ACTIVATE, p=1, mask=0))[0] == SLVERR
     _, walk = config_write(model, command_word(ACTIVATE, p=1, mask=0x000F))
     assert config_write(model, command_word(ACTIVATE, p=2, mask=0x0018))[0] == SLVERR
-    model.handoff(walk)
     assert config_write(model, command_word(ACTIVATE, p=1, mask=0x0F00))[0] == SLVERR
+    model.handoff(walk)
+    assert config_write(model, command_word(ACTIVATE, p=1, mask=0x0018))[0] == SLVERR
     assert config_write(model, command_word(ACTIVATE, p=2, mask=0x0010))[0] == OKAY
+
+
+def test_activate_of_an_active_partition_adds_ways_at_handoff():
+    model = SliceModel(SLICE)
+    _, walk = config_write(model, command_word(ACTIVATE, p=3, priority=2, mask=0x000F))
+    model.handoff(walk)
+    response, walk = config_write(model, command_word(ACTIVATE, p=3, priority=2, mask=0x00F0))
+    assert response == OKAY
+    assert descriptor(model, 3) == 0x000F | (0x00F0 << 16) | (2 << 32) | (ACTIVE << 34)
+    assert model.allocation_mask(3) == 0x000F
+    assert config_write(model, command_word(ACTIVATE, p=4, mask=0x0030))[0] == SLVERR
+    assert config_write(model, command_word(ACTIVATE, p=3, mask=0x0100))[0] == SLVERR
+    assert config_write(model, command_word(DEACTIVATE, p=3))[0] == SLVERR
+    assert config_write(model, command_word(REASSIGN, p=3, q=4, mask=0x0001))[0] == SLVERR
+    model.handoff(walk)
+    assert descriptor(model, 3) == 0x00FF | (2 << 32) | (ACTIVE << 34)
+    assert model.allocation_mask(3) == 0x00FF
+    _, walk = config_write(model, command_word(DEACTIVATE, p=3))
+    assert walk.ways == 0x00FF
+
+
+def test_activate_of_a_walking_partition_is_refused():
+    model = SliceModel(SLICE)
+    _, activating = config_write(model, command_word(ACTIVATE, p=1, mask=0x0003))
+    assert descriptor(model, 1) >> 34 == ACTIVATING
+    assert config_write(model, command_word(ACTIVATE, p=1, mask=0x0030))[0] == SLVERR
+    model.handoff(activating)
+    config_write(model, command_word(DEACTIVATE, p=1))
+    assert descriptor(model, 1) >> 34 == DRAINING
+    assert config_write(model, command_word(ACTIVATE, p=1, mask=0x0030))[0] == SLVERR
 
 
 def test_deactivate_moves_mask_to_pending():

@@ -14,7 +14,7 @@ module fakeram7_256x32 (
   logic [BITS-1:0] memory [DEPTH];
   string path;
 
-  initial path = $sformatf("%m");
+  initial path = sram_fault_pkg::dotted($sformatf("%m"));
 
   // A write replaces the whole row. The read output after a write cycle is
   // left undefined, so that nothing can come to depend on it.
@@ -26,7 +26,7 @@ module fakeram7_256x32 (
       end else if (sram_fault_pkg::armed != 0) begin
         // the flipped bits stay in the array
         logic [255:0] flip;
-        flip = sram_fault_pkg::take("fakeram7_256x32", int'(addr_in), path);
+        flip = sram_fault_pkg::take(sram_fault_pkg::CHECK_MACRO, int'(addr_in), path);
         rd_out <= memory[addr_in] ^ flip[BITS-1:0];
         memory[addr_in] <= memory[addr_in] ^ flip[BITS-1:0];
       end else begin
