@@ -240,7 +240,13 @@ module slc_bank
 
   assign sts_init = init_active;
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |-> !init_active)
+  // Checked only once the bank has been in reset, because a netlist run starts from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset_n == 1'b0) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || reset_seen !== 1'b1) request_valid |-> !init_active)
     else $error("request during tag initialization");
 
   slc_bank_tag u_tag (

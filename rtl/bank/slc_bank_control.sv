@@ -1417,9 +1417,15 @@ module slc_bank_control
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |-> (job_idle != '0) && (evict_idle != '0))
+  // Checked only once the bank has been in reset, because a netlist run starts from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset_n == 1'b0) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || reset_seen !== 1'b1) request_valid |-> (job_idle != '0) && (evict_idle != '0))
     else $error("request without a free fill and evict entry");
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |=> !request_valid)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || reset_seen !== 1'b1) request_valid |=> !request_valid)
     else $error("requests to one bank in consecutive cycles");
 
   // ---------------------------------------------------------------------------

@@ -316,7 +316,13 @@ module slc_bank_data
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_beat && evict_port_busy))
+  // Checked only once the bank has been in reset, because a netlist run starts from any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset_n == 1'b0) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || reset_seen !== 1'b1) !(read_beat && evict_port_busy))
     else $error("granted beat in a read slot");
 
   // write register: a write beat straight from B0 for the fixed slots, or
