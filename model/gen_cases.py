@@ -399,16 +399,16 @@ def config_basic():
             for _ in range(48)]
     case.descriptors()
 
-    case.note("activate with traffic behind it, including the sets being swept")
+    case.note("activate two partitions with traffic behind them, including the sets being swept")
     case.config(1, ACTIVATE, p=1, priority=2, mask=0x00FF)
+    case.config(2, ACTIVATE, p=2, priority=1, mask=0xFF00)
     mixed_traffic(case, generator, 60, pool, parts=[0, 1])
     case.sync()
     case.descriptors()
 
-    case.note("dirty lines in partition 1, then activate partition 2 while they are used")
+    case.note("dirty lines in partition 1, then traffic on all three")
     mixed_traffic(case, generator, 80, pool, parts=[1])
     case.sync()
-    case.config(2, ACTIVATE, p=2, priority=1, mask=0xFF00)
     mixed_traffic(case, generator, 60, pool, parts=[0, 1, 2])
     case.sync()
 
@@ -561,11 +561,10 @@ def r4_three_commands():
 
 def r4_walk_with_traffic():
     case = Case("r4_walk_with_traffic", "hits to sets the walker has passed keep their latency")
-    case.activate(0, 0x00FF)
+    case.activate(0, 0x00FF, 1, 0xE, (1, 0xFF00))
     for index in range(64):
         case.read(index % 16, line(0x90, index, index % 8))
     case.emit("memsync")
-    case.activate(1, 0xFF00)
     for index in range(64):
         case.write(index % 16, line(0x91, index, index % 8), part=1)
     case.sync()

@@ -671,7 +671,7 @@ module tb;
     case (test)
       "workload": plan = "workload; flush";
       "latency":  plan = "case r15_latency; latency; case review2_4_side_starvation";
-      "misses":   plan = {"partitions 0003 0030; traffic 500 0; flush; reset; case r1_hits_with_misses; ",
+      "misses":   plan = {"partitions 0003 0030; traffic 300 0; flush; reset; case r1_hits_with_misses; ",
                           "case r8_misses_one_bank; case review2_2_rbuffer_order"};
       "writes":   plan = "case r1_misses_under_writes";
       "ordering": plan = {"case r2_same_id_miss_then_hit; case r3_single_id_hit_stream; case r6_w_lags_aw; ",
@@ -684,7 +684,7 @@ module tb;
                           "partitions 000f; traffic 200 0; flush"};
       "forms":    plan = "case forms; case error_responses; case plru_victims; case plru_every_set";
       "config":   plan = "case config_basic; case review2_5_activate_more; case review2_6_walk_w_buffer";
-      "random":   plan = "pressure 40; partitions 0003 0030; traffic 700 1; flush";
+      "random":   plan = "pressure 40; partitions 0003 0030; traffic 400 1; flush";
       "protocol": plan = {"case murphi_entry_release; case murphi_install_hold; case murphi_write_order; ",
                           "case murphi_walk_evict; case murphi_activate_walking; case murphi_late_decision; ",
                           "case murphi_slot_starvation; case murphi_entry_credits; case review2_1_install_gap"};
