@@ -46,6 +46,8 @@ bank-route-4    slc_bank  2c9ce11          GDS, views     -18.7 / -37.2;      +1
 bank-route-5    slc_bank  2c9ce11          GDS, views     -36.0 / -471.4;     +12.8;     203 edges         400.9 x 155.5, 55.3% 0
                                                           +38.8 / 0           +12.7 at
                                                                               sign-off
+bank-route-6    slc_bank  b2b50e3          GDS, views     -76.6 / -1,461;     +13.5      241 edges         400.9 x 155.5, 55%   0
+                                                          +38.5 / 0
 top-place-1     slc_top   before 125b04c   global route   -125.0 / -31,273    not run    185 gcells        1,740 x 347.8, 81%   not run
                                                           after repair;
                                                           -191.6 at groute
@@ -78,6 +80,11 @@ top-route-8     slc_top   3555043          GDS            -60.7 / -7,105      +1
                                                           behind the tree;    +12.1 at   the reserve
                                                           -7.9 / -25.4;       sign-off
                                                           -13.8 / -104 at
+                                                          sign-off
+top-route-9     slc_top   b2b50e3          GDS            -79.6 / -5,939      +12.1;     14 gcells over    1,740 x 359.1, 82%   0
+                                                          behind the tree;    +11.9 at   the reserve
+                                                          -3.4 / -8.8;        sign-off
+                                                          -4.7 / -7.7 at
                                                           sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 

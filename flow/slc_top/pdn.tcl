@@ -22,7 +22,7 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails to M7 get no M6 strap on the way. Default V6 arrays in them stand 34 nm apart,
 # and the deck wants 45. An M7 strap of 0.544 um also left M5 pads wider than the deck's 0.48 um.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays break the deck's cut spacing on the wide M8 and M9 straps.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

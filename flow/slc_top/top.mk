@@ -180,3 +180,17 @@ slack-top: $(TOP)/6_final.def
 	signoff run signoff/slc_top.toml -j $(THREADS) --only slack,electrical --out build/signoff/top_slack
 
 CI_TARGETS += front-top early-top
+
+# equivalence of the routed top with its RTL, the banks compared at their pins
+$(TOP)/equiv.stamp: $(TOP)/6_final.odb $(TOP_SYNTH_RTL) tools/equivalence.sh tools/drop_ports.py FORCE
+	$(call stamp,$(TOP_LIBS))
+
+$(TOP)/equiv.pass: export SLOW_LIBS = $(TOP_LIBS)
+$(TOP)/equiv.pass: export EQUIV_RESET = rst_n
+$(TOP)/equiv.pass: $(TOP)/equiv.stamp
+	@rm -f $@
+	$(call equivalence,slc_top,$(TOP)/equiv,$(TOP)/6_final.v,$(TOP)/stages,$(TOP_SYNTH_RTL))
+	touch $@
+
+.PHONY: equiv-top
+equiv-top: $(TOP)/equiv.pass
