@@ -29,7 +29,11 @@ def main():
     target = design.instances[flops[middle]]
     source = SCAN_INPUT.search(design.text, skipped.start, skipped.end)
     old = SCAN_INPUT.search(design.text, target.start, target.end)
-    text = design.text[:old.start(1)] + source.group(1) + design.text[old.end(1):]
+    # An escaped name ends at white space, so it keeps one before the parenthesis.
+    net = source.group(1).strip()
+    if net.startswith("\\"):
+        net += " "
+    text = design.text[:old.start(1)] + net + design.text[old.end(1):]
     with open(args.out, "w") as file:
         file.write(text)
     print(f"chain {args.chain}: {target.name} takes SI from {source.group(1).strip()}, which skips "
