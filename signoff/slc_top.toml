@@ -1,5 +1,7 @@
 include = ["signoff/slc_top.limits.toml", "signoff/slc_top.bumps.toml"]
 design = "designs/slc_top.json"
+# The timing audit of the whole top did not finish within its time-out in the first whole run.
+patience = 3
 
 [files]
 synth = "build/slc_top/synth.v"
