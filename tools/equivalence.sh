@@ -11,6 +11,7 @@ shift 4
 # The checker refuses a path through a symbolic link and inputs in its working folder, so it runs in the
 # real folder with its inputs one level below.
 folder=$(realpath -m "$folder")
+SLOW_LIBS=$(for lib in $SLOW_LIBS; do realpath "$lib"; done | tr '\n' ' ')
 rm -rf "$folder"
 mkdir -p "$folder/in"
 
@@ -32,6 +33,13 @@ cp -r "$stages" "$folder/in/stages"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
+    # A level whose registers take the reset through a synchronizer names it, so that both sides start
+    # from their reset state.
+    if [ -n "${EQUIV_RESET:-}" ]; then
+        echo "reset: {$EQUIV_RESET: 0}"
+        echo "reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
+        echo "unset_registers: ${EQUIV_UNSET:-fixed}"
+    fi
     echo "hints: ['in/stages']"
     echo "budget_wall_s: ${EQUIV_WALL_S:-1800}"
     echo "threads: $THREADS"
