@@ -861,6 +861,17 @@ protocol models". These rules follow from them and hold in the RTL:
 The counterexamples are also directed cases in ``tests/cases/murphi_*.txt``,
 which the testbench's run ``protocol`` plays.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2e4a291, the RTL of layouts bank-route-6 and
+top-route-9 (its bank assertions aside, which synthesis drops). A later
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and its commit says which. The first such change that is known to be
+needed is the W buffer's clock gate enable, which ``up_wvalid`` reaches
+through logic, as ``up_rready`` reached the R output register's before
+b2b50e3 (sign-off slack of top-route-9, -4.7 ps on 3 endpoints).
+
 Implementation decisions
 ------------------------
 
