@@ -4,8 +4,10 @@ slc_bank: clock tree, routing and sign-off at 938 ps
 These runs take the placed bank through the clock tree, routing and the final
 layout to its GDS and the views for the top (``make final-bank views-bank``).
 Seven runs decided the flow, bank-cts-1 and 2 and bank-route-1 to 5, all on
-the RTL of commit 2c9ce11. The picture is ``slc_bank_final.png`` (``make
-image-final-bank``, run bank-route-5).
+the RTL of commit 2c9ce11. Bank-route-6 is the same flow on the frozen RTL
+(b2b50e3, with the assertion change of 2e4a291, which leaves the netlist as
+it was). The picture is ``slc_bank_final.png`` (``make image-final-bank``,
+run bank-route-6).
 
 Result
 ------
@@ -133,6 +135,34 @@ at FF, between two registers of the control unit.
 
 Sign-off
 --------
+
+The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6
+threads beside the top's drc, ``build/signoff/slc_bank``) ended::
+
+    SIGNOFF FAIL slc_bank (not signed off): 22 passed; failed: bench, coverage,
+      mutants, gatesim, electrical, record; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
+    FAIL  electrical   fail slew/func/SS: 10 pins over; worst
+          u_tag/check_data[2][21]$_DFFE_PP_/SE 0.464 ns (at most 0.32)
+    PASS  slack        setup/func/SS 0.025077 ns, din_data[205] to data_in[205];
+          hold/func/FF 0.013054 ns
+    PASS  coverage     lines 99.906 % (1059 of 1060), branches 98.349 % (417 of 424)
+    PASS  mutants      all 90 % (27 of 30), control 70 % (14 of 20)
+    PASS  drc          0 markers beyond the rules that stock blocks break
+    PASS  ir           drop/VDD 0.55043 % (at most 1)
+
+Bench, coverage, mutants, gatesim and record failed only on their rows in
+``signoff/pending``, which nothing failed under any more and which are now
+removed: every bench run passes on the RTL and on both netlists. The one
+real miss is the slew of the scan enable's tree, which case analysis hides
+from the flow's repair in function mode. Its clock tree measured 53.5 ps of
+skew and 283.2 ps of mean latency at SS, and power was 126.0 mW on the
+workload run. Nine mutants survived (listed in the run's
+``mutants/mutants.csv``), four of them ``read_issued`` of the tag unit stuck
+at one. They have no better test yet.
+
+The runs of bank-route-3 to 5 follow.
+
 
 The whole sign-off of bank-route-3 (61 minutes) failed on hold at FF, by
 1.65 ps from ``din_data[202]`` to ``data_in[202]``, in both modes. Those of
