@@ -7,37 +7,39 @@ route-top final-top gds-top``). The banks come in by the routed bank's views
 and GDS (``TOP_BANK_VIEWS_FROM=routed``, the default). Runs top-route-1 to 4
 place the 54,096-cell synthesis of top-place-2 (RTL 7bc9235) and judge it at
 global route. Runs top-route-5 to 8 go to the GDS on the RTL of commit
-3555043, which takes ``up_rready`` off the hub's decision paths.
+3555043, which takes ``up_rready`` off the hub's decision paths, and
+top-route-9 on the frozen RTL (b2b50e3 and 2e4a291), which also takes it off
+the R output register's clock gate enables.
 
 Result
 ------
 
-Top-route-8 is routed with no marker of the router's checker. Its extracted
-timing misses setup at SS by 7.9 ps on 5 endpoints, all of them paths from
-``up_rready`` into the enables of the clock gates of the R output and skid
-registers, and hold is met at both corners. The spine channel is 40% full,
-and at the global route of the placement only 5 gcells of the die are over
-capacity. It is the first run whose pins are placed again next to their
-logic after the first global placement, which took the placed WNS from +17.1
-to +45.7 ps and the extracted one from -38.1 to -7.9 ps.
+Top-route-9 is routed with no marker of the router's checker. Sign-off's
+slack check misses setup at SS by 4.7 ps on 3 of 40,904 endpoints (TNS
+-7.7 ps), all from ``up_wvalid`` into the enables of the W buffer's clock
+gates, and hold is met at every corner (+11.9 ps). The electrical check
+passes. Top-route-8's misses, from ``up_rready`` into the R output and skid
+registers' gates, are gone with the RTL change. The spine channel is 40%
+full and 14 gcells of the die are over the global router's reserve behind
+the tree.
 
 =============================================== ============ ============ ============
-figure                                          top-route-6  top-route-7  top-route-8
+figure                                          top-route-7  top-route-8  top-route-9
 =============================================== ============ ============ ============
-cells synthesized                               55,377       55,377       55,377
-setup WNS, SS, placement (ps)                   +26.0        +17.1        +45.7
-setup WNS / TNS, SS, global route look (ps)     -107.4 /     -108.6 /     -3.2 / -3
-                                                -283         -232
-setup WNS / TNS, SS, behind the tree (ps)       -81.5 /      -88.5 /      -60.7 /
-                                                -10,843      -4,479       -7,105
-setup WNS / TNS, SS, extracted (ps)             -88.1 /      -38.1 / -852 -7.9 / -25
-                                                -9,988
-hold WNS, FF and SS, extracted (ps)             +12.4, +26.2 +11.7, +27.9 +12.4, +28.2
-gcells over the reserve, global route behind    12           28           74
+cells synthesized                               55,377       55,377       57,301
+setup WNS, SS, placement (ps)                   +17.1        +45.7        +22.3
+setup WNS / TNS, SS, global route look (ps)     -108.6 /     -3.2 / -3    not read
+                                                -232
+setup WNS / TNS, SS, behind the tree (ps)       -88.5 /      -60.7 /      -79.6 /
+                                                -4,479       -7,105       -5,939
+setup WNS / TNS, SS, extracted (ps)             -38.1 / -852 -7.9 / -25   -3.4 / -8.8
+setup WNS / TNS, SS, sign-off (ps)              not run      -13.8 / -104 -4.7 / -7.7
+hold WNS, FF and SS, extracted (ps)             +11.7, +27.9 +12.4, +28.2 +12.1, +18.8
+gcells over the reserve, global route behind    28           74           14
 the tree
 router markers after mending                    0            0            0
-logic cells (taps and fill aside)               109,534      108,421      109,324
-SLVT share                                      20.0%        18.3%        19.8%
+logic cells (taps and fill aside)               108,421      109,324      110,315
+SLVT share                                      18.3%        19.8%        18.7%
 utilization (cells, taps and banks over core)   82%          82%          82%
 =============================================== ============ ============ ============
 
@@ -49,9 +51,13 @@ the port buffers through the repairs, repairs the scan enable's tree, and
 lengthens the trunk's steps from 90 to 130 um. Top-route-8 gives the trunk's
 nets names of their own, takes the power stacks to the deck's V6 spacing and
 M5 width, and places the pins again after the first global placement.
+Top-route-9 reads the views of bank-route-6 and cuts the grid's stacked vias
+at 80 nm, which makes their M5 pads 344 nm wide instead of 336 nm, a multiple
+of the 48 nm step that the deck's M5.W.3 rule forbids. Top-route-8's drc,
+stopped at 296 of its windows, had found about 90 such markers in each.
 
 The pictures are ``slc_top_final.png``, ``slc_top_final_junction.png`` (the
-west junction) and ``slc_top_final_small.png``, all of run top-route-8
+west junction) and ``slc_top_final_small.png``, all of run top-route-9
 (``make image-final-top``).
 
 Clock tree
