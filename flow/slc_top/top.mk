@@ -162,7 +162,7 @@ image-final-top: $(TOP)/6_final.def
 # CI holds the synthesized netlist to the constraints; the placed run adds the taps.
 .PHONY: front-top early-top early-top-placed
 front-top: $(TOP)/views.stamp
-	signoff run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/slc_top.front
+	signoff run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/slc_top.front
 
 early-top: $(TOP)/synth.v $(TOP_MODE_SDCS)
 	signoff run signoff/slc_top.toml --early $(TOP)/synth.v --out build/signoff/slc_top.early
