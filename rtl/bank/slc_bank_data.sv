@@ -316,11 +316,19 @@ module slc_bank_data
     end
   end
 
-  // Checked only once the bank has been in reset, because a netlist run starts from any state
-  logic reset_seen = 1'b0;
+  // Checked only once the bank has been in reset for eight cycles. A netlist run starts from any
+  // state, and the reset pipeline ahead of the bank carries a few random cycles until reset reaches it.
+  logic [2:0] reset_low_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (reset_n == 1'b0) reset_seen <= 1'b1;
+    if (reset_n != 1'b0) begin
+      reset_low_cycles <= '0;
+    end else if (reset_low_cycles != 3'd7) begin
+      reset_low_cycles <= reset_low_cycles + 3'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
 
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || reset_seen !== 1'b1) !(read_beat && evict_port_busy))
     else $error("granted beat in a read slot");
