@@ -867,7 +867,10 @@ RTL freeze
 The RTL is frozen at commit 2e4a291, the RTL of layouts bank-route-6 and
 top-route-9 (its bank assertions aside, which synthesis drops). A later
 change to ``rtl/`` needs a reason from a report, a review or a failing
-test, and its commit says which. The first such change that is known to be
+test, and its commit says which. Commit 402ff70 is one: it changes only when
+the bank's assertions arm, because sign-off's gate-level runs of the top met
+them in the random cycles before the reset reached the banks, and it leaves
+the netlists as they were. The next change that is known to be
 needed is the W buffer's clock gate enable, which ``up_wvalid`` reaches
 through logic, as ``up_rready`` reached the R output register's before
 b2b50e3 (sign-off slack of top-route-9, -4.7 ps on 3 endpoints).
