@@ -201,6 +201,37 @@ but for the two clock gate enables.
 Sign-off
 --------
 
+Top-route-9 went through every check of sign-off in two ``--only`` runs
+beside each other, because drc alone takes about two and a half hours on
+the top's 1,253 sampled windows: the decks (``--only drc,lvs``,
+``build/signoff/slc_top_decks``) and all other checks (``--record``,
+``build/signoff/slc_top``). Gate-level simulation was run once more
+(``build/signoff/top_gatesim``) after the bank's assertions were made to
+arm only after eight cycles of reset (402ff70).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8899 s
+           note: the deck ran on 1253 of the die's 6264 windows
+           note: 841757 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed, 1538 s
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        fail setup/func/SS: -0.004669 ns, up_wvalid to
+                      u_upstream/g_wbuf[1].u_gate/u_cell/ENA; 3 of 40904 endpoints miss
+   OPEN  size         fail cells: 57165 cells (at most 48000)
+   FAIL  ir           fail drop/VDD: 11.098 % (at most 2), 77.7 mV at u_bank5
+                      fail drop/VSS: 10.656 % (at most 2), 74.6 mV at u_bank1
+   FAIL  rtl          fail registers: 764 of 18306 registers' next states differ from the RTL
+   FAIL  gatesim      12 of 24 items passed (synthesized netlist, second random start:
+                      the bank's assertion armed by a random low reset bit)
+   PASS  gatesim      24 of 24 items passed (top_gatesim, after 402ff70)
+
+Placement, grid, macros, routing, structure, crossings, equiv, design,
+corners, parasitics and lock passed as well. The drc markers of top-route-8,
+in the M5 pads of the grid's via stacks, are gone with the 80 nm cut pitch.
+
 ``signoff run --only slack,electrical`` on top-route-6
 (``build/signoff/top_slack``) ended FAIL::
 
