@@ -229,7 +229,10 @@ arm only after eight cycles of reset (402ff70).
    PASS  gatesim      24 of 24 items passed (top_gatesim, after 402ff70)
 
 Placement, grid, macros, routing, structure, crossings, equiv, design,
-corners, parasitics and lock passed as well. The drc markers of top-route-8,
+corners, parasitics, mutants (28 of 30, 17 of 20) and lock passed as well.
+The timing audit behind clocks, sdc, constrained and exceptions, and the
+levels and record checks after it, had not finished 140 minutes into the
+run (patience 3), so they have no verdict on top-route-9. The drc markers of top-route-8,
 in the M5 pads of the grid's via stacks, are gone with the 80 nm cut pitch.
 
 ``signoff run --only slack,electrical`` on top-route-6
