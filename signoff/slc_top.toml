@@ -1,7 +1,9 @@
 include = ["signoff/slc_top.limits.toml", "signoff/slc_top.bumps.toml"]
 design = "designs/slc_top.json"
-# The timing audit of the whole top did not finish within its time-out in the first whole run.
-patience = 3
+# The timing audit traces each of the top's 1,480 port bits on its own, twice, at about 4 s a search
+# (top-route-9: 1,392 bits in 100 minutes), so it needs about four hours; every time-out is six times
+# its default.
+patience = 6
 
 [files]
 synth = "build/slc_top/synth.v"
