@@ -31,7 +31,11 @@ close $file
 write_failing_paths $build/cts_unrepaired.tsv
 
 # repair
-repair_design
+# scan_en is held by case analysis here, which keeps the repair off its tree (sign-off found 10 SE pins
+# at 0.464 ns against 0.32 ns on bank-route-6). The case is lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design_all_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
