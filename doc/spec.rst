@@ -870,10 +870,13 @@ change to ``rtl/`` needs a reason from a report, a review or a failing
 test, and its commit says which. Commit 402ff70 is one: it changes only when
 the bank's assertions arm, because sign-off's gate-level runs of the top met
 them in the random cycles before the reset reached the banks, and it leaves
-the netlists as they were. The next change that is known to be
-needed is the W buffer's clock gate enable, which ``up_wvalid`` reaches
-through logic, as ``up_rready`` reached the R output register's before
-b2b50e3 (sign-off slack of top-route-9, -4.7 ps on 3 endpoints).
+the netlists as they were. The second takes ``up_wvalid`` off the W buffer's clock gate enables, which it
+reached through logic, as ``up_rready`` reached the R output register's
+before b2b50e3 (sign-off slack of top-route-9, -4.7 ps on 3 endpoints). A
+slot's gate now opens in every cycle in which ``up_wready`` is high and the
+head AW's beats are stored. The slot is free then, so a cycle without a beat
+writes only a slot that nothing reads, and the slot's valid bit still
+follows the handshake.
 
 Implementation decisions
 ------------------------

@@ -364,7 +364,7 @@ module slc_upstream
   logic [DATA_BITS-1:0] wbuf_data [4];
   logic [STRB_BITS-1:0] wbuf_strb [4];
   logic [3:0]           wbuf_valid_next;
-  logic [3:0]           wbuf_write;
+  logic [3:0]           wbuf_open;
   logic [3:0]           wbuf_clock;
 
   // write beats leave at the two edges after the issue, line beat 0 first
@@ -399,9 +399,7 @@ module slc_upstream
 
   always_comb begin
     wbuf_valid_next = wbuf_valid;
-    wbuf_write = '0;
     if (w_store) begin
-      wbuf_write[wseq_in[1:0]] = 1'b1;
       wbuf_valid_next[wseq_in[1:0]] = 1'b1;
     end
     if (stage1_valid) begin
@@ -426,10 +424,22 @@ module slc_upstream
     end
   end
 
+  // Keep up_wvalid out of the clock gate enables, as up_rready is kept out of the R side's: the
+  // gate clock runs about 200 ps ahead of the registers' clock, and the port arrives late. A slot
+  // opens in every cycle in which up_wready is high and the head AW's beats are stored; it is free
+  // then (up_wready asks for that), so a cycle without a beat writes only a slot that nothing reads,
+  // and wbuf_valid, whose register sits on the plain clock, still follows w_store.
+  always_comb begin
+    wbuf_open = '0;
+    if (up_wready && owner_store[owner_head]) begin
+      wbuf_open[wseq_in[1:0]] = 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_wbuf
     slc_clock_gate u_gate (
       .clk      (clk),
-      .enable   (wbuf_write[s]),
+      .enable   (wbuf_open[s]),
       .scan_en  (scan_en),
       .gated_clk(wbuf_clock[s])
     );
