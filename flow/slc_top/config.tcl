@@ -47,10 +47,14 @@ set PLACE_DENSITY 0.55
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 
 # clock tree
-set CLOCK_TRUNK_CELL BUFx12f_ASAP7_75t_R
+# The hub's tree and its padding are SLVT, as the bank's tree is, so that both slow down alike from FF
+# to SS. With RVT the hub's registers spread over 106 ps at SS against 30 ps at FF (top-route-9), and
+# with an LVT tree behind RVT padding they sat 50 ps after the banks' registers at SS and 28 ps before
+# them at FF (top-route-10, flat timing).
+set CLOCK_TRUNK_CELL BUFx12f_ASAP7_75t_L
 set CLOCK_TRUNK_STEP 130.0
-set CLOCK_TREE_CELLS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set CLOCK_PAD_CELL BUFx4_ASAP7_75t_R
+set CLOCK_TREE_CELLS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CLOCK_PAD_CELL BUFx4_ASAP7_75t_SL
 set CLOCK_MAX_SKEW 20.0
 set CLOCK_MAX_SLEW 40.0
 set CLOCK_PAD_MAX 40
