@@ -48,6 +48,7 @@ def run_cases(scratch):
     table = os.path.join(scratch, "flat_timing.txt")
     report = os.path.join(scratch, "clock_skew.txt")
     good_flat = ("flat_ss_func.txt", "flat_ss_shift.txt", "flat_ff_func.txt", "flat_ff_shift.txt")
+    bumps = os.path.join(scratch, "bumps.toml")
 
     # name, command, whether it passes, and the lines that its output must hold
     cases = [
@@ -88,7 +89,12 @@ def run_cases(scratch):
         ("IR feed points from the bumps",
          script("check_ir.py", "sources", os.path.join(ROOT, "signoff", "slc_top.bumps.toml"), "--out",
                 os.path.join(scratch, "bumps"), "--supply", "0.7", "--size", "2.0"),
-         True, ["VDD: 153 feed points on M9", "VSS: 102 feed points on M9"]),
+         True, ["VDD: 1071 feed points on M9", "VSS: 1122 feed points on M9"]),
+        ("feed points made afresh from the bump grid",
+         [sys.executable, os.path.join(ROOT, "flow", "slc_top", "bumps.py"), "--out", bumps], True,
+         ["1071 VDD and 1122 VSS feed points"]),
+        ("feed points of sign-off equal to those made afresh",
+         ["cmp", bumps, os.path.join(ROOT, "signoff", "slc_top.bumps.toml")], True, []),
     ]
 
     failures = []

@@ -17,19 +17,34 @@ set activity $::env(CHECK_ACTIVITY)
 set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 
-# Macros and hardened blocks draw the power of the estimate, in place of what their Liberty gives.
+# Macros draw the power of the estimate, in place of what their Liberty gives.
 set given [dict create]
 foreach {master milliwatts} $::env(CHECK_MACRO_POWER) {
     dict set given $master [expr {$milliwatts / 1000.0}]
 }
+
+# A hardened block draws what its own sign-off run gave, since sign-off takes that figure for it. The
+# bank's own estimate (its macros at the specification's figures) came out at half of it.
 foreach {master path} $::env(CHECK_BLOCK_POWER) {
     set file [open $path]
     set text [read $file]
     close $file
-    if {![regexp -line {^power_w (\S+)$} $text -> watts]} {
+    if {![regexp -line {^power_w (\S+)$} $text -> estimate]} {
         error "$path gives no power_w"
     }
-    dict set given $master $watts
+    set report build/signoff/$master/report.json
+    if {![file exists $report]} {
+        error "$master has no sign-off run ($report), whose power the top must take"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp {"power_mw": ([0-9.eE+-]+)} $text -> milliwatts]} {
+        error "$report gives no power_mw"
+    }
+    puts [format "%s: %.1f mW from its sign-off run, %.1f mW by its own estimate" $master $milliwatts \
+        [expr {$estimate * 1000}]]
+    dict set given $master [expr {$milliwatts / 1000.0}]
 }
 
 set scene [lindex [sta::scenes] 0]

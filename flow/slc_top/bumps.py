@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Supply feed points of slc_top for the sign-off IR check, from the bump grid of the specification.
 
-Each bump feeds the M9 straps of its own net that lie under it, so every such strap gets a point at
-the bump's height. The straps are those of flow/slc_top/pdn.tcl.
+Each bump feeds the M9 straps of its own net that lie under it, over the whole chord that the bump
+covers. The straps are those of flow/slc_top/pdn.tcl.
 """
 
 import argparse
+import math
 from pathlib import Path
 
 # bump grid (specification, section Power grid): three rows, 100 um along the strip
@@ -19,6 +20,10 @@ BUMP_RADIUS = 12.0
 STRAP_PITCH = 10.0
 STRAP_OFFSET = {"VDD": 5.0, "VSS": 0.0}
 STRAP_HALF_WIDTH = 1.0
+
+# One point every 2 um along a chord. With a single point per strap, each bump's current ran along a
+# 2 um M9 strap to the next M8 strap, which cost 16 mV of the top's 77 mV.
+POINT_STEP = 2.0
 
 
 def bumps(net):
@@ -38,7 +43,9 @@ def points(net):
         strap = STRAP_OFFSET[net] + STRAP_PITCH * int((low - STRAP_OFFSET[net]) // STRAP_PITCH)
         while strap <= high:
             if strap >= low:
-                found.append((strap, bump_y))
+                reach = math.sqrt(BUMP_RADIUS ** 2 - (abs(strap - bump_x) + STRAP_HALF_WIDTH) ** 2)
+                steps = int(reach // POINT_STEP)
+                found += [(strap, bump_y + POINT_STEP * step) for step in range(-steps, steps + 1)]
             strap += STRAP_PITCH
     return found
 
