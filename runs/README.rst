@@ -48,6 +48,9 @@ bank-route-5    slc_bank  2c9ce11          GDS, views     -36.0 / -471.4;     +1
                                                                               sign-off
 bank-route-6    slc_bank  b2b50e3          GDS, views     -76.6 / -1,461;     +13.5      241 edges         400.9 x 155.5, 55%   0
                                                           +38.5 / 0
+bank-route-7    slc_bank  4831778          GDS, views,    -76.6 / -1,461;     +13.8;     241 edges         400.9 x 155.5, 55.3% 0
+                                           sign-off       +37.4 / 0;          +12.5 at
+                                                          +33.7 at sign-off   sign-off
 top-place-1     slc_top   before 125b04c   global route   -125.0 / -31,273    not run    185 gcells        1,740 x 347.8, 81%   not run
                                                           after repair;
                                                           -191.6 at groute
@@ -86,6 +89,14 @@ top-route-9     slc_top   b2b50e3          GDS            -79.6 / -5,939      +1
                                                           -3.4 / -8.8;        sign-off
                                                           -4.7 / -7.7 at
                                                           sign-off
+top-route-10    slc_top   4831778          GDS            -32.8 / -831        +10.0;     12 gcells over    1,740 x 359.1, 82%   0
+                                                          behind the tree;    +2.8 at    the reserve
+                                                          +9.8 / 0;           sign-off
+                                                          +22.5 at sign-off
+top-route-11    slc_top   4831778          GDS            -37.4 / -1,173      +12.2;     1 gcell over the  1,740 x 359.1, 82%   0
+                                                          behind the tree;    +12.2 at   reserve
+                                                          +12.0 / 0;          sign-off
+                                                          +23.5 at sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank

@@ -1,15 +1,15 @@
 name,figure,value
 slc_bank,bench_cycles_per_line,1.998
 slc_bank,bench_hit_latency_cycles,10
-slc_bank,cell_area_um2,5150.15
+slc_bank,cell_area_um2,5153.49
 slc_bank,core_area_um2,61150.2
 slc_bank,die_area_um2,62347.3
 slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
-slc_bank,hold_slack_ns,0.013054
+slc_bank,hold_slack_ns,0.012515
 slc_bank,period_ns,0.938
-slc_bank,power_mw,126.023
-slc_bank,setup_slack_ns,0.025077
+slc_bank,power_mw,126.014
+slc_bank,setup_slack_ns,0.033666
 slc_bank,synth_cells,27923
 slc_bank,timed_endpoints,33834
-slc_bank,wire_length_um,678886
+slc_bank,wire_length_um,678512

@@ -6,8 +6,8 @@ layout to its GDS and the views for the top (``make final-bank views-bank``).
 Seven runs decided the flow, bank-cts-1 and 2 and bank-route-1 to 5, all on
 the RTL of commit 2c9ce11. Bank-route-6 is the same flow on the frozen RTL
 (b2b50e3, with the assertion change of 2e4a291, which leaves the netlist as
-it was). The picture is ``slc_bank_final.png`` (``make image-final-bank``,
-run bank-route-6).
+it was), and bank-route-7 repairs the scan enable's tree and signs off. The picture
+is ``slc_bank_final.png`` (``make image-final-bank``, run bank-route-7).
 
 Result
 ------
@@ -135,6 +135,41 @@ at FF, between two registers of the control unit.
 
 Sign-off
 --------
+
+Bank-route-7 is bank-route-6's flow with the scan enable's tree repaired after
+the clock tree and on the global routes, with its case analysis lifted for
+those repairs. Its RTL is that of commit 4831778, whose one change since the
+freeze (the W buffer's gate enable) lies in the hub, so the bank's netlist is
+the same. The route stage's report::
+
+    global route, after repair
+    slow     setup    37.3  tns       0.0  hold    26.6  hold tns       0.0
+    fast     setup   167.6  tns       0.0  hold    10.6  hold tns       0.0
+    detailed route: 0 DRC markers
+    extracted
+    slow     setup    37.4  tns       0.0  hold    33.7  hold tns       0.0
+    fast     setup   175.6  tns       0.0  hold    13.8  hold tns       0.0
+
+Its whole sign-off (``signoff run signoff/slc_bank.toml -j 4 --record``, 83
+minutes on 4 threads beside the top's runs, ``build/signoff/slc_bank``) is the
+bank's first pass::
+
+    SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
+      levels, goals, faults, record
+    PASS  slack        setup/func/SS 0.033666 ns, din_data[219] to data_in[219];
+          hold 0.012515 ns (worst of all corners)
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       slew/func/TT 36.274 ps (at most 60); port_skew/func/SS
+          0.01748 ns (at most 0.0469)
+    PASS  coverage     lines 99.907 % (1077 of 1078), branches 98.361 % (420 of 427)
+    PASS  mutants      all 90 % (27 of 30), control 70 % (14 of 20)
+    PASS  drc          ran 258 rules; 0 wires or cells missing from the GDS
+    PASS  ir           drop/VDD 0.55043 % (at most 1), drop/VSS 0.53629 %
+    PASS  power        126 mW on the run test=workload, mode func, corner TT
+
+Nine mutants still survive with no better test (``mutants/mutants.csv`` of
+the run), as in bank-route-6. The bench's twelve runs took 54 s of processor
+time in the top's run beside it, against the 40 s that the check notes.
 
 The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6
 threads beside the top's drc, ``build/signoff/slc_bank``) ended::

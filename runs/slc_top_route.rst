@@ -14,6 +14,46 @@ the R output register's clock gate enables.
 Result
 ------
 
+Top-route-11 is the current layout. It reads the views of bank-route-7 and
+the RTL of commit 4831778, whose W buffer gates no longer see ``up_wvalid``,
+and its hub tree and padding are SLVT, as the bank's tree is. Sign-off's
+slack and electrical checks (``--only slack,electrical``,
+``build/signoff/top_r11_slack``) read setup +23.5 ps at SS and hold +12.2 ps,
+with no electrical miss. The own checks on it read a clock spread of 97.3 ps
+at SS and 42.6 ps at FF over all 72,107 sinks (limit 100 ps), and flat timing
+misses only hold at SS, by 5.8 ps on four W buffer registers fed by
+``up_wdata``, where its port budgets count from a bank register's clock.
+
+=============================================== ============ ============
+figure                                          top-route-10 top-route-11
+=============================================== ============ ============
+cells synthesized                               57,220       57,220
+hub tree and padding cells                      LVT, RVT     SLVT, SLVT
+setup WNS / TNS, SS, behind the tree (ps)       -32.8 / -831 -37.4 /
+                                                             -1,173
+setup WNS, SS, global route, after repair (ps)  -37.5        -3.5
+setup WNS, SS, extracted (ps)                   +9.8         +12.0
+setup WNS, SS, sign-off (ps)                    +22.5        +23.5
+hold WNS, FF, extracted (ps)                    +10.0        +12.2
+hold WNS, sign-off (ps)                         +2.8         +12.2
+gcells over the reserve, global route behind    12           1
+the tree
+router markers after mending                    0            0
+clock spread, all sinks, SS / FF (own check)    112.8 / not  97.3 / 42.6
+                                                kept
+flat timing, hold at SS (ps)                    -32.2        -5.8
+SLVT share                                      not kept     31.5%
+=============================================== ============ ============
+
+With RVT padding ahead of an LVT tree (top-route-10), the hub's registers
+sat some 50 ps after the banks' registers at SS and 28 ps before them at FF,
+since RVT slows down more towards the slow corner than the banks' SLVT tree.
+The padding targets the banks' latency at SS only, so the gap at the other
+corner shows as hold at the ports in flat timing and as 2.8 ps of hold at
+sign-off. With the hub's tree and padding in SLVT the two move together. The
+SLVT share rose from 18.7% to 31.5% (limit 32%), most of it in the repair's
+rebuffering, and is close to its limit.
+
 Top-route-9 is routed with no marker of the router's checker. Sign-off's
 slack check misses setup at SS by 4.7 ps on 3 of 40,904 endpoints (TNS
 -7.7 ps), all from ``up_wvalid`` into the enables of the W buffer's clock
@@ -57,7 +97,7 @@ of the 48 nm step that the deck's M5.W.3 rule forbids. Top-route-8's drc,
 stopped at 296 of its windows, had found about 90 such markers in each.
 
 The pictures are ``slc_top_final.png``, ``slc_top_final_junction.png`` (the
-west junction) and ``slc_top_final_small.png``, all of run top-route-9
+west junction) and ``slc_top_final_small.png``, all of run top-route-11
 (``make image-final-top``).
 
 Clock tree
