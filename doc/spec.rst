@@ -735,6 +735,19 @@ The margin covers cell power up to about twice the estimate. The M7 figure
 assumes M8 straps every 10 um, so that no current runs more than 5 um along
 M7 before it reaches a bank's M6 pin.
 
+The layouts have not met this share yet. The workload's power run gives a
+bank 126 mW at TT (bank-route-7), 2.4 times the estimate above, and the top
+1.03 W in all. Sign-off's analysis draws a hardened block's current at the
+middle of each of its supply pins, and the banks bring their supplies out on
+29 M6 straps per net that cross the whole bank. The current of a bank then
+comes down the two or three M7 straps nearest its middle, through V6 arrays
+of six cuts, and sign-off read 11.1% on top-route-9. Each bump now feeds the
+M9 straps it covers over their whole chord. The next layouts will cut the
+banks' M6 pins into pieces of one M7 pitch (10.8 um), so that a bank's load
+enters along its whole width, and give the M6 to M7 connections a cut pitch
+of 80 nm both ways (15 to 21 cuts a crossing). An analysis of the same model
+on a trial layout read about 1% with both changes.
+
 Budgets
 -------
 
