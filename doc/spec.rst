@@ -745,8 +745,9 @@ of six cuts, and sign-off read 11.1% on top-route-9. Each bump now feeds the
 M9 straps it covers over their whole chord. The next layouts will cut the
 banks' M6 pins into pieces of one M7 pitch (10.8 um), so that a bank's load
 enters along its whole width, and give the M6 to M7 connections a cut pitch
-of 80 nm both ways (15 to 21 cuts a crossing). An analysis of the same model
-on a trial layout read about 1% with both changes.
+of 80 nm both ways (15 to 21 cuts a crossing). A trial of both changes on a
+copy of top-route-9, solved the way sign-off solves it, read about 1.0%;
+sign-off has not run on such a layout yet.
 
 Budgets
 -------
