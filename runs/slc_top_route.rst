@@ -54,6 +54,61 @@ sign-off. With the hub's tree and padding in SLVT the two move together. The
 SLVT share rose from 18.7% to 31.5% (limit 32%), most of it in the repair's
 rebuffering, and is close to its limit.
 
+Sign-off of top-route-11
+------------------------
+
+The whole sign-off of top-route-11 (``signoff run signoff/slc_top.toml -j 8
+--record``, ``build/signoff/slc_top``, 3 h 30 min on 8 threads, with the
+views and the passing whole run of bank-route-7) ended::
+
+    SIGNOFF FAIL slc_top (not signed off): 21 passed; failed: clocks, sdc,
+      constrained, exceptions, levels, record; open: size, rtl, ir
+    PASS  slack        setup/func/SS 0.023491 ns, dn_rid[0] to u_accept/mq_beat[1];
+          hold/func/SS 0.020803 ns, up_wdata[60] to u_upstream/g_wbuf[3].data[60]
+    PASS  clocks       port_skew/func/SS 0.04439 ns (at most 0.0469); slew/func/TT
+          29.261 ps (at most 60)
+    PASS  drc          ran 258 rules on 1253 of the die's 6264 windows; 0 wires or
+          cells missing from the GDS
+    PASS  lvs          0 shorts; 0 of 1482 ports lack their label
+    PASS  routing      0 of 109525 signal nets open, 0 violations
+    PASS  coverage     lines 99.895 % (2848 of 2851), branches 99.004 % (994 of 1004)
+    PASS  mutants      all 93.333 % (28 of 30), control 85 % (17 of 20)
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        1029 mW on the run test=workload, mode func, corner TT
+    OPEN  size         cells: 57078 cells (at most 48000)
+    OPEN  rtl          registers: 763 of 18306 registers' next states differ
+    OPEN  ir           drop/VDD 11.099 % (at most 2), 77.7 mV at u_bank5;
+                       drop/VSS 10.658 %
+    FAIL  levels       slc_bank pass: build/signoff/slc_bank/report.json says PASS;
+          pending/* fail: nothing fails under the pending row slc_top:levels
+
+Clocks, sdc, constrained, exceptions, levels and record failed only on their
+rows in ``signoff/pending``, written when the timing audit of top-route-9 had
+given no verdict, under which nothing failed any more. Each of their own
+items passed, and the rows are now removed. The timing audit took 2 h 20 min
+of the run: it traces each of the 1,480 port bits on its own, before and
+after the exceptions, at 2 to 5 s a search. The run's bench check noted 54 s
+of processor time for the twelve runs. A first whole run on top-route-9 was
+ended by the kernel's out-of-memory killer during drc's window preparation
+(17.8 GB), with other runs on the machine.
+
+Trial of the bank pins in pieces
+--------------------------------
+
+To test the fix for the IR drop that the specification plans (section Power
+grid), a trial copy of the flow cut each of the bank's 29 M6 supply straps
+per net into 1,073 pins of 10.8 um after the grid is built, and gave the top
+its own M7 straps over each bank with V6 arrays at 80 nm both ways
+(``flow/slc_top/pdn.tcl`` as the trial had it). The bank then routed with
+the same timing as bank-route-7 (setup +37.4 ps, hold +13.8 ps at the route
+stage), and the top with setup +41.1 ps and hold +11.9 ps. Sign-off's grid
+check passed on it. Its IR check read 0.93% on VDD and 0.65% on VSS, but
+for a total of 20.1 mW, the top's cells alone: the trial bank has no whole
+sign-off run of its own (a ``--only power`` run of it gave 126 mW and was
+not taken), so the banks drew nothing, and the figure says nothing yet of
+the fix. Sign-off's drc did not run on the trial either, and neither change
+is on main.
+
 Top-route-9 is routed with no marker of the router's checker. Sign-off's
 slack check misses setup at SS by 4.7 ps on 3 of 40,904 endpoints (TNS
 -7.7 ps), all from ``up_wvalid`` into the enables of the W buffer's clock
