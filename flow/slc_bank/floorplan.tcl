@@ -135,6 +135,28 @@ tapcell -distance $TAPCELL_DISTANCE \
 source $::env(FLOW_DIR)/pdn.tcl
 pdngen
 
+# supply pins in pieces of one top M7 pitch
+set piece [ord::microns_to_dbu 10.8]
+foreach net {VDD VSS} {
+    set bterm [[ord::get_db_block] findBTerm $net]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        for {set x $x0} {$x < $x1} {incr x $piece} {
+            set bpin [odb::dbBPin_create $bterm]
+            $bpin setPlacementStatus FIRM
+            odb::dbBox_create $bpin $layer $x $y0 [expr {min($x + $piece, $x1)}] $y1
+        }
+    }
+    puts "$net: [llength $shapes] pin shapes into [llength [$bterm getBPins]] pieces"
+}
+
 # checks
 check_supplies floorplan
 check_constraints $build/floorplan_checks.rpt
