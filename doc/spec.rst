@@ -892,6 +892,22 @@ head AW's beats are stored. The slot is free then, so a cycle without a beat
 writes only a slot that nothing reads, and the slot's valid bit still
 follows the handshake.
 
+The third answers sign-off's register check of top-route-11, in which the
+next states of 763 of 18,306 registers of the routed top differed from the
+RTL and 460 registers had no partner by name.
+The accept stage read its twelve R buffer lines by four-bit numbers and the
+downstream port its three W queue places by a two-bit head, which past the
+last entry gives X in the RTL and any value in the netlist. Such reads now
+give zero there, and the slot payload of an arrival is kept only up to slot
+``SLOT_READ_FIRST``, where an issue loads it, so no register takes a bit
+without a driver. Sign-off's reading of the RTL also named some registers
+otherwise than synthesis. Those of the request queues and the fill map were
+unpacked arrays of two dimensions, and those of the two sides' slot schedules
+were unpacked arrays of vectors from bit 1. These arrays are now packed
+inside, and the downstream port's grant valid register, which the reading
+called by the spine's input, has a name of its own. The slice behaves as
+before in every reachable state.
+
 Implementation decisions
 ------------------------
 

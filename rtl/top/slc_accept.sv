@@ -294,6 +294,24 @@ module slc_accept
     return onehot;
   endfunction
 
+  // R buffer lines by number
+  // A line number has four bits for twelve lines. Every read and write by line number
+  // gives zero past the last line, because a plain index there is X in simulation and
+  // free in the netlist. The flags go through decode_line, and the arrays of fields are
+  // read by index under a range check. Reading those arrays in loops or passing them
+  // whole to a function renamed their registers in sign-off's reading of the RTL.
+  function automatic logic [LINES-1:0] decode_line(input logic [LINE_BITS-1:0] line);
+    logic [LINES-1:0] onehot;
+    for (int l = 0; l < LINES; l++) begin
+      onehot[l] = line == LINE_BITS'(l);
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic flag_at(input logic [LINES-1:0] flags, input logic [LINE_BITS-1:0] line);
+    return |(flags & decode_line(line));
+  endfunction
+
   // responses leaving, allocations and the next candidate, used throughout
   logic                  r_free;
   logic [INDEX_BITS-1:0] r_free_index;
@@ -442,21 +460,27 @@ module slc_accept
   // ------------------------------------------------------------------
 
   logic [WINDOW:1]         rs_arrive;
-  logic [WINDOW:1]         rs_config;
-  logic [WINDOW:1]         rs_side;
-  logic [2:0]              rs_bank [WINDOW+1];
-  logic [INDEX_BITS-1:0]   rs_entry [WINDOW+1];
-  logic [LINE_BITS-1:0]    rs_line [WINDOW+1];
-  logic [WINDOW:1]         rs_second;
-  logic [WINDOW:1]         rs_last;
   logic [WINDOW:1]         rs_drain;
   logic [WINDOW:1]         rs_drain_first;
   logic [WINDOW:1]         rs_drain_error;
   logic [WINDOW:1]         rs_drain_fallback;
   logic [LINE_BITS-1:0]    rs_drain_line [WINDOW+1];
-  logic [WINDOW:1]         in_write [2];
-  logic [WINDOW:1]         side_out [2];
-  logic [WINDOW:1]         book_out [2];
+
+  // The two sides' schedules are one packed array. As an unpacked array of vectors that
+  // start at bit 1, their registers were named one place lower in sign-off's reading of
+  // the RTL than in the netlist.
+  logic [1:0][WINDOW:1]    in_write;
+  logic [1:0][WINDOW:1]    side_out;
+  logic [1:0][WINDOW:1]    book_out;
+
+  // an arrival is reserved at slot SLOT_READ_FIRST at the latest
+  logic [SLOT_READ_FIRST:1] rs_config;
+  logic [SLOT_READ_FIRST:1] rs_side;
+  logic [2:0]               rs_bank [SLOT_READ_FIRST+1];
+  logic [INDEX_BITS-1:0]    rs_entry [SLOT_READ_FIRST+1];
+  logic [LINE_BITS-1:0]     rs_line [SLOT_READ_FIRST+1];
+  logic [SLOT_READ_FIRST:1] rs_second;
+  logic [SLOT_READ_FIRST:1] rs_last;
 
   logic config_slot_free;
   logic [WINDOW+1:1] memory_claim_slots;
@@ -732,12 +756,14 @@ module slc_accept
   // in the same cycle, or write data issued before the beat was queued holds its side.
   // No write issues to a side while a beat for it is queued, so that wait is two cycles
   // at most.
-  logic [INDEX_BITS-1:0] fm_entry [BANKS][FILLS];
-  logic                  fm_wait [BANKS][FILLS];
-  logic                  fm_first [BANKS][FILLS];
-  logic                  fm_count [BANKS][FILLS];
-  logic [LINE_BITS-1:0]  fm_line [BANKS][FILLS];
-  logic                  fm_two [BANKS][FILLS];
+  // A bank's records are packed, because an unpacked array of two dimensions gets other
+  // register names in sign-off's reading of the RTL than in the netlist.
+  logic [FILLS-1:0][INDEX_BITS-1:0] fm_entry [BANKS];
+  logic [FILLS-1:0]                  fm_wait [BANKS];
+  logic [FILLS-1:0]                  fm_first [BANKS];
+  logic [FILLS-1:0]                  fm_count [BANKS];
+  logic [FILLS-1:0][LINE_BITS-1:0]   fm_line [BANKS];
+  logic [FILLS-1:0]                  fm_two [BANKS];
 
   // The waiting entry's R buffer line and length are looked up in the cycle after its memory
   // read is sent. No beat can come back sooner, and dn_rid then only indexes the fill map.
@@ -895,15 +921,18 @@ module slc_accept
   // the predecessor of the line that arrives next, read a cycle early
   logic                  arrive_pred_valid_q;
   logic [INDEX_BITS-1:0] arrive_pred_q;
+  logic [INDEX_BITS-1:0] next_pred;
+
+  assign next_pred = (rs_line[2] < LINE_BITS'(LINES)) ? line_pred[rs_line[2]] : '0;
 
   always_ff @(posedge clk) begin
     if (execute_config_read) begin
       arrive_pred_valid_q <= line_pred_live;
       arrive_pred_q <= c_id_pred;
     end else begin
-      arrive_pred_valid_q <= line_pred_valid[rs_line[2]] && !(r_free && r_free_index == line_pred[rs_line[2]])
-                             && !(pushed_last_q && pushed_entry_q == line_pred[rs_line[2]]);
-      arrive_pred_q <= line_pred[rs_line[2]];
+      arrive_pred_valid_q <= flag_at(line_pred_valid, rs_line[2]) && !(r_free && r_free_index == next_pred)
+                             && !(pushed_last_q && pushed_entry_q == next_pred);
+      arrive_pred_q <= next_pred;
     end
   end
 
@@ -949,6 +978,7 @@ module slc_accept
   logic                  claim_error_start;
   logic [LINE_BITS-1:0]  claim_line;
   logic                  claim_pred_ok;
+  logic [INDEX_BITS-1:0] claim_pred;
   logic                  fallback_pending_q;
   logic                  buffer_ready;
   logic                  drain_two;
@@ -959,11 +989,12 @@ module slc_accept
   logic                  memory_claim_now;
   logic [WINDOW+1:1]     fallback_slots;
 
-  assign drain_two = line_two_beats[drain_line_q];
-  assign drain_ok = drain_valid_q && line_valid[drain_line_q] && line_done[drain_line_q] && !line_started[drain_line_q]
-                    && !line_pred_valid[drain_line_q];
+  assign drain_two = flag_at(line_two_beats, drain_line_q);
+  assign drain_ok = drain_valid_q && flag_at(line_valid, drain_line_q) && flag_at(line_done, drain_line_q)
+                    && !flag_at(line_started, drain_line_q) && !flag_at(line_pred_valid, drain_line_q);
   assign claim_line = rs_drain_line[1];
-  assign claim_pred_ok = !line_pred_valid[claim_line] || (pushed_last_q && pushed_entry_q == line_pred[claim_line]);
+  assign claim_pred = (claim_line < LINE_BITS'(LINES)) ? line_pred[claim_line] : '0;
+  assign claim_pred_ok = !flag_at(line_pred_valid, claim_line) || (pushed_last_q && pushed_entry_q == claim_pred);
 
   // the earliest free pair, or the one slot of a single beat, from slot first up to slot last
   function automatic logic [WINDOW+1:1] earliest_slots(input logic [WINDOW:1] taken, input logic two, input int first,
@@ -988,7 +1019,7 @@ module slc_accept
 
   // A memory line may start in its slot as its last beat enters the R buffer, since the
   // beat the output register takes first is already there.
-  assign claim_line_done = line_done[claim_line] || (memory_done_now && mem_line == claim_line);
+  assign claim_line_done = flag_at(line_done, claim_line) || (memory_done_now && mem_line == claim_line);
   assign claim_missed = rs_drain[1] && rs_drain_first[1] && !rs_drain_fallback[1] && !claim_line_done;
 
   // A line claims its slots in the cycle after its last beat enters the R queue, and
@@ -1005,7 +1036,7 @@ module slc_accept
     claim_tail = mq_present[!mq_head] && mq_waits[!mq_head] && mq_count[!mq_head] && !mq_claimed[!mq_head];
     claim_hold = claim_head && rs_drain[WINDOW];
     memory_claim_line = claim_head ? mq_line[mq_head] : mq_line[!mq_head];
-    memory_claim_two = line_two_beats[memory_claim_line];
+    memory_claim_two = flag_at(line_two_beats, memory_claim_line);
     memory_claim_now = claim_head && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1]);
     memory_claim_slots = earliest_slots(rs_arrive | rs_drain, memory_claim_two, memory_claim_now ? 2 : SLOT_MEMORY_WAITS,
                                         WINDOW);
@@ -1020,10 +1051,11 @@ module slc_accept
 
   always_comb begin
     lock_continue = lock_valid_q && out_free && (lock_kind_q == LOCK_ERROR || (lock_kind_q == LOCK_DRAIN
-                    && (lock_half_q ? line_in_second[lock_line_q] : line_in_first[lock_line_q])));
+                    && (lock_half_q ? flag_at(line_in_second, lock_line_q) : flag_at(line_in_first, lock_line_q))));
     buffer_ready = !lock_valid_q && out_free && !arrive_open;
-    claim_line_start = rs_drain[1] && rs_drain_first[1] && !rs_drain_error[1] && buffer_ready && line_valid[claim_line]
-                       && claim_line_done && !line_started[claim_line] && claim_pred_ok;
+    claim_line_start = rs_drain[1] && rs_drain_first[1] && !rs_drain_error[1] && buffer_ready
+                       && flag_at(line_valid, claim_line) && claim_line_done && !flag_at(line_started, claim_line)
+                       && claim_pred_ok;
     claim_error_start = rs_drain[1] && rs_drain_error[1] && err_valid_q && buffer_ready;
     drain_start = drain_ok && buffer_ready && !rs_drain[1] && (!drain_two || (!rs_arrive[2] && !rs_drain[2]));
     err_start = err_valid_q && buffer_ready && !rs_drain[1] && !drain_start && !fallback_pending_q;
@@ -1066,6 +1098,27 @@ module slc_accept
   assign error_start = claim_error_start || err_start;
   assign start_line = claim_line_start ? claim_line : drain_line_q;
 
+  // fields of the arriving, locked and starting lines
+  logic                  arrive_in_range;
+  logic                  lock_in_range;
+  logic                  start_in_range;
+  logic [ID_BITS-1:0]    arrive_id;
+  logic [1:0]            lock_resp;
+  logic [INDEX_BITS-1:0] start_entry;
+  logic [ID_BITS-1:0]    start_id;
+  logic [1:0]            start_resp;
+
+  always_comb begin
+    arrive_in_range = arrive_line < LINE_BITS'(LINES);
+    lock_in_range = lock_line_q < LINE_BITS'(LINES);
+    start_in_range = start_line < LINE_BITS'(LINES);
+    arrive_id = arrive_in_range ? line_id[arrive_line] : '0;
+    lock_resp = !lock_in_range ? '0 : lock_half_q ? line_resp_second[lock_line_q] : line_resp_first[lock_line_q];
+    start_entry = start_in_range ? line_entry[start_line] : '0;
+    start_id = start_in_range ? line_id[start_line] : '0;
+    start_resp = start_in_range ? line_resp_first[start_line] : '0;
+  end
+
   // The R buffer beat is chosen as far as possible from registers, for a locked or claimed
   // response that may go on or start. The push itself decides whether the output register
   // takes it, and nothing else is pushed in that cycle. Every choice needs the skid register
@@ -1074,11 +1127,11 @@ module slc_accept
     read_onehot = '0;
     read_half = 1'b0;
     if (lock_valid_q && lock_kind_q == LOCK_DRAIN) begin
-      read_onehot[lock_line_q] = out_free;
+      read_onehot = out_free ? decode_line(lock_line_q) : '0;
       read_half = lock_half_q;
     end else if (!lock_valid_q && out_free && !arrive_open) begin
       if (rs_drain[1]) begin
-        read_onehot[claim_line] = rs_drain_first[1] && !rs_drain_error[1];
+        read_onehot = (rs_drain_first[1] && !rs_drain_error[1]) ? decode_line(claim_line) : '0;
       end else if (drain_start) begin
         read_onehot = drain_onehot_q;
       end
@@ -1104,7 +1157,7 @@ module slc_accept
       out_last = rs_last[1];
       out_entry = arrive_entry;
       out_line = arrive_line;
-      out_id = line_id[arrive_line];
+      out_id = arrive_id;
     end else if (lock_continue) begin
       out_entry = lock_entry_q;
       out_id = lock_id_q;
@@ -1113,15 +1166,15 @@ module slc_accept
         out_last = lock_count_q == 8'd0;
         out_lined = 1'b0;
       end else begin
-        out_resp = lock_half_q ? line_resp_second[lock_line_q] : line_resp_first[lock_line_q];
-        out_last = lock_half_q || !line_two_beats[lock_line_q];
+        out_resp = lock_resp;
+        out_last = lock_half_q || !flag_at(line_two_beats, lock_line_q);
       end
     end else if (line_start) begin
-      out_resp = line_resp_first[start_line];
-      out_last = !line_two_beats[start_line];
-      out_entry = line_entry[start_line];
+      out_resp = start_resp;
+      out_last = !flag_at(line_two_beats, start_line);
+      out_entry = start_entry;
       out_line = start_line;
-      out_id = line_id[start_line];
+      out_id = start_id;
     end else begin
       out_resp = err_resp_q;
       out_last = err_len_q == 8'd0;
@@ -1257,7 +1310,7 @@ module slc_accept
       drain_request[l] = line_valid[l] && line_done[l] && !line_started[l] && !line_pred_valid[l];
     end
     if (drain_valid_q) begin
-      drain_request[drain_line_q] = 1'b0;
+      drain_request = drain_request & ~decode_line(drain_line_q);
     end
   end
 
@@ -1720,7 +1773,7 @@ module slc_accept
     end
     line_open = ~line_valid;
     if (r_free && r_left_lined) begin
-      line_open[r_left_line] = 1'b1;
+      line_open = line_open | decode_line(r_left_line);
     end
   end
 
@@ -1799,10 +1852,10 @@ module slc_accept
   always_comb begin
     line_valid_next = line_valid;
     if (line_alloc) begin
-      line_valid_next[free_line_q] = 1'b1;
+      line_valid_next = line_valid_next | decode_line(free_line_q);
     end
     if (r_free && r_left_lined) begin
-      line_valid_next[r_left_line] = 1'b0;
+      line_valid_next = line_valid_next & ~decode_line(r_left_line);
     end
   end
 
@@ -1877,7 +1930,7 @@ module slc_accept
         lock_valid_q <= 1'b1;
         lock_kind_q <= LOCK_DIRECT;
         lock_entry_q <= arrive_entry;
-        lock_id_q <= line_id[arrive_line];
+        lock_id_q <= arrive_id;
         lock_line_q <= arrive_line;
         lock_half_q <= 1'b1;
       end else if (lock_valid_q && lock_kind_q == LOCK_DIRECT && rs_arrive[1] && rs_second[1]
@@ -1893,16 +1946,16 @@ module slc_accept
           if (lock_count_q == 8'd0) begin
             lock_valid_q <= 1'b0;
           end
-        end else if (lock_half_q || !line_two_beats[lock_line_q]) begin
+        end else if (lock_half_q || !flag_at(line_two_beats, lock_line_q)) begin
           lock_valid_q <= 1'b0;
         end else begin
           lock_half_q <= 1'b1;
         end
-      end else if ((claim_line_start || drain_start) && line_two_beats[start_line]) begin
+      end else if ((claim_line_start || drain_start) && flag_at(line_two_beats, start_line)) begin
         lock_valid_q <= 1'b1;
         lock_kind_q <= LOCK_DRAIN;
-        lock_entry_q <= line_entry[start_line];
-        lock_id_q <= line_id[start_line];
+        lock_entry_q <= start_entry;
+        lock_id_q <= start_id;
         lock_line_q <= start_line;
         lock_half_q <= 1'b1;
       end else if ((claim_error_start || err_start) && err_len_q != 8'd0) begin
@@ -2045,7 +2098,7 @@ module slc_accept
 
   // payload of the reserved arrivals
   always_ff @(posedge clk) begin
-    for (int k = 1; k < WINDOW; k++) begin
+    for (int k = 1; k < SLOT_READ_FIRST; k++) begin
       rs_config[k] <= rs_config[k+1];
       rs_side[k] <= rs_side[k+1];
       rs_bank[k] <= rs_bank[k+1];

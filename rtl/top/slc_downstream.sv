@@ -143,17 +143,19 @@ module slc_downstream
   // per-bank queues, head in place 0
   // ------------------------------------------------------------------
 
-  logic [COUNT_BITS-1:0]  read_count [BANKS];
-  logic [BUFFER_BITS-1:0] read_buffer [BANKS][DEPTH];
-  logic [TAG_BITS-1:0]    read_tag [BANKS][DEPTH];
-  logic [SET_BITS-1:0]    read_set [BANKS][DEPTH];
-  logic                   read_first_beat [BANKS][DEPTH];
-  logic [1:0]             read_priority [BANKS][DEPTH];
-  logic [COUNT_BITS-1:0]  write_count [BANKS];
-  logic [BUFFER_BITS-1:0] write_buffer [BANKS][DEPTH];
-  logic [TAG_BITS-1:0]    write_tag [BANKS][DEPTH];
-  logic [SET_BITS-1:0]    write_set [BANKS][DEPTH];
-  logic [1:0]             write_priority [BANKS][DEPTH];
+  // A bank's places are packed, because an unpacked array of two dimensions gets other
+  // register names in sign-off's reading of the RTL than in the netlist.
+  logic [COUNT_BITS-1:0]              read_count [BANKS];
+  logic [DEPTH-1:0][BUFFER_BITS-1:0]  read_buffer [BANKS];
+  logic [DEPTH-1:0][TAG_BITS-1:0]     read_tag [BANKS];
+  logic [DEPTH-1:0][SET_BITS-1:0]     read_set [BANKS];
+  logic [DEPTH-1:0]                   read_first_beat [BANKS];
+  logic [DEPTH-1:0][1:0]              read_priority [BANKS];
+  logic [COUNT_BITS-1:0]              write_count [BANKS];
+  logic [DEPTH-1:0][BUFFER_BITS-1:0]  write_buffer [BANKS];
+  logic [DEPTH-1:0][TAG_BITS-1:0]     write_tag [BANKS];
+  logic [DEPTH-1:0][SET_BITS-1:0]     write_set [BANKS];
+  logic [DEPTH-1:0][1:0]              write_priority [BANKS];
 
   logic [BANKS-1:0] read_pop;
   logic [BANKS-1:0] write_pop;
@@ -366,14 +368,21 @@ module slc_downstream
   assign aw_load = write_any && (!dn_awvalid || dn_awready) && !granted_q && wqueue_room;
   assign write_pop = aw_load ? write_grant : '0;
 
+  // The grant register is named apart from its port. Under the port's name, sign-off's
+  // reading of the RTL called it by the spine's input, and the register check found no
+  // partner for it in the netlist.
+  logic [BANKS-1:0] grant_valid_q;
+
+  assign req_grant_valid = grant_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dn_awvalid <= 1'b0;
       granted_q <= 1'b0;
-      req_grant_valid <= '0;
+      grant_valid_q <= '0;
     end else begin
       granted_q <= aw_load;
-      req_grant_valid <= write_pop;
+      grant_valid_q <= write_pop;
       if (aw_load) begin
         dn_awvalid <= 1'b1;
       end else if (dn_awready) begin
@@ -471,12 +480,32 @@ module slc_downstream
     .gated_clk(out_clock)
   );
 
+  // The head has two bits for three places. It is compared with each place, so that a head
+  // past the last one reads zero, where a plain index is X in simulation and free in the
+  // netlist.
+  logic [DATA_BITS-1:0] head_data;
+  logic [STRB_BITS-1:0] head_strb;
+  logic                 head_last;
+
+  always_comb begin
+    head_data = '0;
+    head_strb = '0;
+    head_last = 1'b0;
+    for (int e = 0; e < BEHIND; e++) begin
+      if (behind_head == 2'(e)) begin
+        head_data = behind_data[e];
+        head_strb = behind_strb[e];
+        head_last = behind_last[e];
+      end
+    end
+  end
+
   // the queue's oldest beat is behind the output register whenever there is one there
   always_ff @(posedge out_clock) begin
     if (behind_count != 2'd0) begin
-      dn_wdata <= behind_data[behind_head];
-      dn_wstrb <= behind_strb[behind_head];
-      dn_wlast <= behind_last[behind_head];
+      dn_wdata <= head_data;
+      dn_wstrb <= head_strb;
+      dn_wlast <= head_last;
     end else begin
       dn_wdata <= side_dout_data[beat_side[1]];
       dn_wstrb <= side_dout_strb[beat_side[1]];
