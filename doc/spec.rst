@@ -695,11 +695,12 @@ The bank's cells put about 12 mW into about 20,000 um2 of logic, 0.6 mW per
 1.37 uA/um2 at 0.63 V, and that is the densest part of the strip. The slice
 draws about 686 mA per rail.
 
-Bump pitch. Each net's bumps sit on a grid of 100 um along the strip and 116
-um across it (three rows at y = 58, 174 and 290 um). VDD is at x = 45 + 100i
-and VSS at x = 95 + 100i (i = 0 to 16) in the outer rows, and the two are
-swapped in the middle row. That makes 51 bumps per net, a checkerboard with
-neighbors of opposite nets 50 um apart along a row.
+Bump pitch. The bumps stand in six rows 58 um apart (y = 29 + 58j, j = 0 to
+5). In the even rows VDD is at x = 45 + 100i and VSS at x = 95 + 100i
+(i = 0 to 16), and the odd rows swap the two. That makes 102 bumps per net,
+a checkerboard with neighbors of opposite nets 50 um apart along a row and
+58 um across. The first layouts had three rows 116 um apart (51 bumps per
+net), which the estimate below chose and the measured power overturned.
 
 A bump over a bank feeds its 100 by 116 um cell, 11,600 um2 at 1.37 uA/um2,
 which is 15.9 mA. The mesh straps of one net, 2 um wide every 10 um on M8 and
@@ -714,40 +715,47 @@ bump grid (per net)      bumps        mA each    mesh drop (mV)
 ======================== ============ ========== ==================
 150 x 174 um             24           35.8       15.7
 100 x 116 um             51           15.9       5.2
+100 x 58 um              102          7.9        1.8
 50 x 58 um               204          4.0        0.6
 ======================== ============ ========== ==================
 
-The coarser grid alone exceeds the top's 12.6 mV. The finer one quadruples
-the bumps for a drop we don't need. We take 100 by 116 um, and the top's
-share then divides as below.
+The coarser grid alone exceeds the top's 12.6 mV, and the finest quadruples
+the bumps. On this estimate 100 by 116 um was enough, and the first layouts
+used it. The measured power (below) moved the grid to 100 by 58 um, and the
+top's share then divides as below.
 
-============================================= ==========
-part of the top's drop                        mV (est.)
-============================================= ==========
-M8 and M9 mesh from the bumps                 5.2
-M7 straps and vias onto the banks' M6 pins    0.3
-hub rails and via stacks                      1.0
-margin                                        6.1
-top share (2.0%)                              12.6
-============================================= ==========
+=============================================== ==========
+part of the top's drop                          mV (est.)
+=============================================== ==========
+M8 and M9 mesh from the bumps (measured power)  3.7
+M7 straps and vias onto the banks' M6 pins      0.3
+hub rails and via stacks                        1.0
+margin                                          7.6
+top share (2.0%)                                12.6
+=============================================== ==========
 
 The margin covers cell power up to about twice the estimate. The M7 figure
 assumes M8 straps every 10 um, so that no current runs more than 5 um along
 M7 before it reaches a bank's M6 pin.
 
-The layouts have not met this share yet. The workload's power run gives a
-bank 126 mW at TT (bank-route-7), 2.4 times the estimate above, and the top
-1.03 W in all. Sign-off's analysis draws a hardened block's current at the
-middle of each of its supply pins, and the banks bring their supplies out on
-29 M6 straps per net that cross the whole bank. The current of a bank then
-comes down the two or three M7 straps nearest its middle, through V6 arrays
-of six cuts, and sign-off read 11.1% on top-route-9. Each bump now feeds the
-M9 straps it covers over their whole chord. The next layouts will cut the
-banks' M6 pins into pieces of one M7 pitch (10.8 um), so that a bank's load
-enters along its whole width, and give the M6 to M7 connections a cut pitch
-of 80 nm both ways (15 to 21 cuts a crossing). A trial of both changes on a
-copy of top-route-9, solved the way sign-off solves it, read about 1.0%;
-sign-off has not run on such a layout yet.
+Measured power. The workload's power run gives a bank 126 mW at TT
+(bank-route-7), 2.4 times the estimate above, and the top 1.03 W in all. A
+bank then draws 2.9 uA/um2 at 0.7 V, and a bump of the three-row grid feeds
+33.5 mA, which costs 10.8 mV in the mesh alone. Six rows halve each bump's
+cell to 100 by 58 um, 16.8 mA and 3.7 mV (radius 43 um). The project's own
+IR check on top-route-12 read 2.84% on VDD and 3.10% on VSS from three rows
+and 1.53% and 1.75% from six, at 0.7 V.
+
+The banks' supply pins. Sign-off's analysis draws a hardened block's
+current at the middle of each of its supply pins. The banks first brought
+their supplies out on 29 M6 straps per net that cross the whole bank, so the
+current of a bank came down the two or three M7 straps nearest its middle,
+through V6 arrays of six cuts, and sign-off read 11.1% on top-route-9. The
+banks now cut each M6 pin into pieces of one M7 pitch (10.8 um, 1,073 per
+net), so that a bank's load enters along its whole width. The top drops one
+M7 strap of each net on every piece, with a V6 cut pitch of 80 nm both ways
+(15 cuts a crossing, where 0.34 by 0.08 um gave six), and each bump feeds
+the M9 straps it covers over their whole chord.
 
 Budgets
 -------

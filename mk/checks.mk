@@ -93,11 +93,12 @@ check-bank-area:
 # Power is that of the typical corner at one toggle rate for every net, with the estimated macro
 # powers of the bank's sign-off limits. The bank is fed where the top's M7 straps, one of each net
 # every 10.8 um, cross its M6 supply pins. The offsets give the first VDD strap's x in the bank's own
-# frame for the placements of u_bank6 and 7, u_bank4 and 5, u_bank2 and 3, and u_bank0 and 1.
+# frame, for a bank placed as drawn and for a mirrored one: the top's bank grid puts VDD 2.7 um right
+# of the bank's middle (200.448 um) and VSS 2.7 um left of it.
 IR_ACTIVITY := 0.15
 IR_SUPPLY := 0.7
-IR_BANK_FEED := M6 10.8 5.4 0.544
-IR_BANK_FEED_OFFSETS := 0.972 2.268 5.292 8.748
+IR_BANK_FEED := M6 10.8 5.4 0.416
+IR_BANK_FEED_OFFSETS := 8.748 3.348
 IR_BUMP_SIZE := 2.0
 IR_LIBS := $(TYPICAL_CELL_LIBS) $(SRAM_LIBS)
 IR_MACRO_POWER = $(shell python3 scripts/check_ir.py macro-power signoff/slc_bank.limits.toml)

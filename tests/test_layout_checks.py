@@ -89,10 +89,10 @@ def run_cases(scratch):
         ("IR feed points from the bumps",
          script("check_ir.py", "sources", os.path.join(ROOT, "signoff", "slc_top.bumps.toml"), "--out",
                 os.path.join(scratch, "bumps"), "--supply", "0.7", "--size", "2.0"),
-         True, ["VDD: 1071 feed points on M9", "VSS: 1122 feed points on M9"]),
+         True, ["VDD: 2142 feed points on M9", "VSS: 2244 feed points on M9"]),
         ("feed points made afresh from the bump grid",
          [sys.executable, os.path.join(ROOT, "flow", "slc_top", "bumps.py"), "--out", bumps], True,
-         ["1071 VDD and 1122 VSS feed points"]),
+         ["2142 VDD and 2244 VSS feed points"]),
         ("feed points of sign-off equal to those made afresh",
          ["cmp", bumps, os.path.join(ROOT, "signoff", "slc_top.bumps.toml")], True, []),
     ]

@@ -9,8 +9,8 @@ import argparse
 import math
 from pathlib import Path
 
-# bump grid (specification, section Power grid): three rows, 100 um along the strip
-ROWS_Y = (58.0, 174.0, 290.0)
+# bump grid (specification, section Power grid): six rows 58 um apart, 100 um along the strip per net
+ROWS_Y = (29.0, 87.0, 145.0, 203.0, 261.0, 319.0)
 BUMPS_PER_ROW = 17
 BUMP_PITCH = 100.0
 FIRST_X = {"VDD": 45.0, "VSS": 95.0}
@@ -27,10 +27,10 @@ POINT_STEP = 2.0
 
 
 def bumps(net):
-    """(x, y) of each bump of the net; the middle row swaps the nets."""
+    """(x, y) of each bump of the net; every other row swaps the nets."""
     other = "VSS" if net == "VDD" else "VDD"
     for row, y in enumerate(ROWS_Y):
-        first = FIRST_X[other if row == 1 else net]
+        first = FIRST_X[other if row % 2 else net]
         for index in range(BUMPS_PER_ROW):
             yield first + BUMP_PITCH * index, y
 

@@ -27,9 +27,17 @@ add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays break the deck's cut spacing on the wide M8 and M9 straps.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# banks: the M7 straps land on the banks' M6 supply pins
-# Default V6 arrays stand 34 nm apart, and the deck wants 45.
+# banks: M7 straps of their own land on the banks' M6 supply pins
+# Over a bank the core's M7 gives way to the bank grid's. Its straps keep the pitch of 10.8 um, with
+# VDD 2.7 um right of the bank's middle and VSS 2.7 um left of it, so that each 10.8 um piece of a
+# bank's supply pin (see the bank's floorplan) is crossed by one strap of its net.
 define_pdn_grid -name bank -macro -cells slc_bank -voltage_domains CORE -halo 0
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+set bank_middle [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster slc_bank] getWidth]] / 2.0}]
+add_pdn_stripe -grid bank -layer M7 -width 0.416 -spacing 4.984 -pitch 10.8 \
+    -offset [expr {fmod($bank_middle - 2.7, 10.8)}]
+# Default V6 arrays stand 34 nm apart, and the deck wants 45. A cut pitch of 80 nm both ways leaves
+# 48 nm and gives 15 cuts under a 0.416 um strap and 21 under a 0.544 um one, where 0.34 by 0.08 gave 6.
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen -failed_via_report $build/pdn_failed_vias.rpt
