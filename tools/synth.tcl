@@ -24,7 +24,11 @@ read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # build
-synthesize -stages $out/stages
+# A level's settings may raise the effort: the top's port paths miss at the default.
+if {![info exists SYNTH_EFFORT]} {
+    set SYNTH_EFFORT medium
+}
+synthesize -effort $SYNTH_EFFORT -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_stat.txt
 report_estimate > $out/synth_estimate.txt
