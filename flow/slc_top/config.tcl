@@ -14,8 +14,11 @@ set DONT_USE_CELLS {
 set SLVT_SHARE_MAX 32
 
 # synthesis
-# Scan flops come in by the swap after the floorplan.
+# Scan flops come in by the swap after the floorplan. The upstream port's request checks lie between
+# the up_ inputs and the AR and AW queues, and at the default effort they missed their budget by up to
+# 26 ps after layout (top-route-14).
 set SYNTH_DONT_USE_CELLS {SDFH*}
+set SYNTH_EFFORT high
 
 # floorplan
 set STRIP_WIDTH 1740.0
@@ -59,6 +62,8 @@ set CLOCK_MAX_SKEW 20.0
 set CLOCK_MAX_SLEW 40.0
 set CLOCK_PAD_MAX 40
 set CLOCK_PAD_TOLERANCE 15.0
+set CLOCK_LEAF_TOLERANCE 30.0
+set CLOCK_PAD_DELAY 20.0
 set CLOCK_GATE_FANOUT 32
 
 # timing repair after the tree

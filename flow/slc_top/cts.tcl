@@ -331,6 +331,57 @@ foreach group {hub spine_west spine_east} {
     }
     puts $report [format "%-11s target %7.1f  mean %7.1f  pads %d" $group $target($group) $mean($group) $pads]
 }
+
+# leaves of the hub
+# The tree builder can leave some of the hub's free leaves far ahead of its gated ones, which hold most
+# of the registers and so set the mean arrival that the port budgets count from (at SS the hub's
+# registers spread over 90 ps in top-route-14). Each leaf whose registers come more than
+# CLOCK_LEAF_TOLERANCE ahead of the mean of all registers gets pads ahead of its driver.
+set leaf_arrival [dict create]
+set leaf_count [dict create]
+set spine_leaves [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict incr leaf_count $net
+    if {![dict exists $leaf_arrival $net]} {
+        dict set leaf_arrival $net [clock_arrival [get_full_name $pin]]
+    }
+    if {[string match g_spine* [get_full_name $pin]]} { dict set spine_leaves $net 1 }
+}
+proc leaf_mean {arrival count} {
+    set sum 0.0
+    set total 0
+    dict for {net registers} $count {
+        set sum [expr {$sum + $registers * [dict get $arrival $net]}]
+        incr total $registers
+    }
+    expr {$sum / $total}
+}
+set all_mean [leaf_mean $leaf_arrival $leaf_count]
+set padded_leaves 0
+set leaf_pads 0
+dict for {net arrival} $leaf_arrival {
+    if {$all_mean - $arrival <= $CLOCK_LEAF_TOLERANCE || [dict exists $spine_leaves $net]} continue
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    set inst [get_full_name [get_cells -of_objects $driver]]
+    if {[string match clk_* $inst]} continue
+    set input [expr {[string match *ICG* [get_property [get_cells $inst] ref_name]] ? "$inst/CLK" : "$inst/A"}]
+    set location [lmap value [lrange [[$block findInst $inst] getLocation] 0 1] { ord::dbu_to_microns $value }]
+    set count [expr {int(ceil(($all_mean - $arrival - $CLOCK_LEAF_TOLERANCE / 2.0) / $CLOCK_PAD_DELAY))}]
+    for {set pad 0} {$pad < $count} {incr pad} {
+        insert_buffer -load_pins [list $input] -buffer_cell $CLOCK_PAD_CELL -location $location \
+            -buffer_name clk_pad_leaf
+    }
+    incr padded_leaves
+    incr leaf_pads $count
+}
+estimate_parasitics -placement
+dict for {net arrival} $leaf_arrival {
+    set pin [lindex [get_pins -of_objects [get_nets $net] -filter "direction == input"] 0]
+    dict set leaf_arrival $net [clock_arrival [get_full_name $pin]]
+}
+puts $report [format "hub leaves  mean of all %7.1f  padded %d leaves with %d pads  mean now %7.1f" \
+    $all_mean $padded_leaves $leaf_pads [leaf_mean $leaf_arrival $leaf_count]]
 close $report
 
 foreach inst [$block getInsts] {
