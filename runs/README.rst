@@ -51,6 +51,9 @@ bank-route-6    slc_bank  b2b50e3          GDS, views     -76.6 / -1,461;     +1
 bank-route-7    slc_bank  4831778          GDS, views,    -76.6 / -1,461;     +13.8;     241 edges         400.9 x 155.5, 55.3% 0
                                            sign-off       +37.4 / 0;          +12.5 at
                                                           +33.7 at sign-off   sign-off
+bank-route-8    slc_bank  4831778,         GDS, views,    -76.6 / -1,461;     +13.8;     241 edges         400.9 x 155.5, 55.3% 0
+                          pins of 1f7a9be  sign-off       +37.4 / 0;          +12.5 at
+                                                          +33.7 at sign-off   sign-off
 top-place-1     slc_top   before 125b04c   global route   -125.0 / -31,273    not run    185 gcells        1,740 x 347.8, 81%   not run
                                                           after repair;
                                                           -191.6 at groute

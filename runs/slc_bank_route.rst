@@ -6,8 +6,9 @@ layout to its GDS and the views for the top (``make final-bank views-bank``).
 Seven runs decided the flow, bank-cts-1 and 2 and bank-route-1 to 5, all on
 the RTL of commit 2c9ce11. Bank-route-6 is the same flow on the frozen RTL
 (b2b50e3, with the assertion change of 2e4a291, which leaves the netlist as
-it was), and bank-route-7 repairs the scan enable's tree and signs off. The picture
-is ``slc_bank_final.png`` (``make image-final-bank``, run bank-route-7).
+it was), bank-route-7 repairs the scan enable's tree and signs off, and
+bank-route-8 cuts its supply pins into pieces for the top's grid. The picture
+is ``slc_bank_final.png`` (``make image-final-bank``, run bank-route-8).
 
 Result
 ------
@@ -170,6 +171,33 @@ bank's first pass::
 Nine mutants still survive with no better test (``mutants/mutants.csv`` of
 the run), as in bank-route-6. The bench's twelve runs took 54 s of processor
 time in the top's run beside it, against the 40 s that the check notes.
+
+Supply pins in pieces
+---------------------
+
+Bank-route-8 is bank-route-7 with its supply pins cut after the power grid
+(commit 1f7a9be). Each of the 29 M6 pins of a net, a strap across the whole
+bank, becomes 37 pieces of 10.8 um, one M7 pitch of the top, 1,073 a net, so
+that the top lands one strap of the net on every piece and sign-off takes a
+bank's current in along its whole width. Nothing else changed, and the
+routes, the repair and the figures of the route stage are bank-route-7's to
+the tenth of a picosecond (setup +37.4 ps at SS, hold +13.8 ps at FF, no
+marker). Its whole sign-off (``signoff run signoff/slc_bank.toml -j 6
+--record``, 62 minutes, ``build/signoff/slc_bank``)::
+
+    SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
+      levels, goals, faults, record
+    PASS  slack        setup/func/SS 0.033666 ns, din_data[219] to data_in[219];
+          hold 0.012515 ns (worst of all corners)
+    PASS  ir           drop/VDD 0.55043 % (at most 1), drop/VSS 0.53629 %
+    PASS  drc          ran 258 rules; markers in drc/violations.txt
+    PASS  mutants      all 90 % (27 of 30), control 70 % (14 of 20)
+    PASS  coverage     lines 99.907 % (1077 of 1078)
+    PASS  power        3 of 3 items passed (126.01 mW)
+
+The bank's own drop is as before, since sign-off feeds it over its pins
+either way. The picture ``slc_bank_final.png`` is of this run; it leaves the
+pins out, whose 2,146 markers would cover the bank.
 
 The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6
 threads beside the top's drc, ``build/signoff/slc_bank``) ended::
