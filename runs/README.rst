@@ -100,6 +100,18 @@ top-route-11    slc_top   4831778          GDS            -37.4 / -1,173      +1
                                                           behind the tree;    +12.2 at   reserve
                                                           +12.0 / 0;          sign-off
                                                           +23.5 at sign-off
+top-route-12    slc_top   4831778          GDS            not kept;           +12.2      not kept          1,740 x 359.1, 82%   0
+                                                          +20.3 / 0
+top-route-13    slc_top   480c725          GDS            -90.7 / -5,677      +12.4      15 gcells over    1,740 x 359.1, 82%   0
+                                                          behind the tree;               the reserve
+                                                          -33.6 / -736
+top-route-14    slc_top   480c725          GDS            -70.7 / -1,464      +12.6      13 gcells over    1,740 x 359.1, 82%   0
+                                                          behind the tree;               the reserve
+                                                          -26.1 / -298;
+                                                          -17.6 at sign-off
+top-route-15    slc_top   480c725,         GDS            -29.9 / -271        +12.2      19 gcells over    1,740 x 359.1, 82%   0
+                          flow of 7418f7d                 behind the tree;               the reserve
+                                                          +34.2 / 0
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank

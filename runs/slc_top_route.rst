@@ -54,6 +54,63 @@ sign-off. With the hub's tree and padding in SLVT the two move together. The
 SLVT share rose from 18.7% to 31.5% (limit 32%), most of it in the repair's
 rebuffering, and is close to its limit.
 
+Top-route-12 to 15
+------------------
+
+These runs bring in the bank's supply pins in pieces (bank-route-8), the
+top's own M7 grid over the banks and six rows of bumps, the RTL change of
+commit 480c725 for sign-off's register check, and synthesis at high effort.
+
+Top-route-12 is top-route-11's RTL (4831778) on bank-route-8 with the new
+grid. It routed with no marker, at setup +20.3 ps at SS and hold +12.2 ps
+at FF (extracted), so the grid costs no timing. ``make check-ir`` on it read
+2.84% on VDD and 3.10% on VSS with the three rows of bumps, and 1.53% and
+1.75% with six rows (specification, section Power grid).
+
+Top-route-13 takes the RTL of 480c725, which defines reads past the last
+line of the accept stage's arrays and lets registers pair by name. Its
+synthesis at medium effort had 56,560 cells and missed its own estimate of
+the clock by 48 ps (43 ps before). After layout it missed setup by 33.6 ps
+at SS (TNS -736 ps), on paths from ``up_arlen``, ``up_awlen`` and
+``up_awvalid`` through the request checks into the AR and AW queues and the
+retry arbiter. The worst one::
+
+    422.1 1094.1 ^ input external delay
+      5.6 1099.7 ^ up_arlen[6] (in)
+      ...  (14 cells, six of them rebuffers)
+      0.1 1473.9 ^ u_upstream/queue[1][58]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)
+     -28.1 1480.8   clock uncertainty
+     -40.5 1440.3   library setup time
+    -33.6   slack (VIOLATED)
+
+The input delay counts from the late arrival of the reference register that
+the constraints find nearest the mean, and the queue register captures at
+its early arrival, so a port path pays the tree's whole OCV (about 80 ps at
+630 ps of latency) with no reconvergence credit. The top's registers spread
+from 558 to 647 ps at SS (1% to 99%, top-route-14), so the clock tree is not
+the cause, and 380 ps of logic from the pin did not fit in what is left.
+Top-route-14 adds pads ahead of the hub's leaves that come over 30 ps ahead
+of the mean (20 leaves, 26 pads) and read -26.1 ps (sign-off -17.6 ps,
+``build/signoff/top_r14_slack``, 22 endpoints). Top-route-15 synthesizes at
+high effort (commit 7418f7d): 54,716 cells, the estimate met with 2 ps to
+spare, and +34.2 ps of setup after layout.
+
+=============================================== ============ ============ ============ ============
+figure                                          top-route-12 top-route-13 top-route-14 top-route-15
+=============================================== ============ ============ ============ ============
+RTL                                             4831778      480c725      480c725      480c725
+synthesis effort, cells                         medium,      medium,      medium,      high,
+                                                57,212       56,560       56,560       54,716
+setup WNS / TNS, SS, behind the tree (ps)       not kept     -90.7 /      -70.7 /      -29.9 /
+                                                             -5,677       -1,464       -271
+setup WNS, SS, global route, after repair (ps)  not kept     -41.5        -27.2        +31.8
+setup WNS / TNS, SS, extracted (ps)             +20.3 / 0    -33.6 / -736 -26.1 / -298 +34.2 / 0
+hold WNS, FF, extracted (ps)                    +12.2        +12.4        +12.6        +12.2
+gcells over the reserve at global route         not kept     15           13           19
+router markers                                  0            0            0            0
+SLVT share (flow's count)                       not kept     not kept     22.9%        30.5%
+=============================================== ============ ============ ============ ============
+
 Sign-off of top-route-11
 ------------------------
 
