@@ -755,7 +755,8 @@ banks now cut each M6 pin into pieces of one M7 pitch (10.8 um, 1,073 per
 net), so that a bank's load enters along its whole width. The top drops one
 M7 strap of each net on every piece, with a V6 cut pitch of 80 nm both ways
 (15 cuts a crossing, where 0.34 by 0.08 um gave six), and each bump feeds
-the M9 straps it covers over their whole chord.
+the M9 straps it covers over their whole chord. Sign-off's IR check then read
+0.92% on VDD and 0.78% on VSS on top-route-15, worst at cells of the hub.
 
 Budgets
 -------

@@ -14,15 +14,17 @@ the R output register's clock gate enables.
 Result
 ------
 
-Top-route-11 is the current layout. It reads the views of bank-route-7 and
-the RTL of commit 4831778, whose W buffer gates no longer see ``up_wvalid``,
-and its hub tree and padding are SLVT, as the bank's tree is. Sign-off's
-slack and electrical checks (``--only slack,electrical``,
-``build/signoff/top_r11_slack``) read setup +23.5 ps at SS and hold +12.2 ps,
-with no electrical miss. The own checks on it read a clock spread of 97.3 ps
-at SS and 42.6 ps at FF over all 72,107 sinks (limit 100 ps), and flat timing
-misses only hold at SS, by 5.8 ps on four W buffer registers fed by
-``up_wdata``, where its port budgets count from a bank register's clock.
+Top-route-15 is the current layout. It reads the views of bank-route-8, whose
+supply pins come in pieces of 10.8 um, and the RTL of commit 480c725, and it
+is synthesized at high effort. Its grid lays M7 straps of its own over the
+banks, and its bumps stand in six rows (specification, section Power grid).
+Its whole sign-off (below) passes slack (setup +31.2 ps at SS, hold +12.2 ps
+at FF), the register check against the RTL, IR (0.92% on VDD, 0.78% on VSS)
+and lvs, and leaves size open. The own checks read flat timing met (setup
++46.1 ps, hold +5.6 ps at SS), a clock spread of 96.2 ps at SS and 40.0 ps at
+FF over all 72,059 sinks, SLVT 30.5%, and IR 1.53% and 1.75%.
+
+Top-route-10 and 11 came before, on the RTL of 4831778:
 
 =============================================== ============ ============
 figure                                          top-route-10 top-route-11
@@ -110,6 +112,45 @@ gcells over the reserve at global route         not kept     15           13    
 router markers                                  0            0            0            0
 SLVT share (flow's count)                       not kept     not kept     22.9%        30.5%
 =============================================== ============ ============ ============ ============
+
+Sign-off of top-route-15
+------------------------
+
+The whole sign-off of top-route-15 (``signoff run signoff/slc_top.toml -j 8
+--record``, ``build/signoff/slc_top``, with the views and the passing whole
+run of bank-route-8) started at commit a64f907. Its log, as far as it had
+come when these lines were written::
+
+    OPEN  size         fail cells: 54601 cells (at most 48000), buffers and
+                       ties aside; 32000 planned
+    PASS  bench        15 of 15 items passed (the runs took 59 s in all)
+    PASS  coverage     5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          6 of 6 items passed, 1666 s
+    PASS  power        3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed, 4586 s
+
+Its files give the figures. Setup holds +31.2 ps at SS, from ``up_slice_id[0]``
+to ``u_downstream/dn_awaddr[6]`` (``timing/func/SS/setup.rpt``), and hold
++12.2 ps at FF between two registers of a spine stage. The register check,
+which found 763 registers apart on top-route-11, passes all six items. The
+IR analysis reads 6.47 mV (0.92%) on VDD and 5.44 mV (0.78%) on VSS, worst at
+cells of the hub, with 1.03 W in all (``ir/VDD.log``, ``ir/VSS.log``), where
+top-route-11 read 11.1% and 10.7%. Mutants: 28 of 30 caught in all (27, and
+one that hung) and 17 of 20 in control, as before. The top's own cells draw
+20.6 mW, and each bank counts with the 126 mW of its own run.
+
+The drc check was still on its windows: 75 of 1,253 were done after 36
+minutes, against 21 minutes in the run of top-route-11. Why the windows take
+longer is not known. The V6 arrays over the banks hold 2.5 times the cuts of
+top-route-11's, and CI ran beside the first 14 minutes. Routing, clocks, sdc,
+constrained, exceptions, levels, goals and record had not reported either.
 
 Sign-off of top-route-11
 ------------------------
