@@ -185,10 +185,12 @@ give. M8 and M9 get the resistance of the kit's extraction rules, because
 the platform gives them none.
 
 The bank is fed where the top's M7 straps cross its M6 supply pins. The
-straps stand one of each net every 10.8 um, and their offset in the bank's
-frame differs between the four pairs of placements, so the bank is
-analysed once for each pair and the worst drop counts. The top is fed at
-the points of the sign-off's bump list, one on each M9 strap under a bump.
+top lays its own straps over each bank, one of each net every 10.8 um, with
+VDD 2.7 um right of the bank's middle and VSS 2.7 um left of it, so the
+straps stand at one offset in the frame of a bank placed as drawn and at
+another in that of a mirrored one. The bank is analysed once for each and
+the worst drop counts. The top is fed at the points of the sign-off's bump
+list, every 2 um along each M9 strap under a bump.
 
 The drop of a net is the largest difference between its supply and the
 voltage at an instance pin, taken from the voltage file of the analysis.
@@ -229,7 +231,9 @@ no bank DEF                         cannot check the bank's utilization
 drops of 0.6% and 0.5%              IR passes
 a hot spot of 1.53% on VDD          ``slc_bank VDD: 1.53% is over 1%``
 no analysis of VSS                  cannot check
-the bumps of the sign-off list      153 VDD and 102 VSS feed points
+the bumps of the sign-off list      2,142 VDD and 2,244 VSS feed points
+the bump grid, made afresh          the same counts
+both lists compared                 equal
 =================================== ===================================================
 
 The layout sessions themselves fail on their inputs as the layout tool
