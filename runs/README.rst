@@ -109,9 +109,10 @@ top-route-14    slc_top   480c725          GDS            -70.7 / -1,464      +1
                                                           behind the tree;               the reserve
                                                           -26.1 / -298;
                                                           -17.6 at sign-off
-top-route-15    slc_top   480c725,         GDS            -29.9 / -271        +12.2      19 gcells over    1,740 x 359.1, 82%   0
-                          flow of 7418f7d                 behind the tree;               the reserve
-                                                          +34.2 / 0
+top-route-15    slc_top   480c725,         GDS, sign-off  -29.9 / -271        +12.2;     19 gcells over    1,740 x 359.1, 82%   0
+                          flow of 7418f7d                 behind the tree;    +12.2 at   the reserve
+                                                          +34.2 / 0;          sign-off
+                                                          +31.2 at sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank
