@@ -20,7 +20,8 @@ is synthesized at high effort. Its grid lays M7 straps of its own over the
 banks, and its bumps stand in six rows (specification, section Power grid).
 Its whole sign-off (below) passes slack (setup +31.2 ps at SS, hold +12.2 ps
 at FF), the register check against the RTL, IR (0.92% on VDD, 0.78% on VSS)
-and lvs, and leaves size open. The own checks read flat timing met (setup
+and lvs, fails the skew of one port register by 2.2 ps, and leaves size
+open. The own checks read flat timing met (setup
 +46.1 ps, hold +5.6 ps at SS), a clock spread of 96.2 ps at SS and 40.0 ps at
 FF over all 72,059 sinks, SLVT 30.5%, and IR 1.53% and 1.75%.
 
@@ -146,11 +147,32 @@ top-route-11 read 11.1% and 10.7%. Mutants: 28 of 30 caught in all (27, and
 one that hung) and 17 of 20 in control, as before. The top's own cells draw
 20.6 mW, and each bank counts with the 126 mW of its own run.
 
+Later the log added::
+
+    PASS  routing      6 of 6 items passed, 6925 s
+    PASS  exceptions   3 of 3 items passed, 12842 s
+    PASS  constrained  19 of 19 items passed, 12846 s
+    FAIL  clocks       9 of 10 items passed, 12846 s
+            fail port_skew/func/SS/clk: 0.049119 ns (at most 0.0469),
+            g_spine[1].u_spine/hub_sts_mreq_write[1]$_DFF_P_/CLK at 0.5753,
+            mean 0.6244; 1 of 3737 port registers over
+    PASS  sdc          20 of 20 items passed, 12860 s
+
+One register of the east spine stage, on a leaf of its own, is clocked
+49.1 ps ahead of the mean of the port registers, 2.2 ps over the limit
+(top-route-11 read 44.4 ps at worst). The padding after the tree moves a
+spine group as a whole to its target, and the pads for early leaves serve
+only the hub, so such a leaf stays where the tree builder left it. The next
+layout should pad the spine stages' early leaves too, against the mean of
+the port registers. The miss stands in ``signoff/pending``, which the run
+read before it was found, so the run ends in FAIL.
+
 The drc check was still on its windows: 75 of 1,253 were done after 36
 minutes, against 21 minutes in the run of top-route-11. Why the windows take
 longer is not known. The V6 arrays over the banks hold 2.5 times the cuts of
-top-route-11's, and CI ran beside the first 14 minutes. Routing, clocks, sdc,
-constrained, exceptions, levels, goals and record had not reported either.
+top-route-11's, and CI ran beside the first 14 minutes. The two timing
+audits held two of the run's eight slots for about 3 hours, and 681 of the
+windows were done after 2 h 40 min.
 
 Sign-off of top-route-11
 ------------------------
