@@ -18,10 +18,11 @@ Top-route-15 is the current layout. It reads the views of bank-route-8, whose
 supply pins come in pieces of 10.8 um, and the RTL of commit 480c725, and it
 is synthesized at high effort. Its grid lays M7 straps of its own over the
 banks, and its bumps stand in six rows (specification, section Power grid).
-Its whole sign-off (below) passes slack (setup +31.2 ps at SS, hold +12.2 ps
-at FF), the register check against the RTL, IR (0.92% on VDD, 0.78% on VSS)
-and lvs, fails the skew of one port register by 2.2 ps, and leaves size
-open. The own checks read flat timing met (setup
+Its whole sign-off (below) passes 26 checks, among them slack (setup
++31.2 ps at SS, hold +12.2 ps at FF), the register check against the RTL, IR
+(0.92% on VDD, 0.78% on VSS), drc and lvs. It fails the skew of one port
+register by 2.2 ps, and levels, because the bank's run predates the RTL
+change, and it leaves size open. The own checks read flat timing met (setup
 +46.1 ps, hold +5.6 ps at SS), a clock spread of 96.2 ps at SS and 40.0 ps at
 FF over all 72,059 sinks, SLVT 30.5%, and IR 1.53% and 1.75%.
 
@@ -167,12 +168,28 @@ layout should pad the spine stages' early leaves too, against the mean of
 the port registers. The miss stands in ``signoff/pending``, which the run
 read before it was found, so the run ends in FAIL.
 
-The drc check was still on its windows: 75 of 1,253 were done after 36
-minutes, against 21 minutes in the run of top-route-11. Why the windows take
-longer is not known. The V6 arrays over the banks hold 2.5 times the cuts of
-top-route-11's, and CI ran beside the first 14 minutes. The two timing
-audits held two of the run's eight slots for about 3 hours, and 681 of the
-windows were done after 2 h 40 min.
+The run ended after 4 h 20 min::
+
+    PASS  drc          ran 258 rules; 0 wires, vias or pins of the database are
+                       missing from the GDS; 0 cells differ
+    FAIL  levels       slc_bank: build/signoff/slc_bank/report.json says PASS,
+                       but changed since: rtl/top/slc_accept.sv,
+                       rtl/top/slc_downstream.sv
+    PASS  goals        2 of 2 items passed
+    figures: bench_cycles_per_line=1.998 bench_hit_latency_cycles=10
+      synth_cells=54716 power_mw=1028.7 setup_slack_ns=0.031235
+      hold_slack_ns=0.012233
+    SIGNOFF FAIL slc_top (not signed off): 26 passed; failed: clocks, levels;
+      open: size
+
+Drc passes on the new grid, with its V6 arrays at 80 nm. Levels failed
+because the bank's whole run (bank-route-8) was made before the RTL change
+of 480c725, and the bank's bench runs through the top's RTL. The bank's
+layout and netlist are the same, and its whole run is repeated on the
+current RTL. The drc windows took longer than in top-route-11's run (75 of
+1,253 after 36 minutes, against 21), while the two timing audits held two of
+the run's eight slots for about 3 hours and CI ran beside the first 14
+minutes. Per window the deck took about as long as before.
 
 Sign-off of top-route-11
 ------------------------
