@@ -195,8 +195,11 @@ marker). Its whole sign-off (``signoff run signoff/slc_bank.toml -j 6
     PASS  coverage     lines 99.907 % (1077 of 1078)
     PASS  power        3 of 3 items passed (126.01 mW)
 
-The bank's own drop is as before, since sign-off feeds it over its pins
-either way. The picture ``slc_bank_final.png`` is of this run; it leaves the
+The bank's bench runs through the top's RTL, so the top's levels check took
+this run as older than the RTL change of 480c725. The whole run was repeated
+at commit 654fe7c (38 minutes on 12 threads) and again ended "SIGNOFF PASS
+slc_bank: 27 passed", with the same figures. The bank's own drop is as
+before, since sign-off feeds it over its pins either way. The picture ``slc_bank_final.png`` is of this run; it leaves the
 pins out, whose 2,146 markers would cover the bank.
 
 The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6

@@ -185,8 +185,9 @@ The run ended after 4 h 20 min::
 Drc passes on the new grid, with its V6 arrays at 80 nm. Levels failed
 because the bank's whole run (bank-route-8) was made before the RTL change
 of 480c725, and the bank's bench runs through the top's RTL. The bank's
-layout and netlist are the same, and its whole run is repeated on the
-current RTL. The drc windows took longer than in top-route-11's run (75 of
+layout and netlist are the same, and its whole run, repeated at commit
+654fe7c, passed again. Levels then passes (``signoff run --only levels``,
+``build/signoff/top_levels``): "PASS levels 1 of 1 items passed". The drc windows took longer than in top-route-11's run (75 of
 1,253 after 36 minutes, against 21), while the two timing audits held two of
 the run's eight slots for about 3 hours and CI ran beside the first 14
 minutes. Per window the deck took about as long as before.
