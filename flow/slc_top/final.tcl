@@ -5,7 +5,7 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/corners.tcl
 source $::env(FLOW_LIB)/corner_checks.tcl
 
-load_corner_stage 5_route {slow fast}
+load_corner_stage 5_eco {slow fast}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 

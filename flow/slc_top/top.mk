@@ -108,7 +108,14 @@ $(TOP)/5_route.odb: export ROUTE_TO = 5_route
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP)/route.log)
 
-$(TOP)/final.stamp: $(TOP)/5_route.odb $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/final.tcl FORCE
+# clock pads for port registers, on the routed design
+$(TOP)/eco.stamp: $(TOP)/5_route.odb $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/eco.tcl FORCE
+	$(call stamp,$(TOP_KIT))
+
+$(TOP)/5_eco.odb: $(TOP)/eco.stamp
+	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP)/eco.log)
+
+$(TOP)/final.stamp: $(TOP)/5_eco.odb $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/final.tcl FORCE
 	$(call stamp,$(TOP_KIT))
 
 $(TOP)/6_final.odb: $(TOP)/final.stamp
@@ -116,7 +123,7 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
-.PHONY: views-top synth-top floorplan-top place-top groute-top cts-top route-top final-top
+.PHONY: views-top synth-top floorplan-top place-top groute-top cts-top route-top eco-top final-top
 views-top: $(TOP)/views.stamp
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -124,6 +131,7 @@ place-top: $(TOP)/3_place.odb
 groute-top: $(TOP)/4_groute.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb
 
 # GDS
