@@ -22,7 +22,7 @@ endef
 define layout
 	@mkdir -p $(dir $(2))
 	@echo "layout: $(1), log $(2)"
-	@LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@LAYOUT_HOOKS=tools/layout_hooks.tcl EDIT_HOOKS=tools/edit_hooks.tcl $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 # equivalence
