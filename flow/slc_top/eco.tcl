@@ -4,6 +4,7 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/corners.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(EDIT_HOOKS)
 
 load_corner_stage 5_route {slow fast}
 set ::clock_tree_built 1
@@ -12,7 +13,7 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # The session of routed edits opens ahead of the edits.
-follow_edits
+open_routed_edits
 
 # extracted wires at both corners
 proc extract_both {spef} {
@@ -100,8 +101,7 @@ foreach inst [$block getInsts] {
 }
 
 # place, route and extract the edit
-set result [follow_edits -detailed -route_args [list -droute_end_iter $ROUTE_ITERATIONS] \
-    -extract_args [list -ext_model_file $rules]]
+set result [route_edits [list -droute_end_iter $ROUTE_ITERATIONS] [list -ext_model_file $rules]]
 global_route -end_incremental
 puts $report "routed edit: $result"
 mend_route_markers

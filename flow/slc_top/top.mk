@@ -109,7 +109,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP)/route.log)
 
 # clock pads for port registers, on the routed design
-$(TOP)/eco.stamp: $(TOP)/5_route.odb $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/eco.tcl FORCE
+$(TOP)/eco.stamp: $(TOP)/5_route.odb $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/eco.tcl tools/edit_hooks.tcl FORCE
 	$(call stamp,$(TOP_KIT))
 
 $(TOP)/5_eco.odb: $(TOP)/eco.stamp
