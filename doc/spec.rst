@@ -501,6 +501,15 @@ ps. Between the hub and a spine register they share only the root, about 50
 ps. The registers of each top-level port lie on one local branch, close to
 their mean arrival.
 
+The tree is built and balanced on placement estimates. After routing, the
+spine stages' leaves arrive some 40 ps ahead of the hub's at SS, which
+matters only where a spine register lies on a port path, such as the last
+flop of a top scan chain before its ``scan_out`` pin. The flow's ECO stage
+therefore times the routed top on extracted wires and pads the clock pin of
+each port register that comes more than 30 ps ahead of the port registers'
+mean, which keeps it well inside the sign-off limit of 5% of the period
+(46.9 ps).
+
 Clock gates are ICG cells behind a wrapper. Their test enable is ``scan_en``,
 so all flops shift in mode ``shift``. The path from ``rst_n`` to the first
 synchronizer flop is the slice's only timing exception. It gets a maximum
