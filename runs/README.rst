@@ -113,6 +113,9 @@ top-route-15    slc_top   480c725,         GDS, sign-off  -29.9 / -271        +1
                           flow of 7418f7d                 behind the tree;    +12.2 at   the reserve
                                                           +34.2 / 0;          sign-off
                                                           +31.2 at sign-off
+top-route-16    slc_top   480c725,         ECO, GDS,      +34.2 / 0;          +11.3;     0 edges in the    1,740 x 359.1, 82%   0
+                          flow of 56a2015  sign-off       +30.0 at sign-off   +8.5 at    ECO's route
+                                                                              sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank

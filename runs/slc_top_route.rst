@@ -14,17 +14,19 @@ the R output register's clock gate enables.
 Result
 ------
 
-Top-route-15 is the current layout. It reads the views of bank-route-8, whose
-supply pins come in pieces of 10.8 um, and the RTL of commit 480c725, and it
-is synthesized at high effort. Its grid lays M7 straps of its own over the
-banks, and its bumps stand in six rows (specification, section Power grid).
-Its whole sign-off (below) passes 26 checks, among them slack (setup
-+31.2 ps at SS, hold +12.2 ps at FF), the register check against the RTL, IR
-(0.92% on VDD, 0.78% on VSS), drc and lvs. It fails the skew of one port
-register by 2.2 ps, and levels, because the bank's run predates the RTL
-change, and it leaves size open. The own checks read flat timing met (setup
-+46.1 ps, hold +5.6 ps at SS), a clock spread of 96.2 ps at SS and 40.0 ps at
-FF over all 72,059 sinks, SLVT 30.5%, and IR 1.53% and 1.75%.
+Top-route-16 is the current layout: top-route-15 with the ECO stage's two
+clock pads (section Top-route-16 below). Top-route-15 reads the views of
+bank-route-8, whose supply pins come in pieces of 10.8 um, and the RTL of
+commit 480c725, and it is synthesized at high effort. Its grid lays M7
+straps of its own over the banks, and its bumps stand in six rows
+(specification, section Power grid). The whole sign-off of top-route-16
+passes 27 checks, among them slack (setup +30.0 ps at SS, hold +8.5 ps at
+FF), clock skew at the port registers (22.9 ps at worst), the register check
+against the RTL, IR (0.92% on VDD, 0.78% on VSS), drc, lvs and levels. It
+failed clocks only on a pending row for the skew miss that it no longer
+finds, and it leaves size open. The own checks read flat timing met (setup
++44.3 ps, hold +3.8 ps at SS), a clock spread of 96.2 ps at SS and 40.0 ps
+at FF over all 72,059 sinks, SLVT 30.5%, and IR 1.53% and 1.75%.
 
 Top-route-10 and 11 came before, on the RTL of 4831778:
 
@@ -114,6 +116,87 @@ gcells over the reserve at global route         not kept     15           13    
 router markers                                  0            0            0            0
 SLVT share (flow's count)                       not kept     not kept     22.9%        30.5%
 =============================================== ============ ============ ============ ============
+
+Top-route-16: ECO on the routed top
+-----------------------------------
+
+Top-route-15's sign-off found one spine register 49.1 ps ahead of the port
+registers' mean at SS (limit 46.9 ps). It is the last flop of top scan chain
+39, whose output drives ``scan_out[39]`` directly, and so the one spine
+register on a port path. The tree is balanced on placement estimates, and
+after routing every spine leaf arrives early: the spine stages' registers
+read 569 to 611 ps at SS in sign-off, the port registers' mean 628 ps. Only
+this one counts for the port skew.
+
+Top-route-16 is top-route-15 with a new stage on the routed database
+(``flow/slc_top/eco.tcl``, ``make eco-top``, commits 16a3c90 and 56a2015).
+It extracts the routed top, finds the registers on port paths as the timer
+sees them (3,737, the same count as sign-off's), pads at its clock pin each
+one that comes more than 30 ps ahead of their mean, and places, routes and
+extracts the edit. Its report (``build/slc_top/eco_clock.rpt``)::
+
+    port registers 3737, mean clock arrival 628.2 ps at the slow corner (extracted)
+    routed edit: overflow 0.0 edges 0 violations 0 setup 34.28 hold 10.87 tns 0.0
+    g_spine[1].u_spine/hub_sts_mreq_write[1]$_DFF_P_    2 pads   564.9 ->   608.2 ps  (mean   628.2 ->   628.3)
+    earliest port register now 20.1 ps ahead of the mean
+    slow  setup worst     34.2   hold worst     24.7
+    fast  setup worst    221.0   hold worst     11.3
+
+The arrival here is the mean of early and late, 10 ps earlier than the
+figure that sign-off gives for the same pin. Hold at FF reads 11.3 ps after
+the edit (12.2 ps before), between two data registers of the east spine
+stage (``g_spine[1].u_spine/din_data[3]`` to ``din_data[19]``). Rerun at 8 threads after
+the hooks moved into ``tools/``, the stage gave the same DEF byte for byte.
+The own checks on top-route-16 and bank-route-8 (``make check-flat-timing
+check-clock-skew check-slvt check-ir layout-checks``) pass: flat timing
++44.3 ps setup and +3.8 ps hold at SS, +11.3 ps hold at FF, a clock spread of
+96.2 ps at SS and 40.0 ps at FF, SLVT 30.5%, IR 1.53% and 1.75%.
+
+The whole sign-off of top-route-16 (``signoff run signoff/slc_top.toml -j 11
+--record``, started at commit 16a3c90 on a copy of the layouts, with the
+passing whole run of bank-route-8 at 654fe7c; ``build/signoff/slc_top``,
+3 h 34 min) ended::
+
+    PASS  bench        15 of 15 items passed (the runs took 58 s in all)
+    PASS  rtl          6 of 6 items passed, 1508 s
+    PASS  slack        36 of 36 items passed, 1864 s
+    PASS  ir           2 of 2 items passed, 4647 s
+    PASS  drc          3 of 3 items passed, 11642 s
+    FAIL  clocks       10 of 11 items passed, 12779 s
+            fail pending/port_skew/func/SS/clk: nothing fails under the
+            pending row slc_top:clocks:port_skew/func/SS/clk: remove the row
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL slc_top (not signed off): 27 passed; failed: clocks;
+      open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port skew passes at every corner: 22.9 ps at SS at worst, now on a
+register of the downstream port (limit 46.9 ps), and the padded register
+sits 18.8 ps after the mean at FF. The clocks check failed only on the
+pending row for the old miss, which the run read from its commit and which
+is now removed. No run has been made since, so the verdict that the same
+figures give without the row (OPEN, on size alone) is read from the report's
+items, not from a run. Levels passes with the bank's run of 654fe7c.
+
+=========================================== ============== ==============
+figure (whole sign-off)                     top-route-15   top-route-16
+=========================================== ============== ==============
+port skew, worst, SS (ps, limit 46.9)       49.1           22.9
+setup, SS (ps)                              +31.2          +30.0
+hold, FF (ps)                               +12.2          +8.5
+IR drop, VDD / VSS                          0.92% / 0.78%  0.92% / 0.78%
+drc, lvs, rtl, equiv, gatesim               pass           pass
+checks passed; failed                       26; clocks,    27; clocks
+                                            levels         (pending row)
+=========================================== ============== ==============
+
+Setup is the same path as before (``up_slice_id[0]`` to
+``u_downstream/dn_awaddr[6]``). Hold at FF is now the scan path into the
+padded register (``hub_sts_mreq_valid[3]`` to ``hub_sts_mreq_write[1]/SI``),
+which lost 25.8 ps to the pads and keeps 8.5 ps, with the 8 ps of hold
+uncertainty already taken. Coverage (99.9% and 98.4%), mutants (28 of 30,
+17 of 20), power (1,029 mW) and the register check (18,755 registers) read
+as on top-route-15. The drc check ended 11,642 s into the run.
+
 
 Sign-off of top-route-15
 ------------------------
