@@ -133,7 +133,8 @@ Top-route-16 is top-route-15 with a new stage on the routed database
 It extracts the routed top, finds the registers on port paths as the timer
 sees them (3,737, the same count as sign-off's), pads at its clock pin each
 one that comes more than 30 ps ahead of their mean, and places, routes and
-extracts the edit. Its report (``build/slc_top/eco_clock.rpt``)::
+extracts the edit. Its report (``build/slc_top/eco_clock.rpt``, the routed
+edit's figures rounded here)::
 
     port registers 3737, mean clock arrival 628.2 ps at the slow corner (extracted)
     routed edit: overflow 0.0 edges 0 violations 0 setup 34.28 hold 10.87 tns 0.0
@@ -145,8 +146,9 @@ extracts the edit. Its report (``build/slc_top/eco_clock.rpt``)::
 The arrival here is the mean of early and late, 10 ps earlier than the
 figure that sign-off gives for the same pin. Hold at FF reads 11.3 ps after
 the edit (12.2 ps before), between two data registers of the east spine
-stage (``g_spine[1].u_spine/din_data[3]`` to ``din_data[19]``). Rerun at 8 threads after
-the hooks moved into ``tools/``, the stage gave the same DEF byte for byte.
+stage (``g_spine[1].u_spine/din_data[3]`` to ``din_data[19]``). Rerun at 8
+threads after the hooks moved into ``tools/``, the stage gave the same DEF
+byte for byte.
 The own checks on top-route-16 and bank-route-8 (``make check-flat-timing
 check-clock-skew check-slvt check-ir layout-checks``) pass: flat timing
 +44.3 ps setup and +3.8 ps hold at SS, +11.3 ps hold at FF, a clock spread of
@@ -196,7 +198,6 @@ which lost 25.8 ps to the pads and keeps 8.5 ps, with the 8 ps of hold
 uncertainty already taken. Coverage (99.9% and 98.4%), mutants (28 of 30,
 17 of 20), power (1,029 mW) and the register check (18,755 registers) read
 as on top-route-15. The drc check ended 11,642 s into the run.
-
 
 Sign-off of top-route-15
 ------------------------
