@@ -202,6 +202,15 @@ slc_bank: 27 passed", with the same figures. The bank's own drop is as
 before, since sign-off feeds it over its pins either way. The picture ``slc_bank_final.png`` is of this run; it leaves the
 pins out, whose 2,146 markers would cover the bank.
 
+On a new machine with an empty ``build/``, ``make final-bank views-bank
+gds-bank`` at commit 2a27252 (8 threads) rebuilt bank-route-8 from the
+committed files in 5 minutes: the same slack at the end of the route
+stage (setup +37.4 ps at SS, hold +13.8 ps at FF). Its whole sign-off there
+(``signoff run -j 6 --record``, 55 minutes beside CI) again ended "SIGNOFF PASS
+slc_bank: 27 passed" with the figures above, and wrote ``runs/signoff.csv``
+unchanged. Its mutant verdicts equal those of a CI run of the same commit,
+row for row.
+
 The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6
 threads beside the top's drc, ``build/signoff/slc_bank``) ended::
 
