@@ -197,8 +197,13 @@ class Case:
         self.settled = copy.deepcopy(self.model)
         self.reads_outstanding = False
 
-    def memcheck(self):
-        """The bench deactivates every active partition and compares memory with what was written."""
+    def memcheck(self, fast=True):
+        """The bench deactivates every active partition and compares memory with what was written.
+
+        fast: the memory answers in one or two cycles from here, so that the walks over dirty lines end sooner.
+        """
+        if fast:
+            self.emit("memdelay", 1, 2)
         self.emit("memcheck")
         for partition, descriptor in enumerate(self.model.descriptors):
             if descriptor.state == ACTIVE:
@@ -207,6 +212,12 @@ class Case:
         self.walks = []
         self.settled = copy.deepcopy(self.model)
         self.reads_outstanding = False
+
+    def clean(self):
+        """No line can be dirty, so the next memcheck compares without walks. A dirty line left in the cache would
+        fail that compare."""
+        self.sync()
+        self.emit("clean")
 
     def reset(self):
         self.emit("reset")
@@ -223,6 +234,28 @@ class Case:
         with open(path, "w") as output:
             output.write("\n".join(self.lines) + "\n")
         return path
+
+
+def begin(case, name, title):
+    """A new case, or the next part of a suite, which goes on with the suite's slice and partitions."""
+    if case is None:
+        return Case(name, title), True
+    case.note(f"part {name}: {title}")
+    return case, False
+
+
+def suite(name, title, setup, *parts, clean=False):
+    """Cases on one slice: one setup, and one compare at the end. clean: no part leaves a dirty line."""
+    case = Case(name, title)
+    if setup:
+        setup(case)
+    for part in parts:
+        part(case)
+        case.emit("memdelay", 4, 24)
+    if clean:
+        case.clean()
+    case.memcheck()
+    return case
 
 
 def warm(case, count, tag, part=0):
@@ -350,8 +383,8 @@ def forms():
     return case
 
 
-def memory_errors():
-    case = Case("memory_errors", "error responses of the memory port")
+def memory_errors(case=None):
+    case, alone = begin(case, "memory_errors", "error responses of the memory port")
     case.note("pass-through writes and reads take the memory port's response")
     case.emit("memfault", f"{line(0x30, 1, 0):x}", "w", f"{SLVERR:x}")
     case.write(1, line(0x30, 1, 0), memory_response=SLVERR)
@@ -367,7 +400,8 @@ def memory_errors():
     case.sync()
 
     case.note("allocating misses whose line fill fails")
-    case.activate(1, 0x00FF)
+    if alone:
+        case.activate(1, 0x00FF)
     case.emit("memfault", f"{line(0x31, 6, 5):x}", "r", f"{SLVERR:x}")
     case.read(4, line(0x31, 6, 5), part=1, memory_response=SLVERR)
     case.emit("memfault", f"{line(0x31, 7, 6):x}", "r", f"{SLVERR:x}")
@@ -392,8 +426,9 @@ def memory_errors():
     return case
 
 
-def config_basic():
-    case = Case("config_basic", "activate, deactivate, reassign and set priority with traffic")
+def config_basic(case=None, beside=None):
+    """beside: commands of the next part, issued to run beside the last deactivate."""
+    case, alone = begin(case, "config_basic", "activate, deactivate, reassign and set priority with traffic")
     generator = random.Random(11)
     pool = [line(0x40 + generator.randrange(4), generator.randrange(64), generator.randrange(8))
             for _ in range(48)]
@@ -432,16 +467,20 @@ def config_basic():
         case.read(6, address)
     case.sync()
     case.config(5, DEACTIVATE, p=1)
+    if beside:
+        beside(case)
     case.sync()
     case.descriptors()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def r1_hits_with_misses():
-    case = Case("r1_hits_with_misses", "sustained hits with concurrent misses, each miss's last beat within 13 cycles"
-                " of the memory port's")
-    case.activate(0, 0xFFFF)
+def r1_hits_with_misses(case=None):
+    case, alone = begin(case, "r1_hits_with_misses", "sustained hits with concurrent misses, each miss's last beat"
+                        " within 13 cycles of the memory port's")
+    if alone:
+        case.activate(0, 0xFFFF)
     warm(case, 64, 0x50)
     case.emit("memdelay", 10, 30)
     miss = 0
@@ -456,9 +495,11 @@ def r1_hits_with_misses():
     return case
 
 
-def r1_misses_under_writes():
-    case = Case("r1_misses_under_writes", "the 13-cycle bound of a miss's last beat while write data holds its side")
-    case.activate(0, 0xFFFF)
+def r1_misses_under_writes(case=None):
+    case, alone = begin(case, "r1_misses_under_writes", "the 13-cycle bound of a miss's last beat while write data"
+                        " holds its side")
+    if alone:
+        case.activate(0, 0xFFFF)
     hot = [line(0x3A0, index // 4, index % 4) for index in range(32)]
     far = [line(0x3A1, index // 4, 4 + index % 4) for index in range(32)]
     for index, address in enumerate(hot + far):
@@ -486,13 +527,15 @@ def r1_misses_under_writes():
                 case.read(0x40 + index % 16, far[index % 32], flags=["hit"])
         case.sync()
     case.emit("memdelay", 4, 24)
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def r2_same_id_miss_then_hit():
-    case = Case("r2_same_id_miss_then_hit", "a hit of the same ID waits for an older miss")
-    case.activate(0, 0xFFFF)
+def r2_same_id_miss_then_hit(case=None):
+    case, alone = begin(case, "r2_same_id_miss_then_hit", "a hit of the same ID waits for an older miss")
+    if alone:
+        case.activate(0, 0xFFFF)
     warm(case, 16, 0x60)
     case.emit("memdelay", 60, 90)
     for round_number in range(8):
@@ -509,9 +552,10 @@ def r2_same_id_miss_then_hit():
     return case
 
 
-def r3_single_id_hit_stream():
-    case = Case("r3_single_id_hit_stream", "hits of one ID over the eight banks, two cycles a line")
-    case.activate(0, 0xFFFF)
+def r3_single_id_hit_stream(case=None):
+    case, alone = begin(case, "r3_single_id_hit_stream", "hits of one ID over the eight banks, two cycles a line")
+    if alone:
+        case.activate(0, 0xFFFF)
     warm(case, 128, 0x70)
     case.emit("rate_begin", 16)
     for index in range(216):
@@ -585,7 +629,8 @@ def r4_walk_with_traffic():
     case.descriptors()
     for index in range(32):
         case.read(0x30, line(0x91, index, index % 8))
-    case.sync()
+    case.note("partition 0 holds only lines that were read, and partition 1 is gone")
+    case.clean()
     case.memcheck()
     return case
 
@@ -615,19 +660,24 @@ def r5_reassign_then_activate():
     case.descriptors()
     for index in range(24):
         case.read(5, line(0xA0 + index % 3, index % 64, index % 8), part=2)
-    case.sync()
+    case.note("partition 2 took its ways clean and partition 3 is empty, so only partition 1 holds dirty lines")
+    case.emit("memdelay", 1, 2)
+    case.config(6, DEACTIVATE, p=1)
+    case.clean()
     case.memcheck()
     return case
 
 
-def r6_w_lags_aw():
-    case = Case("r6_w_lags_aw", "write data arrives long after its address")
-    case.activate(1, 0x000F)
+def r6_w_lags_aw(case=None, through=0):
+    """through: an inactive partition, so that its writes go to memory."""
+    case, alone = begin(case, "r6_w_lags_aw", "write data arrives long after its address")
+    if alone:
+        case.activate(1, 0x000F)
     warm(case, 16, 0xB0, part=1)
     case.emit("wlag", 80)
     for index in range(8):
         strobes = (ALL, ALL) if index % 2 else (0x00FF00FF, 0xF0F0F0F0)
-        case.write(0x10 + index, spread(index, 0xB1), part=index % 2, strobes=strobes)
+        case.write(0x10 + index, spread(index, 0xB1), part=1 if index % 2 else through, strobes=strobes)
     case.wait(20)
     case.note("reads of the written lines see the data, reads elsewhere do not wait for it")
     for index in range(8):
@@ -635,16 +685,19 @@ def r6_w_lags_aw():
         case.read(0x28 + index, spread(index + 8, 0xB0), part=1, flags=["due=60"])
     case.emit("wlag", 0)
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def r8_misses_one_bank():
-    case = Case("r8_misses_one_bank", "more misses to one bank than it has fill and evict entries")
-    case.activate(1, 0x0003)
+def r8_misses_one_bank(case=None, through=0):
+    """through: an inactive partition, so that its reads go to memory."""
+    case, alone = begin(case, "r8_misses_one_bank", "more misses to one bank than it has fill and evict entries")
+    if alone:
+        case.activate(1, 0x0003)
     case.emit("memdelay", 30, 60)
     for index in range(12):
-        case.read(index, line(0xC0 + index, index % 4, 3), part=index % 2)
+        case.read(index, line(0xC0 + index, index % 4, 3), part=1 if index % 2 else through)
     case.sync()
     case.note("misses with dirty victims in one set of one bank")
     for index in range(6):
@@ -652,12 +705,13 @@ def r8_misses_one_bank():
     for index in range(6):
         case.read(0x18 + index, line(0xD0 + index, 9, 3), part=1)
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def r9_concurrent_walks():
-    case = Case("r9_concurrent_walks", "two walks over dirty lines in the same sets")
+def r9_concurrent_walks(case=None):
+    case, alone = begin(case, "r9_concurrent_walks", "two walks over dirty lines in the same sets")
     case.activate(1, 0x000F, 1, 0xE, (2, 0x00F0))
     for index in range(32):
         case.write(index % 8, line(0xE0, index % 16, index // 16), part=1)
@@ -676,15 +730,17 @@ def r9_concurrent_walks():
         case.read(0x12, line(0xE0, index % 16, index // 16))
         case.read(0x13, line(0xE1, index % 16, index // 16), part=3)
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def r10_tag_errors():
-    case = Case("r10_tag_errors", "single and double bit errors in tag entries")
-    way = 3
+def r10_tag_errors(case=None, way=3):
+    """way: where partition 1 puts the case's lines, the lowest free way of its mask."""
+    case, alone = begin(case, "r10_tag_errors", "single and double bit errors in tag entries")
     bank = 2
-    case.activate(1, 1 << way)
+    if alone:
+        case.activate(1, 1 << way)
     single = line(0xF0, 5, bank)
     double = line(0xF1, 7, bank)
     written = line(0xF2, 6, bank)
@@ -720,16 +776,18 @@ def r10_tag_errors():
     case.read(4, written, part=1)
     case.read(4, single, part=1)
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def r10_data_errors():
-    case = Case("r10_data_errors", "single and double bit errors in data and check bits")
-    way = 5
+def r10_data_errors(case=None, way=5):
+    """way: where partition 1 puts the case's line, the lowest free way of its mask."""
+    case, alone = begin(case, "r10_data_errors", "single and double bit errors in data and check bits")
     set_index = 9
     bank = 1
-    case.activate(1, 1 << way)
+    if alone:
+        case.activate(1, 1 << way)
     target = line(0xF8, set_index, bank)
     case.read(1, target, part=1)
     case.emit("memsync")
@@ -768,7 +826,8 @@ def r10_data_errors():
     case.read(4, target, part=1)
     case.read(4, target | 0x20, burst=WRAP, part=1)
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
@@ -898,7 +957,8 @@ def every_bank():
     # before the write responses of its walk finds the memory port busy. Once
     # the walks are past set 0, a miss there in every bank waits for its AR,
     # so that the later walk steps take the second fill entry and the first
-    # evict entry.
+    # evict entry. The memory turns slow only when the walks are past set 16,
+    # so the sixteen dirty lines of set 13 go out at the usual latency.
     case.note("a reassign and a deactivate over dirty lines of every bank, with slow write responses")
     for set_index in (62, 63):
         for bank in range(8):
@@ -907,10 +967,10 @@ def every_bank():
                 case.memqos(address, True, owners[part])
                 case.write(bank, address, part=part)
     case.sync()
-    case.emit("memdelay", 150, 200)
     case.config(1, REASSIGN, p=10, q=4, mask=0xAAAA)
     case.config(2, DEACTIVATE, p=5)
     case.emit("walkpoll", f"{16:x}", 3)
+    case.emit("memdelay", 150, 200)
     case.emit("hold", "dnar", 1)
     for bank in range(8):
         case.read(0x30 + bank, line(0x2D000, 0, bank), length=0, flags=["bound=10000"])
@@ -1003,7 +1063,7 @@ def r11_reset_mid_traffic():
     case.activate(1, 0x00FF)
     mixed_traffic(case, generator, 80, pool, parts=[0, 1])
     case.sync()
-    case.memcheck()
+    case.memcheck(fast=False)
     return case
 
 
@@ -1036,9 +1096,10 @@ def r12_command_then_write():
     return case
 
 
-def r15_latency():
-    case = Case("r15_latency", "read hits that meet no hazard, with up_rready high")
-    case.activate(0, 0xFFFF)
+def r15_latency(case=None):
+    case, alone = begin(case, "r15_latency", "read hits that meet no hazard, with up_rready high")
+    if alone:
+        case.activate(0, 0xFFFF)
     warm(case, 48, 0x120)
     case.wait(64)
     for index in range(96):
@@ -1060,7 +1121,6 @@ def r15_latency():
 
 def r10_tag_positions():
     case = Case("r10_tag_positions", "a single flip in every bit of every tag entry of bank 0 is corrected")
-    case.reset()
 
     case.note("a double flip met by the first lookup after reset, in either tag SRAM")
     for bank in (0, 1):
@@ -1209,7 +1269,6 @@ class ReplacementSet:
 def plru_victims():
     case = Case("plru_victims", "victims follow the pseudo-LRU tree within each mask")
     generator = random.Random(57)
-    case.reset()
     masks = {1: 0x0FF0, 2: 0xF00F}
     case.activate(1, masks[1], 1, 0xE, (2, masks[2]))
 
@@ -1262,7 +1321,6 @@ def plru_victims():
 def plru_every_set():
     case = Case("plru_every_set", "every set of bank 0 keeps its own pseudo-LRU row, and every way gives up a clean"
                 " victim")
-    case.reset()
 
     # Partition 1 owns ways 3 and 12, which part at the root of the tree.
     # Partition 2 owns the other fourteen.
@@ -1280,6 +1338,12 @@ def plru_every_set():
     # set and ends with a sync, so the set decided just before a C miss has
     # made the same step, and a row that its update overwrote points the
     # wrong way.
+    #
+    # The C misses come five cycles apart, and the way touched last before
+    # each of them is on the side of its set's kept line, through the C miss
+    # of the set before or a hit on that set's kept line. A row whose clock
+    # gate stays open copies the last update and turns the victim to the
+    # kept line. Misses two cycles apart read the row before that copy.
     steps = {}
     for set_index in range(64):
         tags = [(0x3A5C3 + 0x2F1 * set_index + 0x10000 * index) & 0x3FFFF for index in range(3)]
@@ -1293,13 +1357,19 @@ def plru_every_set():
             fill = [("read", a, ["miss"]), ("read", b, ["miss"])]
         kept = b if (set_index // 8) % 2 else a
         steps[set_index] = fill + [("read", kept, ["hit"]), ("read", c, ["miss"]), ("read", kept, ["hit"])]
+    kept_lines = {set_index: steps[set_index][2][1] for set_index in range(64)}
     for step in range(5):
         for set_index in range(64):
             kind, address, flags = steps[set_index][step]
+            if step == 3 and set_index % 8 == 0 and set_index > 0:
+                case.read(0x80, kept_lines[set_index - 1], part=1, flags=["hit"])
+                case.wait(5)
             if kind == "write":
                 case.write(0x40 + set_index, address, part=1)
             else:
                 case.read(0x40 + set_index, address, part=1, flags=flags)
+            if step == 3:
+                case.wait(5)
         case.sync()
 
     # Partition 2 fills set 9 with clean lines, and as many misses again
@@ -1314,15 +1384,15 @@ def plru_every_set():
     return case
 
 
-def murphi_case(builder):
+def murphi_case(builder, case=None):
     """A case whose title and comments are the protocol model's counterexample, kept as written."""
     text = inspect.cleandoc(builder.__doc__).splitlines()
-    case = Case(builder.__name__, text[0])
+    case, alone = begin(case, builder.__name__, text[0])
     case.prose("\n".join(text[1:]))
-    return case
+    return case, alone
 
 
-def murphi_activate_walking():
+def murphi_activate_walking(case=None):
     """Activate of a partition that is the target of a reassign in flight
 
     Origin: message model, make counterexamples run cx-activate-walking.
@@ -1347,9 +1417,10 @@ def murphi_activate_walking():
       way 1 free) and set the pending mask to way 1, which dropped way 0 from
       every mask while it still held A.
     """
-    case = murphi_case(murphi_activate_walking)
+    case, alone = murphi_case(murphi_activate_walking, case)
     a = line(0x300, 0, 0)
-    case.activate(0, 0x0001)
+    if alone:
+        case.activate(0, 0x0001)
     case.write(0, a)
     case.sync()
     case.config(1, REASSIGN, p=0, q=1, mask=0x0001)
@@ -1357,8 +1428,10 @@ def murphi_activate_walking():
     case.sync()
     case.descriptors()
     case.read(0, a, part=1, flags=["hit"])
-    case.sync()
-    case.memcheck()
+    case.note("the reassign wrote A back and left it clean")
+    case.clean()
+    if alone:
+        case.memcheck()
     return case
 
 
@@ -1397,7 +1470,7 @@ def murphi_entry_credits():
       at edge 6. A miss issued at edge 4, which no credit held back, reached its
       tag check at edge 8 and found no evict entry for its dirty victim.
     """
-    case = murphi_case(murphi_entry_credits)
+    case, _ = murphi_case(murphi_entry_credits)
     case.note("The bench runs at two fill and evict entries per bank. Partition 1 owns ways 1 and 2 and")
     case.note("holds dirty lines in sets 1 and 2, so that two misses with dirty victims meet the walk")
     case.note("step's copy of A, and the second of them finds no evict entry free until A's B.")
@@ -1425,6 +1498,7 @@ def murphi_entry_credits():
     case.read(4, a, flags=["miss"])
     case.sync()
     case.memcheck()
+    case.emit("memdelay", 4, 24)
     case.note("after reset, more misses to one bank than it has entries, back to back")
     case.reset()
     for index in range(5):
@@ -1433,7 +1507,7 @@ def murphi_entry_credits():
     return case
 
 
-def murphi_entry_release():
+def murphi_entry_release(case=None):
     """Same-ID responses behind a freed table entry
 
     Origin: message model, make counterexamples run cx-entry-release.
@@ -1465,10 +1539,11 @@ def murphi_entry_release():
       The entry of write 1 was freed when its B entered the B buffer. Write 3
       took the same entry with no predecessor and its B left first.
     """
-    case = murphi_case(murphi_entry_release)
+    case, alone = murphi_case(murphi_entry_release, case)
     a = line(0x340, 0, 0)
     c = line(0x341, 1, 1)
-    case.activate(0, 0x0003)
+    if alone:
+        case.activate(0, 0x0003)
     case.emit("memfault", f"{c:x}", "w", f"{SLVERR:x}")
     case.emit("hold", "b", 1)
     case.write(0, a)
@@ -1489,11 +1564,12 @@ def murphi_entry_release():
     case.sync()
     case.emit("memfaultcheck")
     case.cread(1, 17)
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def murphi_install_hold():
+def murphi_install_hold(case=None):
     """Access to a set whose read miss has returned its data but not installed
 
     Origin: message model, make counterexamples run cx-install-hold.
@@ -1528,10 +1604,11 @@ def murphi_install_hold():
       install of A then found its way taken (in hardware it overwrites the
       write or leaves two copies of A).
     """
-    case = murphi_case(murphi_install_hold)
+    case, alone = murphi_case(murphi_install_hold, case)
     a = line(0x350, 0, 0)
     b = line(0x351, 0, 0)
-    case.activate(0, 0x0003)
+    if alone:
+        case.activate(0, 0x0003)
     case.emit("memdelay", 2, 2)
     case.read(0, a, flags=["miss"])
     case.wait(2)
@@ -1546,11 +1623,12 @@ def murphi_install_hold():
     case.read(0, b, flags=["hit"])
     case.sync()
     case.emit("memdelay", 4, 24)
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def murphi_late_decision():
+def murphi_late_decision(case=None, cached=0):
     """Hit to a set in the cycle a walker claims it
 
     Origin: pipeline model, make counterexamples run cx-late-decision.
@@ -1586,23 +1664,28 @@ def murphi_late_decision():
       Edge 5: the hit reaches the bank's issue slot. Its tag read at edge 8
       falls inside the walk step (tag read at edge 6, tag row rewrite at 9).
     """
-    case = murphi_case(murphi_late_decision)
+    case, alone = murphi_case(murphi_late_decision, case)
+    if not alone:
+        case.note(f"Partition {cached} has one way and stands for partition 0.")
     a = line(0x360, 5, 0)
     generator = random.Random(41)
-    case.activate(0, 0x0001)
-    case.write(0, a)
+    if alone:
+        case.activate(0, 0x0001)
+    case.write(0, a, part=cached)
     case.sync()
-    case.config(3, DEACTIVATE, p=0)
+    case.config(3, DEACTIVATE, p=cached)
     for _ in range(20):
-        case.write(1, a | 0x20 * generator.randrange(2), length=0, strobes=(generator.getrandbits(32), 0))
-        case.read(2, a)
+        case.write(1, a | 0x20 * generator.randrange(2), length=0, part=cached,
+                   strobes=(generator.getrandbits(32), 0))
+        case.read(2, a, part=cached)
     case.sync()
     case.descriptors()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def murphi_slot_starvation():
+def murphi_slot_starvation(case=None):
     """Read miss data under sustained read hits
 
     Origin: pipeline model, make counterexamples run cx-slot-starvation.
@@ -1629,9 +1712,10 @@ def murphi_slot_starvation():
       hub at cycle 11 and found no two free consecutive slots for more than
       6 cycles.
     """
-    case = murphi_case(murphi_slot_starvation)
+    case, alone = murphi_case(murphi_slot_starvation, case)
     case.note("Two misses, each among 150 hits, stand for the 2,000 cycles of hits.")
-    case.activate(0, 0xFFFF)
+    if alone:
+        case.activate(0, 0xFFFF)
     warm(case, 64, 0x370)
     case.emit("memdelay", 10, 30)
     for miss in range(2):
@@ -1673,7 +1757,7 @@ def murphi_walk_evict():
     Failure seen in the model
       The walk step found two dirty lines with one evict entry reserved.
     """
-    case = murphi_case(murphi_walk_evict)
+    case, _ = murphi_case(murphi_walk_evict)
     case.note("The reassign of partition 0 and the deactivate of partition 2, which owns ways 2 and 3")
     case.note("with two more dirty lines of set 0, run at once on the two walkers.")
     case.config(0xE, ACTIVATE, p=0, priority=1, mask=0x0003)
@@ -1705,7 +1789,7 @@ def murphi_walk_evict():
     return case
 
 
-def murphi_write_order():
+def murphi_write_order(case=None, cached=0):
     """Pass-through write behind a writeback of the same line
 
     Origin: message model, make counterexamples run cx-write-order.
@@ -1739,21 +1823,25 @@ def murphi_write_order():
       The pass-through write left first because no write of A was yet on the
       memory port. The older writeback followed and overwrote Q with P.
     """
-    case = murphi_case(murphi_write_order)
+    case, alone = murphi_case(murphi_write_order, case)
+    if not alone:
+        case.note(f"Partition {cached} has one way and stands for partition 0.")
     a = line(0x390, 0, 0)
     b = line(0x391, 0, 0)
-    case.activate(0, 0x0001)
-    case.write(0, a, word=0x60606060)
+    if alone:
+        case.activate(0, 0x0001)
+    case.write(0, a, part=cached, word=0x60606060)
     case.sync()
     case.emit("hold", "dnaw", 1)
-    case.write(0, b)
+    case.write(0, b, part=cached)
     case.write(1, a, length=0, part=1, strobes=(0x0000000F, 0), word=0x61616161)
     case.wait(60)
     case.emit("hold", "dnaw", 0)
     case.sync()
-    case.read(2, a, flags=["miss"])
+    case.read(2, a, part=cached, flags=["miss"])
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
@@ -1813,20 +1901,24 @@ def review2_1_install_gap():
     case.read(5, x, part=3, flags=["hit"])
     case.sync()
     case.cread(9, 2)
+    case.note("every dirty Z was written back when it was evicted, and partition 1 holds only lines that were read")
+    case.clean()
     case.memcheck()
     return case
 
 
-def review2_2_rbuffer_order():
-    case = Case("review2_2_rbuffer_order", "younger misses of four IDs cannot lock the R buffer against older ones")
+def review2_2_rbuffer_order(case=None, through=0, cached=1):
+    """through: an inactive partition. cached: a partition with enough ways, activated here when the case is alone."""
+    case, alone = begin(case, "review2_2_rbuffer_order", "younger misses of four IDs cannot lock the R buffer against"
+                        " older ones")
 
     # Sixteen reads under four IDs take both fill entries of every bank. The
     # memory holds back the line of each ID's oldest read, so that younger
     # lines come back first. Only twelve reads can hold R buffer room, and
     # the last four wait for it. Once the held lines come back everything
     # must answer, in order within each ID.
-    for number, (length, part) in enumerate(((1, 0), (0, 0), (1, 1))):
-        if part:
+    for number, (length, part) in enumerate(((1, through), (0, through), (1, cached))):
+        if part == cached and alone:
             case.activate(part, 0xFFFF)
         lines = {}
         for index in range(16):
@@ -1844,10 +1936,12 @@ def review2_2_rbuffer_order():
     return case
 
 
-def review2_3_walk_entries():
-    case = Case("review2_3_walk_entries", "walk writebacks take only the evict entry that their step reserved")
+def review2_3_walk_entries(case=None, owner=3, owner_mask=0x0030, through=2):
+    """owner: the partition of the dirty victims in set 10, on two ways. through: an inactive partition."""
+    case, alone = begin(case, "review2_3_walk_entries", "walk writebacks take only the evict entry that their step"
+                        " reserved")
     case.config(0xE, ACTIVATE, p=1, priority=1, mask=0x000F)
-    case.config(0xE, ACTIVATE, p=3, priority=2, mask=0x0030)
+    case.config(0xE, ACTIVATE, p=owner, priority=2, mask=owner_mask)
     case.config(0xE, ACTIVATE, p=4, priority=1, mask=0x0F00)
     case.sync()
 
@@ -1864,7 +1958,7 @@ def review2_3_walk_entries():
             case.write(1, address, part=walked_part)
         for address in victims:
             case.memqos(address, True, 2)
-            case.write(3, address, part=3)
+            case.write(3, address, part=owner)
         case.sync()
         if held:
             case.note("the memory port holds AW, so the step's first writeback waits in its entry")
@@ -1874,16 +1968,16 @@ def review2_3_walk_entries():
             case.emit("memdelay", 60, 90)
         case.config(2, DEACTIVATE, p=walked_part)
         case.emit("walkpoll", f"{5:x}", 0xD)
-        case.write(4, line(0x620 + round_number, 9, 0), part=2, strobes=(0x00FFFF00, 0))
+        case.write(4, line(0x620 + round_number, 9, 0), part=through, strobes=(0x00FFFF00, 0))
         for index in range(2):
             address = line(0x630 + 4 * round_number + index, 10, 0)
             case.memqos(address, False, 2)
-            case.read(5 + index, address, part=3, flags=["miss"])
+            case.read(5 + index, address, part=owner, flags=["miss"])
         if held:
             case.wait(100)
             case.emit("hold", "dnaw", 0)
         else:
-            case.config(2, DEACTIVATE, p=3)
+            case.config(2, DEACTIVATE, p=owner)
         case.sync()
         case.emit("memidle")
         case.emit("memdelay", 4, 24)
@@ -1891,16 +1985,23 @@ def review2_3_walk_entries():
         for address in walked + victims:
             case.read(7, address, flags=["miss"])
         case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def review2_4_side_starvation():
-    case = Case("review2_4_side_starvation", "evictions and pass-through writes of bank 0 while hits hold its side")
+def side_starvation_setup(case):
     case.config(0xE, ACTIVATE, p=0, priority=1, mask=0xFFFE)
     case.config(0xE, ACTIVATE, p=1, priority=2, mask=0x0001)
     case.config(0xE, PRIORITY, p=2, priority=2)
     case.sync()
+
+
+def review2_4_side_starvation(case=None):
+    case, alone = begin(case, "review2_4_side_starvation", "evictions and pass-through writes of bank 0 while hits hold"
+                        " its side")
+    if alone:
+        side_starvation_setup(case)
     hot = [line(0x700, 16 + index // 3, 1 + index % 3) for index in range(48)]
     for index, address in enumerate(hot):
         case.read(index % 16, address)
@@ -1929,13 +2030,20 @@ def review2_4_side_starvation():
         case.write(4, evicted, length=0, part=2, strobes=(0x000000FF, 0), flags=["bound=200"])
     case.sync()
     case.emit("rate_end", "2.1")
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def review2_5_activate_more():
-    case = Case("review2_5_activate_more", "an activate adds free ways to an active partition")
-    case.activate(3, 0x000F, 2)
+def activate_more_setup(case):
+    case.config(0xE, ACTIVATE, p=3, priority=2, mask=0x000F)
+
+
+def review2_5_activate_more(case=None):
+    case, alone = begin(case, "review2_5_activate_more", "an activate adds free ways to an active partition")
+    if alone:
+        activate_more_setup(case)
+        case.sync()
     dirty = [line(0x800, index % 16, index % 8) for index in range(16)]
     for index, address in enumerate(dirty):
         case.memqos(address, True, 2)
@@ -1982,12 +2090,14 @@ def review2_5_activate_more():
     for address in dirty[:8] + during[:4] + added:
         case.read(0x1D, address, flags=["miss"])
     case.sync()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
 
-def review2_6_walk_w_buffer():
-    case = Case("review2_6_walk_w_buffer", "writes that wait for a walked set leave hits to other sets answered")
+def review2_6_walk_w_buffer(case=None):
+    case, alone = begin(case, "review2_6_walk_w_buffer", "writes that wait for a walked set leave hits to other sets"
+                        " answered")
     case.activate(6, 0xFFFF)
     walked = [line(0x900 + index // 8, 5, index % 8) for index in range(128)]
     ahead = [line(0x910 + index // 32, 8 + index // 8 % 4, index % 8) for index in range(64)]
@@ -2013,9 +2123,84 @@ def review2_6_walk_w_buffer():
     case.sync()
     case.emit("memready", 100)
     case.descriptors()
-    case.memcheck()
+    if alone:
+        case.memcheck()
     return case
 
+
+# suites: the cases of a run that can share one slice
+
+def suite_latency():
+    return suite("suite_latency", "hit latency, hits that hold the west side while bank 0 writes to memory, and misses"
+                 " while write data holds a side", side_starvation_setup, r15_latency, review2_4_side_starvation,
+                 r1_misses_under_writes)
+
+
+def suite_misses():
+    def setup(case):
+        case.activate(0, 0xFFFC, 1, 0xE, (1, 0x0003))
+
+    return suite("suite_misses", "misses among hits, misses to one bank and R buffer order, with partition 3 passing"
+                 " through", setup, r1_hits_with_misses, lambda case: r8_misses_one_bank(case, through=3),
+                 lambda case: review2_2_rbuffer_order(case, through=3, cached=0))
+
+
+def suite_ordering():
+    def setup(case):
+        case.activate(0, 0xFFF0, 1, 0xE, (1, 0x000F))
+
+    return suite("suite_ordering", "response order within an ID and late write data, with partition 3 passing"
+                 " through", setup, r2_same_id_miss_then_hit, r3_single_id_hit_stream,
+                 lambda case: r6_w_lags_aw(case, through=3))
+
+
+def suite_errors():
+    def setup(case):
+        case.activate(1, 0x00FF)
+
+    # Lines go to the lowest free way, which is way 0 in every set the tag and data cases use. The
+    # deactivate at the end of memory_errors writes back the dirty lines of all three.
+    return suite("suite_errors", "tag, data and memory errors in partition 1", setup,
+                 lambda case: r10_tag_errors(case, way=0), lambda case: r10_data_errors(case, way=0), memory_errors)
+
+
+def suite_protocol():
+    def setup(case):
+        case.activate(0, 0xFFFB, 1, 0xE, (2, 0x0004))
+
+    return suite("suite_protocol", "protocol model counterexamples that need no walk, partition 2 with one way",
+                 setup, murphi_entry_release, murphi_install_hold, lambda case: murphi_write_order(case, cached=2),
+                 murphi_slot_starvation)
+
+
+def suite_protocol_walks():
+    def setup(case):
+        case.activate(0, 0x0001, 1, 0xE, (4, 0x0010))
+
+    # The reassign leaves A clean and the deactivate takes partition 4's line, so the compare needs no walk.
+    return suite("suite_protocol_walks", "an activate refused during a reassign, and a hit in the cycle a walker"
+                 " claims its set, partition 4 with one way", setup, murphi_activate_walking,
+                 lambda case: murphi_late_decision(case, cached=4), clean=True)
+
+
+def suite_config():
+    # Partition 3's activate runs on the second walker while config_basic's last deactivate runs on the first.
+    return suite("suite_config", "configuration with traffic, an activate that adds ways, and a walk that holds the"
+                 " W buffer", None, lambda case: config_basic(case, beside=activate_more_setup),
+                 review2_5_activate_more, review2_6_walk_w_buffer)
+
+
+def suite_walk_entries():
+    # Partition 3 drains on one walker while the next part's first activate runs on the other. Partition 2
+    # stays active with no ways, so the compare needs no walk.
+    return suite("suite_walk_entries", "two walks over dirty lines of the same sets, then walk steps that must keep"
+                 " to their evict entry", None, r9_concurrent_walks,
+                 lambda case: case.config(0xF, DEACTIVATE, p=3),
+                 lambda case: review2_3_walk_entries(case, owner=5, owner_mask=0x3000, through=6), clean=True)
+
+
+SUITE_BUILDERS = [suite_latency, suite_misses, suite_ordering, suite_errors, suite_protocol, suite_protocol_walks,
+                  suite_config, suite_walk_entries]
 
 CASE_BUILDERS = [
     forms, memory_errors, config_basic, r1_hits_with_misses, r1_misses_under_writes, r2_same_id_miss_then_hit,
@@ -2027,7 +2212,7 @@ CASE_BUILDERS = [
     murphi_late_decision, murphi_slot_starvation, murphi_walk_evict, murphi_write_order,
     review2_1_install_gap, review2_2_rbuffer_order, review2_3_walk_entries, review2_4_side_starvation,
     review2_5_activate_more, review2_6_walk_w_buffer,
-]
+] + SUITE_BUILDERS
 
 
 def main():

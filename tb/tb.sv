@@ -300,6 +300,7 @@ module tb;
     bit [63:0] descriptor [16];
     int unsigned number [16];
     int differences = 0;
+    longint flush_start = cycle;
     sync();
     for (int partition = 0; partition < 16; partition++)
       number[partition] = u_noc.issue(register_read(8'hF0, partition));
@@ -336,7 +337,8 @@ module tb;
         fail($sformatf("memory line %h was written but the NoC never wrote it", {line, 6'b0}));
       end
     end
-    $display("flush: %0d lines compared, %0d bytes differ", u_noc.shadow.num(), differences);
+    $display("flush: %0d lines compared, %0d bytes differ, %0d cycles", u_noc.shadow.num(), differences,
+             cycle - flush_start);
   endtask
 
   // ------------------------------------------------------------------
@@ -465,6 +467,8 @@ module tb;
           fail($sformatf("case %s line %0d: %s", name, number, u_memory.state()));
       end else if (op == "memcheck") begin
         flush_and_compare(1);
+      end else if (op == "clean") begin
+        u_noc.lines_written = 0;
       end else if (op == "fault") begin
         if (sram_fault_pkg::armed == 0) fault_count = sram_fault_pkg::injected;
         sram_fault_pkg::arm(words[1], int'(hex32(words[2])), hex256(words[3]), words.size() > 4 ? words[4] : "");
@@ -670,24 +674,20 @@ module tb;
 
     case (test)
       "workload": plan = "workload; flush";
-      "latency":  plan = "case r15_latency; latency; case review2_4_side_starvation";
-      "misses":   plan = {"partitions 0003 0030; traffic 300 0; flush; reset; case r1_hits_with_misses; ",
-                          "case r8_misses_one_bank; case review2_2_rbuffer_order"};
-      "writes":   plan = "case r1_misses_under_writes";
-      "ordering": plan = {"case r2_same_id_miss_then_hit; case r3_single_id_hit_stream; case r6_w_lags_aw; ",
-                          "case r12_command_then_write"};
+      "latency":  plan = "case suite_latency; latency";
+      "misses":   plan = "partitions 0003 0030; traffic 300 0; flush; reset; case suite_misses";
+      "writes":   plan = "case r12_command_then_write";
+      "ordering": plan = "case suite_ordering";
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
-                          "case r9_concurrent_walks; case review2_3_walk_entries"};
-      "errors":   plan = {"case r10_tag_errors; case r10_data_errors; case memory_errors; case r10_tag_positions; ",
-                          "case every_bank"};
+                          "case suite_walk_entries"};
+      "errors":   plan = "case suite_errors; case r10_tag_positions; case every_bank";
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
                           "partitions 000f; traffic 200 0; flush"};
       "forms":    plan = "case forms; case error_responses; case plru_victims; case plru_every_set";
-      "config":   plan = "case config_basic; case review2_5_activate_more; case review2_6_walk_w_buffer";
+      "config":   plan = "case suite_config";
       "random":   plan = "pressure 40; partitions 0003 0030; traffic 400 1; flush";
-      "protocol": plan = {"case murphi_entry_release; case murphi_install_hold; case murphi_write_order; ",
-                          "case murphi_walk_evict; case murphi_activate_walking; case murphi_late_decision; ",
-                          "case murphi_slot_starvation; case murphi_entry_credits; case review2_1_install_gap"};
+      "protocol": plan = {"case suite_protocol; case murphi_walk_evict; case suite_protocol_walks; ",
+                          "case murphi_entry_credits; case review2_1_install_gap"};
       "case":     plan = {"case ", name};
       default:    fail($sformatf("unknown test %s", test));
     endcase
