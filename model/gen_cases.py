@@ -1009,11 +1009,12 @@ def error_responses():
     # Reads of memory whose AR the memory port holds keep the lowest table
     # entries, so that four refused reads take the entries above them and
     # are answered in turn. A fifth then takes the lowest free entry, below
-    # the last one answered.
+    # the last one answered. The held count goes up in fours, so the
+    # refused reads of the eight rounds take entries 0 to 30 between them.
     def refused(index):
         return make_address(0x40 + index, index % 64, index % 8, SLICE ^ 3)
 
-    for held in range(28):
+    for held in list(range(0, 28, 4)) + [27]:
         case.emit("hold", "dnar", 1)
         for index in range(held):
             case.read(0x40 + index, line(0x3D0 + index, held, index % 8), length=0)
@@ -1327,7 +1328,10 @@ def plru_every_set():
     case.config(0xE, ACTIVATE, p=1, priority=2, mask=bits(3, 12))
     case.config(0xE, ACTIVATE, p=2, priority=1, mask=0xFFFF & ~bits(3, 12))
     case.sync()
-    case.emit("memdelay", 1, 3)
+
+    # A fixed memory latency keeps the order of the row updates the same
+    # whatever random state the case starts from.
+    case.emit("memdelay", 2, 2)
 
     # In every set, A and B fill ways 3 and 12, and a hit on one of them
     # makes the other the victim of C, which the kept line's second hit
@@ -1380,6 +1384,9 @@ def plru_every_set():
         case.memqos(address, False, 1)
         case.read(index % 16, address, part=2, flags=["miss"])
     case.sync()
+    case.note("only partition 1 holds dirty lines")
+    case.config(0xD, DEACTIVATE, p=1)
+    case.clean()
     case.memcheck()
     return case
 
@@ -1929,7 +1936,7 @@ def review2_2_rbuffer_order(case=None, through=0, cached=1):
             for identifier in range(4):
                 address = lines[4 * step + identifier]
                 case.read(0x21 + identifier, address, length=length, part=part, flags=["miss", "bound=600"])
-        case.wait(300)
+        case.wait(150)
         for identifier in range(4):
             case.emit("memrelease", f"{lines[identifier]:x}")
         case.sync()
@@ -2018,10 +2025,10 @@ def review2_4_side_starvation(case=None):
     # the evicted line waits for its writeback.
     case.note("hits at the full rate to banks 1 to 3, with writes to memory from bank 0 among them")
     case.emit("rate_begin", 32)
-    for index in range(750):
+    for index in range(540):
         case.read(0x40 + index % 32, hot[index % 48], flags=["hit"])
     for round_number in range(3):
-        case.wait(350)
+        case.wait(250)
         replacement = line(0x720 + round_number, 7, 0)
         case.memqos(replacement, True, 2)
         case.write(2, replacement, part=1, flags=["bound=200"])

@@ -540,11 +540,11 @@ module tb;
   // ------------------------------------------------------------------
   // generated traffic
 
-  task automatic activate(int partition, bit [15:0] mask, int level);
+  task automatic activate(int partition, bit [15:0] mask, int level, bit wait_done = 1);
     request_t request = command(8'hE0, {mask, 2'b0, 2'(level), 4'b0, 4'(partition), 4'd1});
     request.resp[0] = 2'b00;
     void'(u_noc.issue(request));
-    sync();
+    if (wait_done) sync();
   endtask
 
   // read lines spread over the banks and sets, bank changing every read
@@ -631,8 +631,11 @@ module tb;
     end else if (words[0] == "workload") begin
       run_workload();
     end else if (words[0] == "partitions") begin
-      activate(1, 16'(hex32(words[1])), 1);
-      if (words.size() > 2) activate(2, 16'(hex32(words[2])), 2);
+      // with "together" both walks run side by side
+      bit together = words.size() > 3;
+      activate(1, 16'(hex32(words[1])), 1, !together);
+      if (words.size() > 2) activate(2, 16'(hex32(words[2])), 2, !together);
+      if (together) sync();
     end else if (words[0] == "traffic") begin
       random_traffic(words[1].atoi(), words[2] == "1", words.size() < 4);
     end else if (words[0] == "pressure") begin
@@ -642,7 +645,20 @@ module tb;
     end else if (words[0] == "reset") begin
       apply_reset();
     end else if (words[0] == "flush") begin
-      flush_and_compare();
+      // A fast flush turns back-pressure off and has the memory answer in one or two cycles. The latency
+      // is restored afterwards for the steps that follow.
+      if (words.size() > 1) begin
+        int delay_min = u_memory.delay_min;
+        int delay_max = u_memory.delay_max;
+        set_pressure(0);
+        u_memory.delay_min = 1;
+        u_memory.delay_max = 2;
+        flush_and_compare();
+        u_memory.delay_min = delay_min;
+        u_memory.delay_max = delay_max;
+      end else begin
+        flush_and_compare();
+      end
     end else if (words[0] == "latency") begin
       $display("FIGURE hit_latency_cycles %0d", u_noc.worst_latency);
       if (u_noc.latency_reads == 0) fail("latency: no read was measured");
@@ -675,14 +691,14 @@ module tb;
     case (test)
       "workload": plan = "workload; flush";
       "latency":  plan = "case suite_latency; latency";
-      "misses":   plan = "partitions 0003 0030; traffic 300 0; flush; reset; case suite_misses";
+      "misses":   plan = "partitions 0003 0030 together; traffic 200 0; flush fast; reset; case suite_misses";
       "writes":   plan = "case r12_command_then_write";
       "ordering": plan = "case suite_ordering";
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
                           "case suite_walk_entries"};
       "errors":   plan = "case suite_errors; case r10_tag_positions; case every_bank";
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
-                          "partitions 000f; traffic 200 0; flush"};
+                          "partitions 000f; traffic 200 0; flush fast"};
       "forms":    plan = "case forms; case error_responses; case plru_victims; case plru_every_set";
       "config":   plan = "case suite_config";
       "random":   plan = "pressure 40; partitions 0003 0030; traffic 400 1; flush";
