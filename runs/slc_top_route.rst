@@ -199,6 +199,28 @@ uncertainty already taken. Coverage (99.9% and 98.4%), mutants (28 of 30,
 17 of 20), power (1,029 mW) and the register check (18,755 registers) read
 as on top-route-15. The drc check ended 11,642 s into the run.
 
+On a new machine with an empty ``build/``, ``make final-top gds-top`` at
+commit 2a27252 (8 threads, after the bank's rebuild) remade top-route-16 in
+20 minutes, the GDS merge included: the ECO stage's DEF has the same
+SHA-256 (4689de61...) and the final report the same slack (setup +34.2 ps
+at SS, hold +11.3 ps at FF). Its whole sign-off there, without the pending
+row (``signoff run signoff/slc_top.toml -j 9 --record`` at 2a27252, after
+the bank's passing whole run on the same machine, 3 h 7 min) ended::
+
+    PASS  slack        36 of 36 items passed, 1435 s
+    PASS  clocks       10 of 10 items passed, 10141 s
+    PASS  drc          3 of 3 items passed, 11032 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 69 s
+            fail cells: 54601 cells (at most 48000), buffers and ties aside
+    SIGNOFF OPEN slc_top (not signed off): 28 passed; open: size; not
+      applicable: frozen, antenna, rebuilt, faults, record
+
+Setup (+30.0 ps), hold (+8.5 ps), port skew (22.9 ps), power and every
+figure that it wrote to ``runs/signoff.csv`` are those of the run above.
+Its bench, coverage and mutants are those of the bench of 2a27252; the
+function checks of the later bench are in the testbench's document.
+
 Sign-off of top-route-15
 ------------------------
 
