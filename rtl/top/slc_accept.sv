@@ -484,6 +484,7 @@ module slc_accept
 
   logic config_slot_free;
   logic [WINDOW+1:1] memory_claim_slots;
+  logic hold_reads;
 
   assign config_slot_free = !rs_arrive[SLOT_CONFIG] && !rs_drain[SLOT_CONFIG];
 
@@ -511,6 +512,7 @@ module slc_accept
   logic [CREDIT_BITS-1:0] evict_credit [BANKS];
   logic [BANKS-1:0]       bank_ready_q;
   logic [BANKS-1:0]       bank_walk_ready_q;
+  logic [BANKS-1:0]       walk_turn_wait;
 
   // ------------------------------------------------------------------
   // R buffer lines
@@ -584,7 +586,7 @@ module slc_accept
            && !in_write[side][SLOT_WRITE_FIRST] && !in_write[side][SLOT_WRITE_FIRST+1]
            && !queued_side[side];
     end else begin
-      ok = ok && free_line_valid_q && !rs_arrive[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST]
+      ok = ok && !hold_reads && free_line_valid_q && !rs_arrive[SLOT_READ_FIRST] && !rs_drain[SLOT_READ_FIRST]
            && !book_out[side][SLOT_READ_FIRST] && (!two || !book_out[side][SLOT_READ_FIRST+1])
            && !memory_claim_slots[SLOT_READ_FIRST]
            && (!two || (!rs_arrive[SLOT_READ_FIRST+1] && !rs_drain[SLOT_READ_FIRST+1]
@@ -606,7 +608,8 @@ module slc_accept
     issue_access = cand_new_q ? issue_new : issue_retry;
     issue_read = issue_access && !c_write;
     issue_write = issue_access && c_write;
-    execute_config_read = candidate_live && c_config && !c_write && config_slot_free && free_line_valid_q;
+    execute_config_read = candidate_live && c_config && !c_write && !pred_blocked && config_slot_free
+                          && !memory_claim_slots[SLOT_CONFIG] && free_line_valid_q;
     execute_config_write = take_new && c_config && c_write;
     issue_walk = cand_walk_q && all_banks_ready && run;
   end
@@ -752,8 +755,9 @@ module slc_accept
 
   // memory beats: the fill map is read as a beat enters the R queue, and the
   // result waits in a copy of that queue, so the head's decision starts from registers.
-  // A memory beat goes to its line at once unless a hit beat falls into the R buffer
-  // in the same cycle, or write data issued before the beat was queued holds its side.
+  // A memory beat goes to its line at once unless a hit or configuration beat falls into
+  // the R buffer in the same cycle, or write data issued before the beat was queued holds
+  // its side. The slot of a read that missed brings no beat and does not hold it.
   // No write issues to a side while a beat for it is queued, so that wait is two cycles
   // at most.
   // A bank's records are packed, because an unpacked array of two dimensions gets other
@@ -894,7 +898,7 @@ module slc_accept
     mem_count = mq_count[mq_head];
     mem_wanted = mq_wanted[mq_head];
     mem_line = mq_line[mq_head];
-    mem_go = mem_valid && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1] && !arrive_open);
+    mem_go = mem_valid && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && arrive_to_buffer);
   end
 
   assign mem_pop = mem_go;
@@ -980,6 +984,7 @@ module slc_accept
   logic                  claim_pred_ok;
   logic [INDEX_BITS-1:0] claim_pred;
   logic                  fallback_pending_q;
+  logic                  fallback_hold;
   logic                  buffer_ready;
   logic                  drain_two;
   logic                  drain_ok;
@@ -1037,7 +1042,7 @@ module slc_accept
     claim_hold = claim_head && rs_drain[WINDOW];
     memory_claim_line = claim_head ? mq_line[mq_head] : mq_line[!mq_head];
     memory_claim_two = flag_at(line_two_beats, memory_claim_line);
-    memory_claim_now = claim_head && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && rs_arrive[1]);
+    memory_claim_now = claim_head && !claim_hold && !in_write[mem_side][1] && !(mem_wanted && arrive_present);
     memory_claim_slots = earliest_slots(rs_arrive | rs_drain, memory_claim_two, memory_claim_now ? 2 : SLOT_MEMORY_WAITS,
                                         WINDOW);
     memory_claim_found = |memory_claim_slots;
@@ -1049,6 +1054,11 @@ module slc_accept
                                     SLOT_READ_FIRST - 1 - int'(drain_ok && drain_two));
   end
 
+  // A fallback claim holds its candidate from the cycle of the claim, and lets it go in
+  // the claimed slot, where the arbiters already leave it out. A one-beat error that
+  // starts there takes no lock and would otherwise start again in the next cycle.
+  assign fallback_hold = (fallback_pending_q || buffer_claim) && !(rs_drain[1] && rs_drain_fallback[1]);
+
   always_comb begin
     lock_continue = lock_valid_q && out_free && (lock_kind_q == LOCK_ERROR || (lock_kind_q == LOCK_DRAIN
                     && (lock_half_q ? flag_at(line_in_second, lock_line_q) : flag_at(line_in_first, lock_line_q))));
@@ -1057,7 +1067,8 @@ module slc_accept
                        && flag_at(line_valid, claim_line) && claim_line_done && !flag_at(line_started, claim_line)
                        && claim_pred_ok;
     claim_error_start = rs_drain[1] && rs_drain_error[1] && err_valid_q && buffer_ready;
-    drain_start = drain_ok && buffer_ready && !rs_drain[1] && (!drain_two || (!rs_arrive[2] && !rs_drain[2]));
+    drain_start = drain_ok && buffer_ready && !rs_drain[1]
+                  && (!drain_two || (!rs_arrive[2] && !rs_drain[2] && !memory_claim_slots[2]));
     err_start = err_valid_q && buffer_ready && !rs_drain[1] && !drain_start && !fallback_pending_q;
     buffer_claim = !memory_claim && !fallback_pending_q && !lock_valid_q && !drain_start && !err_start
                    && (drain_ok || err_valid_q) && (|fallback_slots);
@@ -1195,6 +1206,18 @@ module slc_accept
   assign hit_last_arrives = rs_arrive[1] && !rs_config[1] && arrive_present && rs_last[1];
   assign hit_done_now = hit_last_arrives;
 
+  logic                  hit_done_q;
+  logic [INDEX_BITS-1:0] hit_done_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_done_q <= 1'b0;
+    end else begin
+      hit_done_q <= hit_done_now;
+    end
+    hit_done_index_q <= rs_entry[1];
+  end
+
   always_comb begin
     miss_now = '0;
     write_done_now = '0;
@@ -1209,9 +1232,6 @@ module slc_accept
       if (status_done_valid[b] && status_done_entry[b] < ENTRY_BITS'(N)) begin
         bank_done_now[b] = 1'b1;
       end
-    end
-    if (hit_done_now) begin
-      bank_done_now[rs_bank[1]] = 1'b1;
     end
     if (memory_done_now) begin
       bank_done_now[mem_bank] = 1'b1;
@@ -1259,7 +1279,8 @@ module slc_accept
 
   assign current_retry = (cand_retry_q && retry_valid_q) ? retry_onehot_q : '0;
 
-  assign retry_request = retry_wanted_q & ~current_retry;
+  // reads that may not issue leave the retry turns to a starved configuration read
+  assign retry_request = retry_wanted_q & ~current_retry & ~({N{hold_reads}} & ent_access & ~ent_write);
 
   slc_arbiter #(
     .REQUESTS(N)
@@ -1429,8 +1450,10 @@ module slc_accept
   // waiting entries go first, but a new request that was passed over goes next
   assign new_turn = new_passed_q;
 
+  // A step that waits for entries leaves the candidate to accesses.
   always_comb begin
-    walk_wanted = (walk_step[0] && !walk_step_taken[0]) || (walk_step[1] && !walk_step_taken[1]);
+    walk_wanted = ((walk_step[0] && !walk_step_taken[0]) || (walk_step[1] && !walk_step_taken[1]))
+                  && walk_banks_free && !(|walk_turn_wait);
     walk_wanted_walker = !(walk_step[0] && !walk_step_taken[0]);
     choose_walk = walk_wanted;
     choose_retry = 1'b0;
@@ -1547,17 +1570,43 @@ module slc_accept
 
   logic [1:0] new_state;
 
+  // W beats are stored in the order of their places, so we count them as the W buffer does
+  logic [3:0] wbuf_next_q;
+  logic [3:0] stored_last;
+  logic [3:0] stored_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbuf_next_q <= '0;
+    end else if (wbuf_stored) begin
+      wbuf_next_q <= wbuf_next_q + 4'd1;
+    end
+  end
+
+  assign stored_last = wbuf_next_q - 4'd1;
+  assign stored_pair = wbuf_next_q - 4'd2;
+
   // waking; the successor of a retry that issues wakes at once
+  // An access behind an older one of its set wakes when that access's hit is in, not on
+  // every hit of its bank. With hits at the full rate each bank has one every few cycles,
+  // and every such wake sent the waiter to the retry pick to fail on its set again, in a
+  // cycle that another entry could have issued in.
+  // A write that sleeps for its data wakes when one of its own beats or the beat just before its
+  // first is stored. The early wake lets a write whose beats follow without a gap issue as soon as
+  // they are in. Waking every such write let the retry pick take younger writes whose beats were
+  // not in yet.
   logic [N-1:0] woken;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       case (ent_wake[i])
-        WAKE_SET: woken[i] = bank_done_q[ent_bank[i]] || !ent_set_pred_valid[i];
+        WAKE_SET: woken[i] = bank_done_q[ent_bank[i]] || (hit_done_q && hit_done_index_q == ent_set_pred[i])
+                             || !ent_set_pred_valid[i];
         WAKE_PRED: woken[i] = (issue_broadcast_q && issue_index_q == ent_id_pred[i])
                               || (memory_done_q && memory_done_index_q == ent_id_pred[i]) || !ent_id_pred_valid[i];
         WAKE_WALKER: woken[i] = walk_release_q;
-        default: woken[i] = wbuf_stored_q;
+        default: woken[i] = wbuf_stored_q && (ent_wseq[i] == wbuf_next_q || ent_wseq[i] == stored_last
+                                              || (ent_two_beats[i] && ent_wseq[i] == stored_pair));
       endcase
       woken[i] = woken[i] || (issue_broadcast && successor_of_retry[i]);
     end
@@ -1968,7 +2017,7 @@ module slc_accept
       end
 
       // a fallback claim holds its candidate until the claimed slot
-      if (!fallback_pending_q) begin
+      if (!fallback_hold) begin
         drain_valid_q <= drain_grant_valid;
         drain_line_q <= drain_grant_index;
         drain_onehot_q <= drain_grant;
@@ -1983,14 +2032,52 @@ module slc_accept
     end
   end
 
+  // starved responses
+  // Two-beat hits issued every two cycles take every R slot, so a configuration read never
+  // finds slot SLOT_CONFIG free and a response in the R buffer never finds a fallback pair.
+  // Once one has waited STARVE_LIMIT cycles with the output register free, no read issues
+  // until it executes, starts or claims, and the slots behind the last read come free.
+  // Memory data that starts in its own claimed slots does not restart the count.
+  localparam int STARVE_LIMIT = 12;
+
+  logic                             config_starved_q;
+  logic                             starve_wait;
+  logic                             starve_moved;
+  logic [$clog2(STARVE_LIMIT+1)-1:0] starve_count_q;
+
+  // The arbiters leave out the response they have just picked, so with one response
+  // waiting the picks come every other cycle, and the count takes the grants too.
+  assign starve_wait = out_free && (config_starved_q || (!fallback_pending_q
+                                    && (drain_ok || err_valid_q || drain_grant_valid || err_grant_valid)));
+  assign starve_moved = execute_config_read || (!config_starved_q && (drain_start || err_start));
+  assign hold_reads = starve_count_q == ($clog2(STARVE_LIMIT+1))'(STARVE_LIMIT);
+
   always_ff @(posedge clk) begin
-    if (!fallback_pending_q) begin
+    if (!rst_n) begin
+      config_starved_q <= 1'b0;
+      starve_count_q <= '0;
+    end else begin
+      if (execute_config_read) begin
+        config_starved_q <= 1'b0;
+      end else if (candidate_live && c_config && !c_write && !pred_blocked) begin
+        config_starved_q <= 1'b1;
+      end
+      if (!starve_wait || starve_moved) begin
+        starve_count_q <= '0;
+      end else if (!hold_reads) begin
+        starve_count_q <= starve_count_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fallback_hold) begin
       err_id_q <= '0;
       err_resp_q <= '0;
       err_len_q <= '0;
     end
     for (int i = 0; i < N; i++) begin
-      if (err_grant[i] && !fallback_pending_q) begin
+      if (err_grant[i] && !fallback_hold) begin
         err_id_q <= ent_id[i];
         err_resp_q <= ent_resp[i];
         err_len_q <= ent_tag[i][7:0];
@@ -2175,6 +2262,42 @@ module slc_accept
     end
   end
 
+  // banks whose entries a walk step still holds, until its answer or its writeback's response
+  logic [BANKS-1:0] walk_held_q [2];
+  logic [BANKS-1:0] walk_held_next [2];
+  logic [BANKS-1:0] walk_out_next;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        walk_held_next[k][b] = walk_held_q[k][b] && !(walk_bank_done[k][b] && !status_done_resp[b][0]);
+        if (issue_walk && cand_walker_q == 1'(k)) begin
+          walk_held_next[k][b] = 1'b1;
+        end
+      end
+    end
+    walk_out_next = walk_held_next[0] | walk_held_next[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_held_q[0] <= '0;
+      walk_held_q[1] <= '0;
+    end else begin
+      walk_held_q <= walk_held_next;
+    end
+  end
+
+  // At two entries a bank the walkers step in turn, so that a walk step never takes the entry
+  // that accesses are left with while the other walk step's entries are out. A walker may still
+  // claim meanwhile, and its claim keeps the other from claiming, so the two alternate.
+  localparam bit WALK_TURNS = FILL_EVICT_ENTRIES == 2;
+
+  logic [BANKS-1:0] walk_turn_wait_next;
+
+  assign walk_turn_wait = WALK_TURNS ? (walk_held_q[0] | walk_held_q[1]) : '0;
+  assign walk_turn_wait_next = WALK_TURNS ? walk_out_next : '0;
+
   // every bank has a fill and an evict entry that no issued request holds
   always_comb begin
     walk_banks_free = 1'b1;
@@ -2183,21 +2306,46 @@ module slc_accept
     end
   end
 
-  // a walker about to step keeps the last fill and evict entry of every bank for itself
-  logic [CREDIT_BITS:0] credit_need;
+  // A walker that has reserved with no walk step's entries out keeps the last fill and evict
+  // entry of every bank it could step in. At one entry a bank a kept entry stops every access
+  // until the step, so there accesses go first for eight cycles of the reserve.
+  localparam int KEEP_WAIT = (FILL_EVICT_ENTRIES == 1) ? 7 : 1;
 
-  assign credit_need = (|walk_reserve) ? (CREDIT_BITS+1)'(2) : (CREDIT_BITS+1)'(1);
+  logic [2:0] reserve_wait_q;
+  logic [2:0] reserve_wait_next;
+  logic       keep_next;
 
+  always_comb begin
+    reserve_wait_next = reserve_wait_q;
+    if (!(|walk_reserve) || issue_walk) begin
+      reserve_wait_next = '0;
+    end else if (!(|(walk_held_q[0] | walk_held_q[1])) && reserve_wait_q != '1) begin
+      reserve_wait_next = reserve_wait_q + 3'd1;
+    end
+    keep_next = reserve_wait_next >= 3'(KEEP_WAIT);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_wait_q <= '0;
+    end else begin
+      reserve_wait_q <= reserve_wait_next;
+    end
+  end
+
+  logic [CREDIT_BITS:0] credit_need [BANKS];
   logic [CREDIT_BITS:0] fill_next [BANKS];
   logic [CREDIT_BITS:0] evict_next [BANKS];
   logic [BANKS-1:0]     bank_walk_ready_next;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      credit_need[b] = (keep_next && !walk_turn_wait_next[b]) ? (CREDIT_BITS+1)'(2) : (CREDIT_BITS+1)'(1);
       fill_next[b] = {1'b0, fill_credit[b]} + (CREDIT_BITS+1)'(status_fill_free[b]) - (CREDIT_BITS+1)'(issue_bank[b]);
       evict_next[b] = {1'b0, evict_credit[b]} + (CREDIT_BITS+1)'(status_evict_free[b]) - (CREDIT_BITS+1)'(issue_bank[b]);
-      bank_ready_next[b] = fill_next[b] >= credit_need && evict_next[b] >= credit_need && !status_hold[b] && !issue_bank[b];
-      bank_walk_ready_next[b] = fill_next[b] != '0 && evict_next[b] != '0 && !status_hold[b] && !issue_bank[b];
+      bank_ready_next[b] = fill_next[b] >= credit_need[b] && evict_next[b] >= credit_need[b] && !status_hold[b] && !issue_bank[b];
+      bank_walk_ready_next[b] = fill_next[b] != '0 && evict_next[b] != '0 && !walk_turn_wait_next[b] && !status_hold[b]
+                                && !issue_bank[b];
     end
   end
 

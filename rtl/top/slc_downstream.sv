@@ -2,10 +2,11 @@
 //
 // Each bank's line reads and line writes wait in small queues of their own, and the
 // head request of the highest partition priority goes out next, banks of equal
-// priority in turn. A line write is issued together with a grant of two outbound
-// slots to its bank, so the W beats come back from the spine in AW order into a
-// four-beat W queue. Read data waits in a two-beat queue until the accept stage
-// sends it on.
+// priority in turn. A head that nine grants to other banks have passed over goes
+// ahead of the priorities. A line write is issued together with a grant of two
+// outbound slots to its bank, so the W beats come back from the spine in AW order
+// into a four-beat W queue. Read data waits in a two-beat queue until the accept
+// stage sends it on.
 module slc_downstream
   import slc_pkg::*;
 (
@@ -220,6 +221,12 @@ module slc_downstream
     return chosen;
   endfunction
 
+  // A head that has seen AGE_LIMIT grants to other banks is aged, and while any head is
+  // aged only the aged ones compete, in turn. At most BANKS - 1 aged heads go before it,
+  // so a line read is sent after at most 16 grants to other banks whatever the priorities.
+  localparam int AGE_LIMIT = 9;
+  localparam int AGE_BITS = $clog2(AGE_LIMIT + 1);
+
   // ------------------------------------------------------------------
   // AR
   // ------------------------------------------------------------------
@@ -231,13 +238,26 @@ module slc_downstream
   logic [2:0]       read_bank;
   logic             read_any;
   logic             ar_load;
+  logic [AGE_BITS-1:0] read_age [BANKS];
+  logic [BANKS-1:0] read_aged;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       read_present[b] = read_count[b] != '0;
       read_level[b] = read_priority[b][0];
+      read_aged[b] = read_age[b] == AGE_BITS'(AGE_LIMIT);
     end
-    read_request = top_priority(read_present, read_level);
+    read_request = read_aged != '0 ? read_aged : top_priority(read_present, read_level);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n || read_pop[b]) begin
+        read_age[b] <= '0;
+      end else if (ar_load && read_present[b] && !read_aged[b]) begin
+        read_age[b] <= read_age[b] + AGE_BITS'(1);
+      end
+    end
   end
 
   slc_arbiter #(
@@ -344,13 +364,29 @@ module slc_downstream
   assign write_starved[0] = starve_count[0] == 5'(STARVE_LIMIT);
   assign write_starved[1] = starve_count[1] == 5'(STARVE_LIMIT);
 
+  // Aged line writes take part only while their side can be granted, so the side's own
+  // count above still bounds the wait for a pair.
+  logic [AGE_BITS-1:0] write_age [BANKS];
+  logic [BANKS-1:0]    write_aged;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       write_present[b] = write_count[b] != '0 && grant_free[b / 4]
                          && (write_starved[b / 4] || write_starved == 2'b00 || write_starved == 2'b11);
       write_level[b] = write_priority[b][0];
+      write_aged[b] = write_present[b] && write_age[b] == AGE_BITS'(AGE_LIMIT);
     end
-    write_request = top_priority(write_present, write_level);
+    write_request = write_aged != '0 ? write_aged : top_priority(write_present, write_level);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n || write_pop[b]) begin
+        write_age[b] <= '0;
+      end else if (aw_load && write_count[b] != '0 && write_age[b] != AGE_BITS'(AGE_LIMIT)) begin
+        write_age[b] <= write_age[b] + AGE_BITS'(1);
+      end
+    end
   end
 
   slc_arbiter #(
