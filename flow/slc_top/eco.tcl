@@ -111,6 +111,21 @@ set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 if {$markers} { error "$markers markers after the ECO route, see $build/eco_drc.rpt" }
 
+# hold behind the pads
+# A pad delays the capture clock of its register, so a short path into it can lose hold at the fast
+# corner. Such paths are mended on the extracted wires, as after routing.
+extract_both $build/5_eco_padded.spef
+if {[worst_slack -min -corner fast] < $HOLD_MARGIN} {
+    puts $report [format "hold behind the pads %.1f ps (fast), mended" [worst_slack -min -corner fast]]
+    repair_routed $rules $SETUP_MARGIN $HOLD_MARGIN
+    mend_route_markers
+    check_route_markers $build/eco_drc.rpt
+    set file [open $build/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$markers} { error "$markers markers after the hold repair, see $build/eco_drc.rpt" }
+}
+
 # The fill goes back into the gaps that the pads opened.
 filler_placement $FILL_CELLS
 global_connect
