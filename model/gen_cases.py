@@ -165,7 +165,7 @@ class Case:
             self.walks.append(walk)
         self.emit("config", f"{identifier:x}", f"{word:08x}", f"{response:x}" if checked else "-")
 
-    def cread(self, identifier, register, mask=(1 << 64) - 1):
+    def cread(self, identifier, register, mask=(1 << 64) - 1, flags=()):
         """Bits that differ between the state at the last sync, now and after the walks in flight are not checked,
         because the read may be accepted before the commands issued since the sync."""
         value = self.model.register(register)
@@ -176,7 +176,7 @@ class Case:
         if register == 16:
             # walker fields of an idle walker may keep their last values
             mask &= 1 << 22 if self.walks else (1 | 1 << 11 | 1 << 22)
-        self.emit("cread", f"{identifier:x}", f"{register:x}", f"{value:x}", f"{mask & ((1 << 64) - 1):x}")
+        self.emit("cread", f"{identifier:x}", f"{register:x}", f"{value:x}", f"{mask & ((1 << 64) - 1):x}", *flags)
 
     def descriptors(self, identifier=0xA):
         for partition in range(16):
@@ -2135,21 +2135,207 @@ def review2_6_walk_w_buffer(case=None):
     return case
 
 
+# error beats, configuration reads of one ID, reads beside full-rate hits, accesses during walks, line read
+# arbitration, a miss's last beat and mixed write hits
+
+def error_beat_once(case=None, through=0):
+    """through: an inactive partition, so that the miss goes to memory."""
+    case, alone = begin(case, "error_beat_once", "a one-beat error read behind two long error bursts is answered"
+                        " once")
+    wrong = make_address(0xB00, 0, 0, 0)
+    if alone:
+        case.wait(80)
+
+    # The edges count from the first burst's handshake. The miss's beat
+    # comes right after the first burst, where the one-beat error read has
+    # to claim slots behind it. A one-beat read that is answered twice, or
+    # whose second beat lands on another read, fails at the scoreboard.
+    for latency, single, miss in ((10, 3, 4), (8, 3, 5), (8, 7, 5), (8, 3, 4), (10, 5, 3), (10, 7, 3), (10, 5, 2)):
+        case.emit("memdelay", latency, latency)
+        events = sorted([(0, 3, 25), (1, 2, 22), (single, 4, 0), (miss, 1, None)], key=lambda event: event[0])
+        waited = 0
+        for edge, identifier, length in events:
+            if edge > waited + 1:
+                case.wait(edge - waited)
+                waited = edge
+            if length is None:
+                case.read(identifier, line(0xB01, edge, 7), length=0, part=through)
+            else:
+                case.read(identifier, wrong, length=length, opcode=3 if length == 0 else 0)
+        case.sync()
+    case.emit("memdelay", 4, 24)
+    return case
+
+
+def config_reads_one_id(case=None, through=0):
+    """through: an inactive partition, so that the misses go to memory."""
+    case, alone = begin(case, "config_reads_one_id", "forty status reads of one ID behind misses that wait for a"
+                        " fill entry")
+    case.emit("memdelay", 20, 30)
+    for identifier, set_index in enumerate((8, 33, 37)):
+        case.read(identifier, line(0xB10 + identifier, set_index, 3), part=through)
+    for _ in range(40):
+        case.cread(0x21, 16)
+    case.sync()
+    case.note("every request is still answered")
+    case.read(3, line(0xB13, 9, 3), part=through)
+    case.cread(0x21, 16)
+    case.sync()
+    case.emit("memdelay", 4, 24)
+    return case
+
+
+def reads_beside_hits(case=None, part=1, hot=None):
+    """part: an active partition. hot: cached lines of part, bank changing every line, or None to cache 64 here."""
+    case, alone = begin(case, "reads_beside_hits", "misses, configuration reads and error reads beside read hits at"
+                        " the full rate")
+    if alone:
+        case.activate(part, 0xFFFF)
+    if hot is None:
+        hot = [spread(index, 0xB20) for index in range(64)]
+        warm(case, 64, 0xB20, part=part)
+    case.emit("memdelay", 20, 20)
+
+    # Two-beat hits in bank rotation take every R slot pair. Every 40 hits a
+    # read of its own ID comes next on AR, in turn a miss, a configuration
+    # read and an error read. Each must find a slot within its bound while
+    # the hits go on, and the stream lasts far beyond the bounds.
+    extra = 0
+    for index in range(360):
+        case.read(index % 16, hot[index % len(hot)], part=part, flags=["hit"])
+        if index % 40 == 20:
+            identifier = 0x40 + extra
+            kind = extra % 3
+            if kind == 0:
+                case.read(identifier, line(0xB28 + extra, 40 + extra, extra % 8), part=part,
+                          flags=["miss", "fill=13", "bound=400"])
+            elif kind == 1:
+                case.cread(identifier, extra * 2 % 18, flags=["first=40"])
+            else:
+                case.read(identifier, hot[extra], part=part, opcode=5, flags=["first=40"])
+            extra += 1
+    case.sync()
+    case.emit("memdelay", 4, 24)
+    return case
+
+
+def walks_other_sets():
+    case = Case("walks_other_sets", "accesses to sets that no walker holds go on during two walks")
+    case.activate(1, 0x00FF, 1, 0xE, (2, 0x0F00))
+    near = [line(0xB30, set_index, set_index % 8) for set_index in range(40, 64)]
+    for index, address in enumerate(near):
+        case.read(index % 16, address, part=1)
+    for index in range(32):
+        case.write(index % 8, line(0xB31, index, index % 8), part=2)
+    case.emit("memsync")
+
+    # A deactivate over dirty lines and an activate, both walks from set 0.
+    # The hits go one at a time to sets 63 down to 40, which neither walker
+    # reaches within the 24 rounds.
+    case.note("a deactivate and an activate at once, hits to sets ahead of both walkers")
+    case.emit("memdelay", 8, 40)
+    case.config(1, DEACTIVATE, p=2)
+    case.config(1, ACTIVATE, p=3, mask=0x3000)
+    for round_number in range(24):
+        case.read(0x20 + round_number % 8, near[23 - round_number], part=1, flags=["hit", "first=13"])
+        case.wait(20)
+    case.emit("memdelay", 1, 2)
+    case.sync()
+
+    # Two activates keep both walkers busy. The accesses meanwhile,
+    # pass-through reads and writes of partition 8 and reads of partition 1,
+    # may not wait for the length of a walk.
+    case.note("two activates at once, with accesses that must not wait for a walk")
+    case.emit("memdelay", 4, 24)
+    case.config(0xE, ACTIVATE, p=4, priority=1, mask=0x0F00)
+    case.config(0xE, ACTIVATE, p=5, priority=1, mask=0xC000)
+    for index in range(16):
+        case.read(0x30 + index % 8, line(0xB34, 40 + index, index % 8), part=8, flags=["bound=1000"])
+        case.write(0x38 + index % 8, line(0xB35, 40 + index, index % 8), part=8, flags=["bound=1000"])
+        case.read(0x40 + index % 8, near[index], part=1, flags=["bound=1000"])
+        case.wait(60)
+    case.sync()
+    case.descriptors()
+    case.clean()
+    case.memcheck()
+    return case
+
+
+def low_priority_read(case=None, high=1, low=2):
+    """high, low: inactive partitions, given priorities 3 and 0 here."""
+    case, alone = begin(case, "low_priority_read", "a line read of priority 0 among reads of priority 3 and a slow"
+                        " memory port")
+    case.config(0xE, PRIORITY, p=high, priority=3)
+    case.config(0xE, PRIORITY, p=low, priority=0)
+    case.sync()
+
+    # The memory port takes a read in one cycle of 20, and misses of the
+    # high partition to banks 0 to 6 stay queued on AR throughout. The read
+    # of bank 7 is accepted among them and must reach the memory port.
+    case.emit("memready", 5)
+    for index in range(70):
+        if index == 8:
+            case.read(0x7F, line(0xB40, 1, 7), part=low, flags=["bound=1000"])
+        case.read(0x10 + index % 32, line(0xB41 + index // 7, index % 64, index % 7), part=high)
+    case.sync()
+    case.emit("memready", 100)
+    return case
+
+
+def miss_last_beat(case=None, through=0):
+    """through: an inactive partition, so that the misses go to memory."""
+    case, alone = begin(case, "miss_last_beat", "a miss's last beat within 13 cycles of the memory port's, ahead of"
+                        " more misses of its ID")
+    case.emit("memdelay", 6, 6)
+    for index in range(24):
+        flags = ["miss", "fill=13"] if index == 0 else ["miss"]
+        case.read(0x20, spread(index, 0xB50), part=through, flags=flags)
+    case.sync()
+    case.emit("memdelay", 4, 24)
+    return case
+
+
+def mixed_write_hits(case=None, part=1, hot=None):
+    """part: an active partition. hot: cached lines of part, bank changing every line, or None to cache 128 here."""
+    case, alone = begin(case, "mixed_write_hits", "full and partial write hits over the banks at a line every two"
+                        " cycles")
+    if alone:
+        case.activate(part, 0xFFFF)
+    if hot is None:
+        hot = [spread(index, 0xB60) for index in range(128)]
+        warm(case, 128, 0xB60, part=part)
+    case.emit("rate_begin", 8, "b")
+    for index in range(400):
+        strobes = (ALL & ~1, ALL) if index % 2 else (ALL, ALL)
+        case.write(index % 8, hot[index % len(hot)], part=part, strobes=strobes)
+    case.sync()
+    case.emit("rate_end", "2.05")
+    if alone:
+        case.memcheck()
+    return case
+
+
 # suites: the cases of a run that can share one slice
 
 def suite_latency():
-    return suite("suite_latency", "hit latency, hits that hold the west side while bank 0 writes to memory, and misses"
-                 " while write data holds a side", side_starvation_setup, r15_latency, review2_4_side_starvation,
-                 r1_misses_under_writes)
+    # the lines that r1_misses_under_writes leaves cached, in bank rotation
+    cached = [line(0x3A0 if index % 8 < 4 else 0x3A1, index // 8, index % 8) for index in range(64)]
+    return suite("suite_latency", "hit latency, hits that hold the west side while bank 0 writes to memory, misses"
+                 " while write data holds a side, other reads beside hits and mixed write hits",
+                 side_starvation_setup, r15_latency, review2_4_side_starvation, r1_misses_under_writes,
+                 lambda case: reads_beside_hits(case, part=0, hot=cached),
+                 lambda case: mixed_write_hits(case, part=0, hot=cached))
 
 
 def suite_misses():
     def setup(case):
         case.activate(0, 0xFFFC, 1, 0xE, (1, 0x0003))
 
-    return suite("suite_misses", "misses among hits, misses to one bank and R buffer order, with partition 3 passing"
-                 " through", setup, r1_hits_with_misses, lambda case: r8_misses_one_bank(case, through=3),
-                 lambda case: review2_2_rbuffer_order(case, through=3, cached=0))
+    return suite("suite_misses", "misses among hits, misses to one bank, R buffer order, a low-priority line read and"
+                 " misses of one ID, with partitions 3 to 5 passing through", setup, r1_hits_with_misses,
+                 lambda case: r8_misses_one_bank(case, through=3),
+                 lambda case: review2_2_rbuffer_order(case, through=3, cached=0),
+                 lambda case: miss_last_beat(case, through=3), lambda case: low_priority_read(case, high=4, low=5))
 
 
 def suite_ordering():
@@ -2167,8 +2353,9 @@ def suite_errors():
 
     # Lines go to the lowest free way, which is way 0 in every set the tag and data cases use. The
     # deactivate at the end of memory_errors writes back the dirty lines of all three.
-    return suite("suite_errors", "tag, data and memory errors in partition 1", setup,
-                 lambda case: r10_tag_errors(case, way=0), lambda case: r10_data_errors(case, way=0), memory_errors)
+    return suite("suite_errors", "tag, data and memory errors in partition 1, and a one-beat error read", setup,
+                 lambda case: r10_tag_errors(case, way=0), lambda case: r10_data_errors(case, way=0), memory_errors,
+                 error_beat_once)
 
 
 def suite_protocol():
@@ -2192,9 +2379,10 @@ def suite_protocol_walks():
 
 def suite_config():
     # Partition 3's activate runs on the second walker while config_basic's last deactivate runs on the first.
-    return suite("suite_config", "configuration with traffic, an activate that adds ways, and a walk that holds the"
-                 " W buffer", None, lambda case: config_basic(case, beside=activate_more_setup),
-                 review2_5_activate_more, review2_6_walk_w_buffer)
+    return suite("suite_config", "status reads of one ID behind misses, configuration with traffic, an activate that"
+                 " adds ways, and a walk that holds the W buffer", None, config_reads_one_id,
+                 lambda case: config_basic(case, beside=activate_more_setup), review2_5_activate_more,
+                 review2_6_walk_w_buffer)
 
 
 def suite_walk_entries():
@@ -2218,7 +2406,8 @@ CASE_BUILDERS = [
     plru_every_set, murphi_activate_walking, murphi_entry_credits, murphi_entry_release, murphi_install_hold,
     murphi_late_decision, murphi_slot_starvation, murphi_walk_evict, murphi_write_order,
     review2_1_install_gap, review2_2_rbuffer_order, review2_3_walk_entries, review2_4_side_starvation,
-    review2_5_activate_more, review2_6_walk_w_buffer,
+    review2_5_activate_more, review2_6_walk_w_buffer, error_beat_once, config_reads_one_id, reads_beside_hits,
+    walks_other_sets, low_priority_read, miss_last_beat, mixed_write_hits,
 ] + SUITE_BUILDERS
 
 

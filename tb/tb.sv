@@ -378,6 +378,7 @@ module tb;
       else if (word.len() > 4 && word.substr(0, 3) == "lag=") request.lag = word.substr(4, word.len() - 1).atoi();
       else if (word.len() > 4 && word.substr(0, 3) == "due=") request.due = word.substr(4, word.len() - 1).atoi();
       else if (word.len() > 5 && word.substr(0, 4) == "fill=") request.fill = word.substr(5, word.len() - 1).atoi();
+      else if (word.len() > 6 && word.substr(0, 5) == "first=") request.first = word.substr(6, word.len() - 1).atoi();
       else if (word.len() > 6 && word.substr(0, 5) == "beat1=") request.resp[1] = 2'(hex32(word.substr(6, word.len() - 1)));
       else if (word.len() > 5 && word.substr(0, 4) == "word=") begin
         request.data[0] = {224'b0, hex32(word.substr(5, word.len() - 1))};
@@ -455,6 +456,7 @@ module tb;
         request.check_value = 1;
         request.value = 64'(hex256(words[3]));
         request.value_mask = 64'(hex256(words[4]));
+        apply_flags(request, words, 5);
         void'(u_noc.issue(request));
       end else if (op == "wait") begin
         step(words[1].atoi());
@@ -510,12 +512,13 @@ module tb;
       end else if (op == "reset") begin
         apply_reset();
       end else if (op == "rate_begin") begin
-        u_noc.rate_start(words[1].atoi());
+        u_noc.rate_start(words[1].atoi(), words.size() > 2 && words[2] == "b");
       end else if (op == "rate_end") begin
         real rate = u_noc.rate_value();
         real limit = words[1].atoreal();
         u_noc.rate_active = 0;
-        $display("case %s: %0.3f cycles per line over %0d reads", name, rate, u_noc.rate_times.size());
+        $display("case %s: %0.3f cycles per line over %0d %0s", name, rate, u_noc.rate_times.size(),
+                 u_noc.rate_writes ? "writes" : "reads");
         if (rate > limit) fail($sformatf("case %s: %0.3f cycles per line, limit %0.2f", name, rate, limit));
       end else if (op == "walkpoll") begin
         walk_poll(int'(hex32(words[1])), 8'(hex32(words[2])));
@@ -563,7 +566,7 @@ module tb;
     real rate;
     activate(0, 16'hFFFF, 1);
     warm(128, 12'h100);
-    u_noc.rate_start(64);
+    u_noc.rate_start(64, 0);
     for (int index = 0; index < 704; index++)
       void'(u_noc.issue(access(0, 8'(index % 64), spread_line(index % 128, 12'h100), 1, 5, 2'b01, 8'h00)));
     sync();
@@ -695,7 +698,7 @@ module tb;
       "writes":   plan = "case r12_command_then_write";
       "ordering": plan = "case suite_ordering";
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
-                          "case suite_walk_entries"};
+                          "case suite_walk_entries; case walks_other_sets"};
       "errors":   plan = "case suite_errors; case r10_tag_positions; case every_bank";
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
                           "partitions 000f; traffic 200 0; flush fast"};

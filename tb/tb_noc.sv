@@ -84,12 +84,14 @@ module tb_noc
   int          worst_latency;
   int unsigned latency_reads;
   bit          rate_active;
+  bit          rate_writes;
   int          rate_skip;
   longint      rate_times [$];
   int unsigned accepted_reads;
   int unsigned accepted_writes;
   int unsigned lines_written;
   longint      last_accept;
+  longint      rready_low_cycles;
 
   request_t    current_read;
   request_t    current_write;
@@ -136,8 +138,10 @@ module tb_noc
     beats_sent = 0;
   endfunction
 
-  function automatic void rate_start(int skip);
+  // lines are counted at AR handshakes of reads, or at B handshakes of writes
+  function automatic void rate_start(int skip, bit writes);
     rate_active = 1;
+    rate_writes = writes;
     rate_skip = skip;
     rate_times.delete();
   endfunction
@@ -209,11 +213,13 @@ module tb_noc
         pending.expect_data[index] = value[256*beat +: 256];
         pending.expect_known[index] = ~lost[32*beat +: 32];
       end
-      if (rate_active) begin
+      if (rate_active && !rate_writes) begin
         if (rate_skip > 0) rate_skip--;
         else rate_times.push_back(cycle);
       end
     end
+    pending.older = reads_pending[request.id].size() > 0;
+    pending.rready_low = rready_low_cycles;
     if (deadline_read[request.id].size() > 0 && deadline_read[request.id][$] + 64 > deadline)
       deadline = deadline_read[request.id][$] + longint'(bound_of(request));
     reads_pending[request.id].push_back(pending);
@@ -243,6 +249,11 @@ module tb_noc
         if (latency > HIT_LATENCY_BOUND)
           fail($sformatf("hit latency %0d cycles, bound %0d: %s", latency, HIT_LATENCY_BOUND, describe(request)));
       end
+      // judged only where the bound holds, with nothing older of the ID and up_rready high throughout
+      if (request.first != 0 && !pending.older && pending.rready_low == rready_low_cycles
+          && latency > int'(request.first))
+        fail($sformatf("first beat %0d cycles after the handshake, expected within %0d: %s", latency,
+                       request.first, describe(request)));
     end
     if (request.check_resp && up_rresp !== resp)
       fail($sformatf("R beat %0d resp %0d, expected %0d: %s", index, up_rresp, resp, describe(request)));
@@ -321,8 +332,13 @@ module tb_noc
                      request.due, describe(request)));
     if (request.check_resp && up_bresp !== request.resp[0])
       fail($sformatf("B resp %0d, expected %0d: %s", up_bresp, request.resp[0], describe(request)));
-    if (request.user[7:4] == 4'd0 && !request.zero)
+    if (request.user[7:4] == 4'd0 && !request.zero) begin
       line_done[request.addr[35:6]] = cycle;
+      if (rate_active && rate_writes) begin
+        if (rate_skip > 0) rate_skip--;
+        else rate_times.push_back(cycle);
+      end
+    end
   endfunction
 
   function automatic string state();
@@ -424,6 +440,7 @@ module tb_noc
         if (verbose) $display("%0d W strobes %h last %b", cycle, up_wstrb, up_wlast);
       end
       if (cycle % 32 == 0) check_deadlines();
+      if (!up_rready) rready_low_cycles++;
 
       // AR
       if (!up_arvalid || up_arready === 1'b1) begin

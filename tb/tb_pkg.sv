@@ -51,6 +51,7 @@ package tb_pkg;
     int unsigned bound;
     int unsigned due;
     int unsigned fill;
+    int unsigned first;
     longint    issued;
     longint    last_beat;
     int unsigned lag;
@@ -64,6 +65,8 @@ package tb_pkg;
     bit [1:0][31:0]  expect_known;
     longint    accepted;
     int unsigned beats;
+    bit        older;
+    longint    rready_low;
   } pending_t;
 
   function automatic bit [31:0] initial_word(bit [33:0] word_address);
