@@ -77,7 +77,9 @@ Reads are WRAP bursts that start at the beat the requester needs first, so
 are INCR bursts from beat 0 with ``dn_awaddr[5:0]`` zero. A writeback
 carries all strobes, a pass-through write only the requester's. The ID is
 ``{bank, entry}``: a read names the bank's fill entry, a write its evict
-entry. AxQOS carries the partition's 2-bit priority in bits [1:0].
+entry. AxQOS carries the partition's 2-bit priority in bits [1:0]. A line
+read and a pass-through write take the requester's partition, a writeback
+(victim or walk) the partition that owns the line in its tag entry.
 
 ============== ===== ===== ===================================================
 port           dir   bits  meaning
@@ -207,7 +209,9 @@ two walkers on one set                            never: a walker claims a set o
                                                   not hold it
 an access to a set that a walker holds            waits, then sees the line after the walk step (written
                                                   back and invalidated or retagged)
-accesses to other sets during a walk              served as usual, at unchanged hit latency
+accesses to other sets during a walk              served as usual, but a hit decided in the cycle after a
+                                                  walk step waits for its bank, first beat up to 13 cycles
+                                                  after the AR handshake
 a configuration command and accesses of one ID    B responses in acceptance order
 command on ways or partitions with a walk         SLVERR, nothing changes
 in flight or queued
@@ -240,8 +244,8 @@ activate   p INACTIVE or ACTIVE, not walking, M nonzero, p ACTIVATING (from INAC
 deactivate p ACTIVE and not walking                      p DRAINING, mask moves to pending,       p INACTIVE, mask and pending zero
                                                          walk queued
 reassign   p ACTIVE, q INACTIVE or ACTIVE, p and q       p's mask loses M, q's pending mask       q's mask gains M, q ACTIVE
-           not walking, q not p, M nonzero and within    gains M, walk queued
-           p's mask
+           not walking, q not p, M nonzero and within    gains M, walk queued, q keeps its
+           p's mask                                      state until the handoff
 set        always                                        priority set, B at once in ID order      none
 priority
 ========== ============================================= ======================================== ===================================
@@ -270,19 +274,22 @@ register     name        bits
                          [11] walker 1 busy, [15:12] its p, [21:16] its set,
                          [22] tag initialization running
 17           errors      [7:0] uncorrectable tag errors, [15:8] uncorrectable data
-                         errors, [23:16] memory error responses (all saturate at 255),
+                         errors, [23:16] memory error responses, one per R beat and
+                         per B with an error response (all saturate at 255),
                          [26:24] bank, [32:27] set and [36:33] way of the last tag error
 ============ =========== ============================================================
 
 Reset
 -----
 
-The slice, the NoC port and the memory controller share one reset. While
-``rst_n`` is low, and after it until the banks have initialized their tag
-rows (64 to 80 cycles after ``rst_n`` rises), every ready output (``up_awready``,
-``up_wready``, ``up_arready``, ``dn_rready``, ``dn_bready``) and every
-valid output is low. Transfers in flight when ``rst_n`` falls are dropped
-at both ends of each link. After reset every descriptor is INACTIVE with
+The slice, the NoC port and the memory controller share one reset.
+``rst_n`` must stay low for at least 8 cycles. The readies fall within three
+cycles and the valids within five cycles after ``rst_n`` falls, and a
+transfer in those cycles is dropped at both ends, as is every transfer in
+flight. Every ready output (``up_awready``, ``up_wready``, ``up_arready``,
+``dn_rready``, ``dn_bready``) and every valid output then stays low until
+the banks have initialized their tag rows, 64 to 80 cycles after ``rst_n``
+rises. After reset every descriptor is INACTIVE with
 zero masks and priority, so the slice passes every access to memory, and
 every tag entry is invalid.
 

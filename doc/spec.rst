@@ -97,7 +97,9 @@ cache on partition by partition.
 
 An allocating write miss first reads the whole line from memory, unless all
 64 byte strobes of the line are set. The victim is the pseudo-LRU choice
-among the ways of the mask (a 15-bit tree per set, in flops). The memory port
+among the ways of the mask (a 15-bit tree per set, in flops). A way whose
+fill is still pending is no victim, and a miss that finds every way of its
+mask pending is served without allocating. The memory port
 therefore carries line reads, full-line writebacks and strobed pass-through
 writes, always as whole-line bursts.
 
@@ -187,9 +189,11 @@ beat, so a command waiting for a walker holds no W buffer room.
 The accept decision
 ~~~~~~~~~~~~~~~~~~~
 
-Each cycle the accept stage takes one registered candidate. It is the oldest
-waiting entry whose blocker has cleared, or else the older of the requests at
-the heads of the AR and AW queues. New requests enter the table in handshake
+Each cycle the accept stage takes one registered candidate. A walk step goes
+first once every bank has a free fill and evict entry for it. Otherwise the
+candidate is a waiting entry whose blocker has cleared, taken round robin over
+the entry numbers, or else the older of the requests at the heads of the AR
+and AW queues, and a new request that was passed over goes next. New requests enter the table in handshake
 order, and an AW is older than an AR that completed its handshake in the same
 cycle. In that cycle the stage decides whether the candidate issues. It
 issues unless one of these rules holds:
@@ -204,6 +208,18 @@ issues unless one of these rules holds:
    buffer. A write finds its beats not all in the W buffer.
 5. Its same-ID, same-direction predecessor is waiting, or is a read that is
    known to have missed and has not yet returned its data.
+
+Rule 5 holds for configuration reads too, since a register read that went
+ahead of an older read of its ID could only wait in the R buffer, and enough
+of them would take every line while the older read waits for one. A
+configuration read also needs R slot 2 free, also of a memory claim made in
+the same cycle, and a free line of the R buffer.
+
+A waiting entry wakes on the event that clears its blocker. An access behind
+an older one of its set wakes when that one's hit is in or its line is done,
+not on every hit of its bank. A write that waits for its beats wakes when one
+of its own beats, or the beat just before its first, enters the W buffer, so
+a write whose beats follow without a gap issues as soon as they are in.
 
 The descriptor of the request's partition is read in the same cycle and sets
 the allocation mask that goes to the bank. The decision cannot be split over
@@ -230,27 +246,48 @@ other beat in the R buffer (memory data of a miss, a configuration read, an
 error response, or a hit beat held while ``up_rready`` was low) takes the
 earliest free slots once its predecessor has left, and the accept stage does
 not reserve a slot that is already taken. Memory data wins when both ask in
-the same cycle.
+the same cycle. A response that claims slots from the R buffer is held from
+its claim to its slot and starts there once, so an errored read returns
+exactly AxLEN+1 beats.
 
 Memory data also goes to its bank's fill entry over the side's inbound bus,
 and it has that bus before write data. No write issues to a side while a
 memory beat for that side waits in the memory port's two-beat R queue, so a
 beat waits only for write data issued before it was queued, and the last
 beat of a line enters the R buffer at most three cycles after the memory
-port's R handshake. The line claims its R slots in the cycle after that
+port's R handshake. A memory beat waits for the R buffer's write port only
+in a cycle in which a hit or configuration beat is written there, and the
+slot of a read that missed brings no beat. A configuration read, and a
+two-beat response started from the R buffer, keep off slot 2 when memory
+data claims it in the same cycle. The line claims its R slots in the cycle after that
 handshake. It takes the earliest free pair (one slot for a one-beat read)
 from slot 2 if its last beat moves in that cycle, and from slot 4
 otherwise. Reads hold slots up to slot 10, and the read decided in the same
 cycle keeps off the claim, so the pair starts at slot 11 at the latest. With
 ``up_rready`` high and no older response of its ID pending, the last beat of
 a miss therefore leaves the R port at most 13 cycles after the memory port's
-R handshake of that beat. When the last beats of several lines reach the
-memory port in consecutive cycles, each claim lands one slot after the one
-before, so the n-th line of such a run (counting from 0) leaves within
-13 + n cycles. Two cases lengthen the bound. If hit beats held by a low
-``up_rready`` take the R buffer's single write port until after a line's
-slot, the line claims again, up to 13 more cycles each time. A multi-beat
-error response holds the output register for its whole length.
+R handshake of that beat. The bound counts from the memory port's R
+handshake of the line's last beat, also for a one-beat read. When the last
+beats of several lines reach the memory port in consecutive cycles, each
+claim lands one slot after the one before, so the n-th line of such a run
+(counting from 0) leaves within 13 + n cycles. Two cases lengthen the bound.
+If hit beats held by a low ``up_rready`` take the R buffer's single write
+port until after a line's slot, the line claims again, up to 13 more cycles
+each time. A multi-beat error response holds the output register for its
+whole length.
+
+Two-beat hits issued every two cycles take every R slot, so without a rule a
+configuration read would never find slot 2 free, and a response waiting in
+the R buffer would never find a free pair. The accept stage counts the
+cycles in which such a response, or a configuration read that its
+predecessor does not hold, waits while the R output register is free. The
+count restarts when a response starts from the R buffer or a configuration
+read executes. At 12, no read issues or is retried until the response or
+the configuration read has moved, and the slots behind the last read come
+free within ten cycles. With ``up_rready`` high and no older response of its
+ID pending, a configuration read or an error response therefore returns its
+first beat at most 40 cycles after its AR handshake, whatever hit traffic
+runs beside it. A read decided during such a hold waits for its end.
 
 Because reads reserve their side's outbound slots at issue, hits to one side
 can take every slot that a writeback or a pass-through write needs at the
@@ -294,7 +331,13 @@ Walkers
 
 A walker claims a set only when the other walker does not hold it, because
 both would rewrite the same tag rows. Before it claims, it keeps one fill and
-one evict entry of every bank in the accept stage's count. From the claim on,
+one evict entry of every bank in the accept stage's count, from the cycle
+after its reserve begins with no walk step's entries out (seven cycles later
+at one entry a bank, where a kept entry stops every access until the step).
+Until then accesses go first. At two entries a bank the two walkers step in
+turn: a step issues only when the other walker's step has given back its
+entries in every bank, so walks hold at most one entry of a bank and an
+access always finds the other. At three or more entries both step at once. From the claim on,
 the accept stage issues nothing to that set in any bank. The walker waits
 until no issued entry holds the set, sends the walk step to all eight banks,
 and releases the set when all eight have answered.
@@ -316,7 +359,11 @@ plus one step, 16 to 21 cycles in the testbench's walks. The step does not
 grow with the memory's write latency or with the number of dirty lines, so
 requests waiting on the set, and the W buffer room that their data takes,
 are freed between steps. Write hits and read hits to other sets go on during
-a walk over dirty lines (review case 6 of the second review). A walk over
+a walk over dirty lines (review case 6 of the second review). With one or two
+walkers working, a read hit to a set that no walker holds returns its first
+beat at most 13 cycles after its AR handshake, with ``up_rready`` high and
+nothing older of its ID pending. Taking turns slows two walks at once: two
+activates together take about 2,400 cycles, against 1,400 for one. A walk over
 dirty lines takes longer than when a step copied all of them: at 150 to 200
 cycles of memory write latency, a deactivate of 16 dirty ways took 5,091
 cycles against 1,753.
@@ -329,6 +376,15 @@ never lets two transfers of one line overlap on the memory port. A miss or a
 writeback whose line has a writeback in flight waits for that write's B. The
 downstream port takes line requests from the banks in order of partition
 priority, highest first, and round robin over the banks within one priority.
+Each bank's line reads leave in the order the bank made them, and so do its
+line writes. The priority and the round robin choose among the banks'
+oldest reads for AR, and separately among their oldest writes for AW. A
+bank's oldest read that nine grants to other banks' reads have passed over
+is aged, and while any is aged only the aged ones take part, in turn, so a
+line read is sent after at most 16 grants to other banks' reads, whatever the
+priorities. Line writes age the same way over write grants, but an aged
+write takes part only while its side can be granted, so its wait for a grant
+pair stays bounded by the 16-cycle rule of section Responses.
 
 Pipeline and latency
 --------------------
@@ -379,7 +435,8 @@ first beat 10 cycles after its AR handshake. The specification's limit is 12
 cycles after acceptance. We hold the design to 12 after the handshake, which
 is stricter by the one cycle of the accept decision and still leaves two
 cycles for a stage that timing closure may call for. The figure holds while
-``up_rready`` is high and no older read of the same ID waits for memory. A
+``up_rready`` is high, no older read of the same ID waits for memory, and
+no starved response holds reads back (section Responses). A
 hit that first waited in its entry returns its first beat nine cycles after
 it issues. The testbench's run ``latency`` measures it as
 ``FIGURE hit_latency_cycles``.
@@ -392,7 +449,9 @@ request a cycle. The accept stage issues one request a cycle. The R port
 returns one beat a cycle, which is one two-beat line every two cycles. The R
 port is the narrowest of these, so hits spread over the banks return one line
 every two cycles. The testbench's run ``workload`` measures this as
-``FIGURE cycles_per_line``.
+``FIGURE cycles_per_line``. Write hits spread over the banks, full and
+partial lines in any mix, also run at one line every two cycles, the W
+port's rate.
 
 SRAM slots. The fixed slots of issued requests own the SRAMs, the tag SRAMs
 at a+3 and one data pair at a+5 and a+6. Since a bank takes a request at most
@@ -425,7 +484,9 @@ entry answers the request SLVERR, is rewritten invalid with fresh check bits,
 and is logged with its bank, set and way. A correctable data error is fixed
 on the way out. An uncorrectable data word returns SLVERR for its beat and is
 logged. An eviction that reads an uncorrectable word writes the line back as
-read and logs the error, because the memory port can't mark bad data.
+read and logs the error, because the memory port can't mark bad data. A
+failed line fill installs nothing, so the victim keeps its way as it was,
+and a dirty victim is written back again when it is next evicted.
 
 Reset
 -----
@@ -449,13 +510,18 @@ r+4 to r+67         one set a cycle, both tag SRAMs written invalid with
 r+68 to r+71        ``sts_init`` low reaches the hub, readies rise
 =================== ======================================================
 
-While reset is asserted and while any bank reports ``sts_init``, all ready
-and valid outputs are low, so no port accepts or starts a transfer while the
-logic behind it is not ready. A bank holds ``sts_init`` high from reset until
-its last set is written. The count above comes out at about 71 cycles. The
-RTL may add one fan-out stage, so a testbench can expect the readies low for
-at least 64 cycles after ``rst_n`` rises and high within 80, at the same
-count after each reset.
+``rst_n`` must stay low for at least 8 cycles, because a shorter pulse can
+leave the ports open after ``rst_n`` rises and the hub's count of bank
+entries wrong. The readies fall within three cycles and the valids within
+five cycles after ``rst_n`` falls, and a transfer in those cycles is dropped
+at both ends. All ready and valid outputs then stay low until no bank
+reports ``sts_init``, so no port accepts or starts a transfer while the
+logic behind it is not ready. A bank holds ``sts_init`` high from reset
+until its last set is written. The count above comes out at about 71 cycles.
+The RTL may add one fan-out stage, so a testbench can expect the readies low
+for at least 64 cycles after ``rst_n`` rises and high within 80, at the same
+count after each reset. ``up_wready`` rises only once an AW waits for its W
+beats.
 
 A reset in mid-traffic drops the transfers in flight at both ends of each
 link. The slice forgets its queues, its table, its buffers and all lines in
