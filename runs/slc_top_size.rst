@@ -65,3 +65,16 @@ The first keeps the function and saves 2,427 cells, which leaves the top
 and a block of flops would be a level that the plan doesn't have. Either is
 a change of the specification, not of the implementation, so the miss stays
 in the pending list with its figure.
+
+After the hub mends
+-------------------
+
+The RTL of 75ad6a4 mends seven faults of the hub (aging at the memory port,
+the starved-response count, the walk turns, the wake rules). Its synthesis
+at the same high effort counts 55,748 cells in sign-off's size check of
+top-route-17, 1,147 more than 54,601. The flow's count of that netlist is
+55,881 with buffers and ties, among them 16,819 in the accept stage and
+7,357 in the memory port. A synthesis of nearly the same RTL (before the
+keep rule's last change) gave 55,166 by the flow's count, so synthesis
+spread covers much of the difference. The miss stays open for the reasons
+above.
