@@ -211,6 +211,26 @@ slc_bank: 27 passed" with the figures above, and wrote ``runs/signoff.csv``
 unchanged. Its mutant verdicts equal those of a CI run of the same commit,
 row for row.
 
+The hub mends of 75ad6a4 change no bank RTL, so the layout stands, but the
+bank's bench runs through the hub and its new cases. On another new machine
+``make final-bank views-bank gds-bank`` rebuilt bank-route-8 in 6 minutes
+(route stage setup +37.6 ps, hold +13.8 ps), and its whole sign-off at
+commit 6485d7e (``signoff run -j 6 --record``, 26 minutes, beside the top's
+layout and sign-off) ended::
+
+    PASS  bench        15 of 15 items passed (the runs took 37.3 s)
+    PASS  coverage     lines 99.907 % (1077 of 1078), branches 98.361 % (420 of 427)
+    PASS  mutants      all 93.3 % (28 of 30), control 75 % (15 of 20)
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 1454 s
+    SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+Slack (+33.7 ps setup, +12.5 ps hold) and every other figure in
+``runs/signoff.csv`` are unchanged but power, 126.005 mW on the new
+workload run against 126.014. The surviving mutants are the same seven
+(2, 28, 95, 98, 99, 100, 107).
+
 The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6
 threads beside the top's drc, ``build/signoff/slc_bank``) ended::
 
