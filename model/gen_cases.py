@@ -2282,6 +2282,28 @@ def low_priority_read(case=None, high=1, low=2):
     return case
 
 
+def low_priority_write(case=None, high=1, low=2, count=40):
+    """high, low: inactive partitions, given priorities 3 and 0 here, so that their full-line writes pass through."""
+    case, alone = begin(case, "low_priority_write", "a line write of priority 0 among writes of priority 3 and a"
+                        " slow memory port")
+    case.config(0xE, PRIORITY, p=high, priority=3)
+    case.config(0xE, PRIORITY, p=low, priority=0)
+    case.sync()
+
+    # The memory port's readies are high in one cycle of 20, and writes of
+    # the high partition to banks 0 to 6, on both sides, stay queued
+    # throughout. The write of bank 7 is accepted among them and must be
+    # granted once it has aged.
+    case.emit("memready", 5)
+    for index in range(count):
+        if index == 8:
+            case.write(0x7F, line(0xB70, 1, 7), part=low, flags=["bound=1000"])
+        case.write(0x10 + index % 32, line(0xB71 + index // 7, index % 64, index % 7), part=high)
+    case.sync()
+    case.emit("memready", 100)
+    return case
+
+
 def miss_last_beat(case=None, through=0):
     """through: an inactive partition, so that the misses go to memory."""
     case, alone = begin(case, "miss_last_beat", "a miss's last beat within 13 cycles of the memory port's, ahead of"
@@ -2331,11 +2353,13 @@ def suite_misses():
     def setup(case):
         case.activate(0, 0xFFFC, 1, 0xE, (1, 0x0003))
 
-    return suite("suite_misses", "misses among hits, misses to one bank, R buffer order, a low-priority line read and"
-                 " misses of one ID, with partitions 3 to 5 passing through", setup, r1_hits_with_misses,
+    return suite("suite_misses", "misses among hits, misses to one bank, R buffer order, misses of one ID and a"
+                 " low-priority line read and write, with partitions 3 to 5 passing through", setup,
+                 r1_hits_with_misses,
                  lambda case: r8_misses_one_bank(case, through=3),
                  lambda case: review2_2_rbuffer_order(case, through=3, cached=0),
-                 lambda case: miss_last_beat(case, through=3), lambda case: low_priority_read(case, high=4, low=5))
+                 lambda case: miss_last_beat(case, through=3), lambda case: low_priority_read(case, high=4, low=5),
+                 lambda case: low_priority_write(case, high=4, low=5))
 
 
 def suite_ordering():
@@ -2408,6 +2432,7 @@ CASE_BUILDERS = [
     review2_1_install_gap, review2_2_rbuffer_order, review2_3_walk_entries, review2_4_side_starvation,
     review2_5_activate_more, review2_6_walk_w_buffer, error_beat_once, config_reads_one_id, reads_beside_hits,
     walks_other_sets, low_priority_read, miss_last_beat, mixed_write_hits,
+    low_priority_write,
 ] + SUITE_BUILDERS
 
 
