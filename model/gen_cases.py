@@ -2337,6 +2337,31 @@ def mixed_write_hits(case=None, part=1, hot=None):
     return case
 
 
+
+def walk_under_misses():
+    case = Case("walk_under_misses", "an activate steps through its sets while misses hold the fill entries of four"
+                " banks")
+
+    # Misses of inactive partition 2 to sets 56 to 63 of banks 4 to 7 keep
+    # both fill entries of those banks taken, with more waiting, for about
+    # 1,800 cycles after the activate. With an entry of every bank kept for
+    # it, the walk waits at most one miss's entry time (about 20 cycles at
+    # this latency) before each claim of at most 21 cycles. That is 2,624
+    # cycles, and we allow 2,700 with the command's own path. A walker that
+    # can't keep the entries claims nothing until the misses stop, and its
+    # 64 claims of at least 16 cycles then take it past 2,824.
+    case.emit("memdelay", 4, 4)
+    for index in range(520):
+        address = line(0xB70 + index // 32, 56 + index // 4 % 8, 4 + index % 4)
+        case.read(0x40 + index % 32, address, length=0, part=2)
+    case.wait(120)
+    case.write(0x7E, make_address(0, 0, 0, SLICE), length=0, opcode=1,
+               word=command_word(ACTIVATE, p=1, priority=1, mask=0x0003), flags=["bound=2700"])
+    case.clean()
+    case.memcheck()
+    return case
+
+
 # suites: the cases of a run that can share one slice
 
 def suite_latency():
@@ -2432,7 +2457,7 @@ CASE_BUILDERS = [
     review2_1_install_gap, review2_2_rbuffer_order, review2_3_walk_entries, review2_4_side_starvation,
     review2_5_activate_more, review2_6_walk_w_buffer, error_beat_once, config_reads_one_id, reads_beside_hits,
     walks_other_sets, low_priority_read, miss_last_beat, mixed_write_hits,
-    low_priority_write,
+    low_priority_write, walk_under_misses,
 ] + SUITE_BUILDERS
 
 

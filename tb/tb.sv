@@ -698,7 +698,7 @@ module tb;
       "writes":   plan = "case r12_command_then_write";
       "ordering": plan = "case suite_ordering";
       "walks":    plan = {"case r4_three_commands; case r4_walk_with_traffic; case r5_reassign_then_activate; ",
-                          "case suite_walk_entries; case walks_other_sets"};
+                          "case suite_walk_entries; case walks_other_sets; case walk_under_misses"};
       "errors":   plan = "case suite_errors; case r10_tag_positions; case every_bank";
       "reset":    plan = {"case r11_reset_mid_traffic; partitions 000f; traffic 300 0 open; wait 60; reset; ",
                           "partitions 000f; traffic 200 0; flush fast"};
