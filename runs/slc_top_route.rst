@@ -221,6 +221,59 @@ figure that it wrote to ``runs/signoff.csv`` are those of the run above.
 Its bench, coverage and mutants are those of the bench of 2a27252; the
 function checks of the later bench are in the testbench's document.
 
+Top-route-17: the hub mends
+---------------------------
+
+Top-route-17 lays out the RTL of 75ad6a4, which mends seven faults of the
+hub at the slice's ports (commit message of 75ad6a4), with the flow of
+top-route-16 on the views of bank-route-8 (``make final-top gds-top``, 8
+threads). Synthesis at high effort counts 55,881 cells (55,748 in
+sign-off's size check) and estimates the clock met with 3 ps to spare. The
+route stage's report::
+
+    global route: 11 gcells over the reserve
+    global route, before repair: setup -23.5 (slow), hold -16.9 (fast)
+    global route, after repair: setup -10.1 (slow), hold 10.4 (fast)
+    detailed route, after repair: setup 17.9 (slow), hold 12.4 (fast)
+    detailed route: 0 markers of the router's checker
+
+The ECO stage put three pads on the clock pin of the east spine's
+``hub_sts_mreq_write[1]`` (558.5 to 623.7 ps against a mean of 632.3 ps), and
+the pads left hold at FF at +2.4 ps, under the flow's 10 ps margin. In a
+first trial of the same RTL they broke hold (-9.1 ps) and the stage
+stopped, so the stage now mends hold on the extracted wires after the pads
+when it falls under the margin (commit c8be488). After the mend the stage
+reads setup +18.4 ps at SS and hold +12.4 ps at FF, with the earliest port
+register 27.5 ps ahead of the mean.
+
+The own checks on top-route-17 and bank-route-8::
+
+    ss func: setup -26.8 ps (TNS -148.8 ps), hold +16.0 ps    FLAT TIMING FAIL
+    ff func: hold +12.4 ps
+    all 72127 sinks: 106.0 ps at SS, from g_spine[1].u_spine/hub_sts_fill_free[2]
+      (544.7 ps) to u_upstream/g_inbound[0].data[126] (650.7 ps); 51.1 ps at FF
+                                                              CLOCK SKEW FAIL
+    SLVT: bank 12.8%, top 21.8%                               SLVT CHECK PASS
+    channels 11.448 um                                        BANK AREA CHECK PASS
+    IR: top 1.53% (VDD), 1.75% (VSS); bank 0.67%, 0.68%       IR CHECK PASS
+    scan-sim-top: 40 of 40 chains, hub 8 of 2,348 to 2,349    SCAN SIM PASS
+    xcheck-top-netlist                                        XCHECK PASS
+
+Both misses sit in the hub's clock tree after routing. The CTS stage pads
+the hub's and the spines' heads to the banks' arrival by placement
+estimates (hub mean 645.1 ps, east spine 643.4 ps at SS). After routing the
+east spine's registers on the hub side come as early as 544.7 ps, and the
+registers of ``up_rdata`` behind the R output gate and its two buffer levels
+as late as 674.9 ps, so the top's own registers spread over 106 ps. The
+flat run counts the ``up_*`` budgets from the mean arrival over all 72,127
+sinks, which the banks' registers (552 to 612 ps) set earlier than the
+top's own mean of 632 ps that sign-off uses, and the three worst paths are
+the ``up_rdata`` outputs (``up_rdata[68]``: 409 ps of buffers and wire to
+the pin). Top-route-16 read 96.2 ps and +44.3 ps. The cure is in the clock
+tree: padding the spine's early leaves as the ECO stage pads port
+registers, or fewer head pads for the hub, and it has not been tried, so
+both misses are in ``signoff/pending``.
+
 Sign-off of top-route-15
 ------------------------
 
