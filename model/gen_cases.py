@@ -2291,14 +2291,18 @@ def low_priority_write(case=None, high=1, low=2, count=40):
     case.sync()
 
     # The memory port's readies are high in one cycle of 20, and writes of
-    # the high partition to banks 0 to 6, on both sides, stay queued
-    # throughout. The write of bank 7 is accepted among them and must be
-    # granted once it has aged.
+    # the high partition to banks 0 to 3, 5 and 6, on both sides, stay queued
+    # throughout. The writes of banks 7 and 4 are accepted among them and
+    # must be granted once they have aged, each bank counting its own age.
+    high_banks = (0, 1, 2, 3, 5, 6)
     case.emit("memready", 5)
     for index in range(count):
         if index == 8:
             case.write(0x7F, line(0xB70, 1, 7), part=low, flags=["bound=1000"])
-        case.write(0x10 + index % 32, line(0xB71 + index // 7, index % 64, index % 7), part=high)
+        if index == 12:
+            case.write(0x7E, line(0xB70, 2, 4), part=low, flags=["bound=1000"])
+        bank = high_banks[index % len(high_banks)]
+        case.write(0x10 + index % 32, line(0xB71 + index // 6, index % 64, bank), part=high)
     case.sync()
     case.emit("memready", 100)
     return case
