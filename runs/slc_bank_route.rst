@@ -231,6 +231,14 @@ Slack (+33.7 ps setup, +12.5 ps hold) and every other figure in
 workload run against 126.014. The surviving mutants are the same seven
 (2, 28, 95, 98, 99, 100, 107).
 
+The bench then gained ``low_priority_write`` and ``walk_under_misses``
+(219,970 cycles). The whole sign-off at commit 499a232 (``-j 6 --record``,
+beside the top's whole run) again ended "SIGNOFF PASS slc_bank: 27
+passed" with the same figures, coverage and surviving mutants, and wrote
+``runs/signoff.csv`` unchanged. Its bench took 42 s of processor time
+beside the top's run ("over 40 s makes gatesim and mutants slow"), and
+37.3 s in the function checks of the previous bench at a load of about 12.
+
 The whole sign-off of bank-route-6 (``signoff run --record``, 48 minutes on 6
 threads beside the top's drc, ``build/signoff/slc_bank``) ended::
 
