@@ -14,19 +14,20 @@ the R output register's clock gate enables.
 Result
 ------
 
-Top-route-16 is the current layout: top-route-15 with the ECO stage's two
-clock pads (section Top-route-16 below). Top-route-15 reads the views of
-bank-route-8, whose supply pins come in pieces of 10.8 um, and the RTL of
-commit 480c725, and it is synthesized at high effort. Its grid lays M7
-straps of its own over the banks, and its bumps stand in six rows
-(specification, section Power grid). The whole sign-off of top-route-16
-passes 27 checks, among them slack (setup +30.0 ps at SS, hold +8.5 ps at
-FF), clock skew at the port registers (22.9 ps at worst), the register check
-against the RTL, IR (0.92% on VDD, 0.78% on VSS), drc, lvs and levels. It
-failed clocks only on a pending row for the skew miss that it no longer
-finds, and it leaves size open. The own checks read flat timing met (setup
-+44.3 ps, hold +3.8 ps at SS), a clock spread of 96.2 ps at SS and 40.0 ps
-at FF over all 72,059 sinks, SLVT 30.5%, and IR 1.53% and 1.75%.
+Top-route-17 is the current layout: the RTL of 75ad6a4 (the hub mends) on
+the views of bank-route-8, with the flow of top-route-16 and an ECO stage
+that now mends hold behind its clock pads (section Top-route-17 below). Its
+whole sign-off at commit 499a232 ends SIGNOFF FAIL with 27 checks passed:
+slack (setup +22.7 ps at SS, hold +12.0 ps at FF), port register skew
+(26.0 ps against 46.9 ps), the register check against the RTL, IR (0.91%
+and 0.54%), drc and lvs pass, size is open (55,748 cells), and levels
+failed because the bank's run had not ended when the top's began (below). The own checks miss flat timing (setup
+-26.8 ps at SS) and the clock spread across the hierarchy (106.0 ps at SS,
+51.1 ps at FF, against 100 ps). SLVT is 21.8% and IR 1.53% and 1.75%.
+
+Top-route-16 came before, on the RTL of 480c725: sign-off setup +30.0 ps
+and hold +8.5 ps, port skew 22.9 ps, flat timing +44.3 ps and a clock
+spread of 96.2 ps at SS.
 
 Top-route-10 and 11 came before, on the RTL of 4831778:
 
@@ -273,6 +274,38 @@ the pin). Top-route-16 read 96.2 ps and +44.3 ps. The cure is in the clock
 tree: padding the spine's early leaves as the ECO stage pads port
 registers, or fewer head pads for the hub, and it has not been tried, so
 both misses are in ``signoff/pending``.
+
+The whole sign-off of top-route-17 first ran at commit 4c23c6f (``signoff
+run signoff/slc_top.toml -j 9 --record``, beside the bank's whole run of
+6485d7e). It passed every check but levels: setup +22.7 ps at SS (``up_awsize[1]``
+to ``u_upstream/owner_store[3]``), hold +12.0 ps at FF, port skew 26.0 ps
+at SS and 37.0 ps at FF (limit 46.9 ps), IR 0.91% and 0.54%, drc (1,253
+of 6,264 windows), lvs and the register check (18,823 registers). Levels
+failed with "no run of its own has judged this GDS": the bank's run of
+6485d7e ended some 20 minutes after the top's began. Run afterwards,
+``signoff run --only levels`` passed. The run was then made again at
+499a232, which has the bench's last two cases, beside the bank's whole run
+of the same commit in the same build folder::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed, 5362 s
+    PASS  mutants      all 28 of 30, control 17 of 20
+    PASS  coverage     lines 99.762 % (2939 of 2946), branches 98.295 %
+    PASS  drc          (1,253 of 6,264 windows)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail slc_bank: no run of its own has judged this GDS
+    SIGNOFF FAIL slc_top (not signed off): 27 passed; failed: levels; open:
+      size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Levels failed again, with the bank's run in the same folder, since that run
+had not ended when the top's began: in both runs the top started before the
+bank's run was done, and in the run of top-route-16 after it. Once the bank's
+run had ended, ``signoff run --only levels`` passed. The whole run has not
+been repeated with the bank's run finished first. Its figures equal those of
+the run at 4c23c6f, and ``runs/signoff.csv`` holds them. The power figure,
+19.85 mW, leaves out the banks (1,028.75 mW on top-route-16), which was not
+looked into. The bench took 49.2 s of processor time beside the bank's run
+and CI.
 
 Sign-off of top-route-15
 ------------------------
