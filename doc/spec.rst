@@ -267,10 +267,11 @@ cycle keeps off the claim, so the pair starts at slot 11 at the latest. With
 ``up_rready`` high and no older response of its ID pending, the last beat of
 a miss therefore leaves the R port at most 13 cycles after the memory port's
 R handshake of that beat. The bound counts from the memory port's R
-handshake of the line's last beat, also for a one-beat read. When the last
-beats of several lines reach the memory port in consecutive cycles, each
-claim lands one slot after the one before, so the n-th line of such a run
-(counting from 0) leaves within 13 + n cycles. Two cases lengthen the bound.
+handshake of the line's last beat, also for a one-beat read. Claims stack, so a
+line leaves within 13 cycles of its handshake or right after the latest
+slot allowed to the line that claimed before it, whichever is later. For
+last beats in consecutive cycles this gives 13 + n cycles for the n-th line
+of the run, counting from 0. Two cases lengthen the bound.
 If hit beats held by a low ``up_rready`` take the R buffer's single write
 port until after a line's slot, the line claims again, up to 13 more cycles
 each time. A multi-beat error response holds the output register for its
