@@ -157,7 +157,7 @@ AxLEN 0, AxSIZE 0 to 4, INCR         one narrow beat at address bit [5]
 
 An errored read returns AxLEN+1 beats with data zero and the error
 response. An errored write consumes AxLEN+1 write beats and returns one B
-with the error. Neither touches the cache or the memory port. A narrow
+with the error after its last beat. Neither touches the cache or the memory port. A narrow
 read returns the whole 32-byte beat that holds the address. A write
 changes only the bytes whose strobes are set.
 
@@ -236,7 +236,7 @@ bits     field
 ======== ==============================================================
 
 ========== ============================================= ======================================== ===================================
-command    legal when                                    at acceptance                            at handoff (B response)
+command    legal when                                    when decoded                             at handoff (B response)
 ========== ============================================= ======================================== ===================================
 activate   p INACTIVE or ACTIVE, not walking, M nonzero, p ACTIVATING (from INACTIVE) or still    p ACTIVE with its mask and M
            every way of M free                           ACTIVE and allocating, pending mask M,
@@ -251,8 +251,11 @@ priority
 ========== ============================================= ======================================== ===================================
 
 A way is free when it is in no partition's mask or pending mask. A
-partition is walking from the acceptance of a command that names it (as p
-or q) until that command's handoff. An illegal or unknown command is
+partition is walking from the decoding of a command that names it (as p
+or q) until that command's handoff. A command is decoded once the accept
+stage has taken it and its W beat has arrived, and commands are decoded in
+the order they were taken. Accesses taken while a command waits for its
+beat see the descriptors as they stand without that command. An illegal or unknown command is
 answered SLVERR and changes nothing. A legal command that needs a walk
 waits in its table entry for a free walker. The walker sweeps sets 0 to
 63 of the swept ways (M for activate and reassign, p's whole mask for

@@ -116,7 +116,7 @@ AxUSER[7:4]). The command word, the register map and the legality rules are
 in "Larissa-SLC interface", section Configuration.
 
 =========== ============================= =============================== ============================
-command     at acceptance                 walker on the swept ways        at handoff (B response)
+command     when decoded                  walker on the swept ways        at handoff (B response)
 =========== ============================= =============================== ============================
 activate    p ACTIVATING and non-         write back dirty lines,         p ACTIVE with its mask
             allocating (from INACTIVE),   invalidate                      and M
@@ -135,7 +135,7 @@ Replacing the mask instead would leave the old ways in no mask while they
 still hold the partition's dirty lines, and a later deactivate would sweep
 only M.
 
-Pending masks make the ways of a walk count as taken from acceptance to
+Pending masks make the ways of a walk count as taken from decoding to
 handoff. For example, while ways 8 to 11 move from p to q, an activate of r
 on ways 8 to 11 finds them in q's pending mask and is answered SLVERR. A
 command that names a partition or ways with a walk in flight or queued is
@@ -184,7 +184,11 @@ A configuration entry and an error entry (DECERR, SLVERR forms) match no set
 and do not go to a bank. They exist so that their responses keep their place
 in the order of their ID. A configuration write is decoded, and its legality
 checked, once its W beat is in the W buffer (rule 4 below). That frees the
-beat, so a command waiting for a walker holds no W buffer room.
+beat, so a command waiting for a walker holds no W buffer room. Commands are
+decoded in the order they were taken, and a request taken while a command
+waits for its beat sees the descriptors as they stand without that command.
+The entry of an errored write waits as issued until the write's last W beat
+has arrived, and its B follows that beat.
 
 The accept decision
 ~~~~~~~~~~~~~~~~~~~
@@ -193,7 +197,9 @@ Each cycle the accept stage takes one registered candidate. A walk step goes
 first once every bank has a free fill and evict entry for it. Otherwise the
 candidate is a waiting entry whose blocker has cleared, taken round robin over
 the entry numbers, or else the older of the requests at the heads of the AR
-and AW queues, and a new request that was passed over goes next. New requests enter the table in handshake
+and AW queues, and a new request that was passed over goes next. An entry
+that the round robin reaches while a new request or a walk step has the
+turn is kept, and goes at the next retry turn in which it may issue. New requests enter the table in handshake
 order, and an AW is older than an AR that completed its handshake in the same
 cycle. In that cycle the stage decides whether the candidate issues. It
 issues unless one of these rules holds:
@@ -205,7 +211,8 @@ issues unless one of these rules holds:
    the bank has no free fill or evict entry to reserve, or the bank holds its
    input (``sts_hold``).
 4. A read finds no free R output slot at a+9 and a+10, or no room in the R
-   buffer. A write finds its beats not all in the W buffer.
+   buffer. A write, a configuration write included, finds its beats not all
+   in the W buffer.
 5. Its same-ID, same-direction predecessor is waiting, or is a read that is
    known to have missed and has not yet returned its data.
 
@@ -260,7 +267,9 @@ in a cycle in which a hit or configuration beat is written there, and the
 slot of a read that missed brings no beat. A configuration read, and a
 two-beat response started from the R buffer, keep off slot 2 when memory
 data claims it in the same cycle. The line claims its R slots in the cycle after that
-handshake. It takes the earliest free pair (one slot for a one-beat read)
+handshake if no older response of its ID is pending. Otherwise it claims
+once that response has left, if its last beat is still in the memory port's
+R queue then, and else it leaves from the R buffer like any other beat. It takes the earliest free pair (one slot for a one-beat read)
 from slot 2 if its last beat moves in that cycle, and from slot 4
 otherwise. Reads hold slots up to slot 10, and the read decided in the same
 cycle keeps off the claim, so the pair starts at slot 11 at the latest. With

@@ -33,6 +33,8 @@ module slc_accept
   input  logic [3:0]             new_wseq,
   input  logic                   new_w_complete,
   output logic                   new_take,
+  input  logic                   w_done,
+  input  logic [3:0]             w_done_number,
 
   // W buffer
   input  logic [3:0]             wbuf_valid,
@@ -555,14 +557,19 @@ module slc_accept
   logic all_banks_ready;
 
   assign all_banks_ready = &bank_walk_ready_q;
+
+  // Configuration writes execute in the order they were taken, each once its beat is in.
+  // One that has to wait keeps its place in that order in its partition field. With the
+  // one at the queue head at most eight are open at once, four with their beat still due
+  // and four with it in the W buffer, so three bits tell them apart.
+  logic [2:0] command_taken_q;
+  logic [2:0] command_done_q;
+  logic       command_turn;
+
+  assign command_turn = (cand_new_q ? command_taken_q : retry_part_q[2:0]) == command_done_q;
   assign c_entry = cand_new_q ? free_index_q : retry_index_q;
 
-  always_comb begin
-    take_new = 1'b0;
-    if (cand_new_q && new_valid && free_valid_q && run) begin
-      take_new = !(c_write && (new_config || new_error)) || new_w_complete;
-    end
-  end
+  assign take_new = cand_new_q && new_valid && free_valid_q && run;
 
   assign new_take = take_new;
 
@@ -610,7 +617,7 @@ module slc_accept
     issue_write = issue_access && c_write;
     execute_config_read = candidate_live && c_config && !c_write && !pred_blocked && config_slot_free
                           && !memory_claim_slots[SLOT_CONFIG] && free_line_valid_q;
-    execute_config_write = take_new && c_config && c_write;
+    execute_config_write = candidate_live && c_config && c_write && wdata_present && command_turn;
     issue_walk = cand_walk_q && all_banks_ready && run;
   end
 
@@ -641,13 +648,16 @@ module slc_accept
         go_sleep = 1'b1;
         sleep_wake = WAKE_WDATA;
       end
+    end else if (candidate_fails && c_config && c_write && !wdata_present) begin
+      go_sleep = 1'b1;
+      sleep_wake = WAKE_WDATA;
     end
   end
 
   logic issue_broadcast;
   logic [N-1:0] successor_of_retry;
 
-  assign issue_broadcast = cand_retry_q && retry_valid_q && (issue_access || execute_config_read);
+  assign issue_broadcast = cand_retry_q && retry_valid_q && (issue_access || execute_config_read || execute_config_write);
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -662,6 +672,8 @@ module slc_accept
   logic [INDEX_BITS-1:0] issue_index_q;
   logic                  walk_release_q;
   logic                  wbuf_stored_q;
+  logic                  w_done_q;
+  logic [3:0]            w_done_number_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -670,17 +682,24 @@ module slc_accept
       issue_broadcast_q <= 1'b0;
       walk_release_q <= 1'b0;
       wbuf_stored_q <= 1'b0;
+      w_done_q <= 1'b0;
       r_free_q <= 1'b0;
       b_free_q <= 1'b0;
+      command_taken_q <= '0;
+      command_done_q <= '0;
     end else begin
       bank_done_q <= bank_done_now;
       memory_done_q <= memory_done_now;
       issue_broadcast_q <= issue_broadcast;
       walk_release_q <= |walk_release;
       wbuf_stored_q <= wbuf_stored;
+      w_done_q <= w_done;
       r_free_q <= r_free;
       b_free_q <= b_free;
+      command_taken_q <= command_taken_q + 3'(take_new && new_config && new_write);
+      command_done_q <= command_done_q + 3'(execute_config_write);
     end
+    w_done_number_q <= w_done_number;
     memory_done_index_q <= memory_done_index;
     issue_index_q <= retry_index_q;
     r_free_index_q <= r_free_index;
@@ -826,6 +845,7 @@ module slc_accept
   logic [LINE_BITS-1:0]  mq_line [2];
   logic [1:0]            mq_side;
   logic [1:0]            mq_claimed;
+  logic [1:0]            mq_pred_left;
   logic                  mq_head;
   logic [1:0]            mq_fill;
   logic [1:0]            mq_present;
@@ -866,6 +886,28 @@ module slc_accept
       end else if (claim_missed && mq_present[e] && mq_count[e] && mq_line[e] == claim_line) begin
         // the slots came before the line's last beat, which claims again
         mq_claimed[e] <= 1'b0;
+      end
+    end
+  end
+
+  // whether the line of each queued beat has no predecessor left in the R buffer, as it
+  // will stand after this edge
+  logic [LINES-1:0] line_pred_leaving;
+  logic [LINES-1:0] line_pred_after;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      line_pred_leaving[l] = (r_free && r_free_index == line_pred[l]) || (pushed_last_q && pushed_entry_q == line_pred[l]);
+    end
+    line_pred_after = line_pred_valid & ~line_pred_leaving;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (mem_push && (mq_head ^ mq_fill[0]) == 1'(e)) begin
+        mq_pred_left[e] <= !flag_at(line_pred_after, push_line);
+      end else begin
+        mq_pred_left[e] <= !flag_at(line_pred_after, mq_line[e]);
       end
     end
   end
@@ -1032,13 +1074,18 @@ module slc_accept
   // two more, so its claim starts at slot SLOT_MEMORY_WAITS and the line is complete
   // when its slot comes. An earlier claim could pass before the line is complete, and the
   // line would have to claim again.
+  // A line claims only once its predecessor has left, because it could not start in slots
+  // taken before that. It claims later if its last beat is still queued then, and otherwise
+  // leaves from the R buffer like any other response.
   // Claims of lines whose last beats come in consecutive cycles stack up towards the end
   // of the window. While its last slot is claimed a pair may not be found, so an unclaimed
   // last beat then stays at the head, because a line that left unclaimed would have to
   // wait for such a gap too.
   always_comb begin
-    claim_head = mq_present[mq_head] && mq_waits[mq_head] && mq_count[mq_head] && !mq_claimed[mq_head];
-    claim_tail = mq_present[!mq_head] && mq_waits[!mq_head] && mq_count[!mq_head] && !mq_claimed[!mq_head];
+    claim_head = mq_present[mq_head] && mq_waits[mq_head] && mq_count[mq_head] && !mq_claimed[mq_head]
+                 && mq_pred_left[mq_head];
+    claim_tail = mq_present[!mq_head] && mq_waits[!mq_head] && mq_count[!mq_head] && !mq_claimed[!mq_head]
+                 && mq_pred_left[!mq_head];
     claim_hold = claim_head && rs_drain[WINDOW];
     memory_claim_line = claim_head ? mq_line[mq_head] : mq_line[!mq_head];
     memory_claim_two = flag_at(line_two_beats, memory_claim_line);
@@ -1282,17 +1329,47 @@ module slc_accept
   // reads that may not issue leave the retry turns to a starved configuration read
   assign retry_request = retry_wanted_q & ~current_retry & ~({N{hold_reads}} & ent_access & ~ent_write);
 
+  // The pick made outside a retry turn is kept for the next turn in which its entry is
+  // offered, and the pointer moves past it at once. Its bank is often served in between,
+  // which drops its offer for a cycle, and at the full hit rate the banks come round in
+  // step with the pointer, so a pick left for the turn could miss the entry on every round.
+  logic [N-1:0]          turn_grant;
+  logic [INDEX_BITS-1:0] turn_grant_index;
+  logic                  turn_grant_valid;
+  logic                  kept_valid_q;
+  logic [INDEX_BITS-1:0] kept_index_q;
+  logic                  kept_ready;
+  logic                  keep_pick;
+
+  assign kept_ready = kept_valid_q && retry_request[kept_index_q];
+  assign keep_pick = !choose_retry && !kept_valid_q && turn_grant_valid;
+
   slc_arbiter #(
     .REQUESTS(N)
   ) u_retry_arbiter (
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (retry_request),
-    .advance    (choose_retry),
-    .grant_valid(retry_grant_valid),
-    .grant      (retry_grant),
-    .grant_index(retry_grant_index)
+    .advance    ((choose_retry && !kept_ready) || keep_pick),
+    .grant_valid(turn_grant_valid),
+    .grant      (turn_grant),
+    .grant_index(turn_grant_index)
   );
+
+  assign retry_grant_valid = kept_ready || turn_grant_valid;
+  assign retry_grant = kept_ready ? decode_entry(1'b1, ENTRY_BITS'(kept_index_q)) : turn_grant;
+  assign retry_grant_index = kept_ready ? kept_index_q : turn_grant_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid_q <= 1'b0;
+    end else if (keep_pick) begin
+      kept_valid_q <= 1'b1;
+      kept_index_q <= turn_grant_index;
+    end else if (choose_retry && kept_ready) begin
+      kept_valid_q <= 1'b0;
+    end
+  end
 
   logic [N-1:0] err_request;
   logic [N-1:0] err_grant;
@@ -1629,8 +1706,10 @@ module slc_accept
   end
 
   always_comb begin
+    // an errored write whose beats are still due waits for them as issued, where no retry
+    // picks it, and is done at its last beat
     if (c_error) begin
-      new_state = TABLE_DONE;
+      new_state = (c_write && !new_w_complete) ? TABLE_ISSUED : TABLE_DONE;
     end else if (execute_config_write) begin
       new_state = command_walk ? TABLE_WALK : TABLE_DONE;
     end else if (execute_config_read) begin
@@ -1676,9 +1755,12 @@ module slc_accept
           ent_sleep[i] <= 1'b0;
         end
 
-        // bank and walker events
+        // bank and walker events, and the last W beat of an errored write
         if (miss_now[i]) begin
           ent_missed[i] <= 1'b1;
+        end
+        if (w_done_q && ent_error[i] && ent_write[i] && ent_wseq[i] == w_done_number_q) begin
+          ent_state[i] <= TABLE_DONE;
         end
         if (write_done_now[i] && ent_write[i]) begin
           ent_state[i] <= TABLE_DONE;
@@ -1733,10 +1815,16 @@ module slc_accept
     end
   end
 
-  // the request's own fields, written once as the entry is taken
+  // the request's own fields, written as the entry is taken and again as a configuration
+  // write that waited executes
   logic [TAG_BITS-1:0]  alloc_tag;
   logic [PART_BITS-1:0] alloc_part;
   logic [SET_BITS-1:0]  alloc_set;
+  logic [ID_BITS-1:0]   c_id;
+  logic [N-1:0]         entry_load;
+
+  assign c_id = cand_new_q ? new_id : retry_id_q;
+  assign entry_load = alloc_now | (execute_config_write ? candidate_now : '0);
 
   always_comb begin
     alloc_tag = new_tag;
@@ -1744,6 +1832,9 @@ module slc_accept
     alloc_set = new_set;
     if (new_error) begin
       alloc_tag = TAG_BITS'(new_len);
+    end
+    if (new_config && new_write) begin
+      alloc_part = PART_BITS'(command_taken_q);
     end
     if (execute_config_write) begin
       alloc_tag = TAG_BITS'(command_code);
@@ -1770,23 +1861,23 @@ module slc_accept
 
     slc_clock_gate u_gate (
       .clk      (clk),
-      .enable   (alloc_now[i]),
+      .enable   (entry_load[i]),
       .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      write <= new_write;
-      config_op <= new_config;
-      error <= new_error;
-      id <= new_id;
-      bank <= new_bank;
+      write <= c_write;
+      config_op <= c_config;
+      error <= c_error;
+      id <= c_id;
+      bank <= c_bank;
       set <= alloc_set;
       tag <= alloc_tag;
       part <= alloc_part;
-      first_beat <= new_first_beat;
-      two_beats <= new_two_beats;
-      wseq <= new_wseq;
+      first_beat <= c_first_beat;
+      two_beats <= c_two_beats;
+      wseq <= c_wseq;
       id_pred <= c_id_pred;
       set_pred <= c_set_pred;
     end
@@ -1919,7 +2010,7 @@ module slc_accept
         line_pred_valid[l] <= 1'b0;
       end else begin
         line_valid[l] <= line_valid_next[l];
-        if ((r_free && r_free_index == line_pred[l]) || (pushed_last_q && pushed_entry_q == line_pred[l])) begin
+        if (line_pred_leaving[l]) begin
           line_pred_valid[l] <= 1'b0;
         end
         if (junction_write && junction_line == LINE_BITS'(l)) begin

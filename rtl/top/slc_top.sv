@@ -134,6 +134,8 @@ module slc_top
   logic [3:0]            new_wseq;
   logic                  new_w_complete;
   logic                  new_take;
+  logic                  w_done;
+  logic [3:0]            w_done_number;
 
   // W buffer and write beats
   logic [3:0]            wbuf_valid;
@@ -353,6 +355,8 @@ module slc_top
     .new_wseq         (new_wseq),
     .new_w_complete   (new_w_complete),
     .new_take         (new_take),
+    .w_done           (w_done),
+    .w_done_number    (w_done_number),
     .wbuf_valid       (wbuf_valid),
     .wbuf_tag         (wbuf_tag),
     .wbuf_stored      (wbuf_stored),
@@ -434,6 +438,8 @@ module slc_top
     .new_wseq          (new_wseq),
     .new_w_complete    (new_w_complete),
     .new_take          (new_take),
+    .w_done            (w_done),
+    .w_done_number     (w_done_number),
     .wbuf_valid        (wbuf_valid),
     .wbuf_tag          (wbuf_tag),
     .wbuf_stored       (wbuf_stored),

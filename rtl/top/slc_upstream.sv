@@ -70,6 +70,8 @@ module slc_upstream
   output logic [3:0]               new_wseq,
   output logic                     new_w_complete,
   input  logic                     new_take,
+  output logic                     w_done,
+  output logic [3:0]               w_done_number,
 
   // W buffer
   output logic [3:0]               wbuf_valid,
@@ -218,7 +220,8 @@ module slc_upstream
 
   always_comb begin
     aw_request = check_request(1'b1, up_awid, up_awaddr, up_awlen, up_awsize, up_awburst, up_awuser, slice_id);
-    aw_request.wseq = wseq_alloc_q;
+    // an errored write stores no beats, so it carries its AW number to match w_done_number
+    aw_request.wseq = aw_request.error ? awnum_q : wseq_alloc_q;
     aw_request.awnum = awnum_q;
     ar_request = check_request(1'b0, up_arid, up_araddr, up_arlen, up_arsize, up_arburst, up_aruser, slice_id);
   end
@@ -349,13 +352,15 @@ module slc_upstream
     end
   end
 
-  // an errored or configuration write is taken only once its beats have all arrived
+  // whether the head's beats have all arrived, and the AW whose last beat arrives now
   logic [3:0] head_position;
   logic [3:0] outstanding;
 
   assign head_position = queue[0].awnum - complete_count;
   assign outstanding = awnum_q - complete_count;
   assign new_w_complete = head_position >= outstanding;
+  assign w_done = owner_done;
+  assign w_done_number = complete_count;
 
   // ------------------------------------------------------------------
   // W buffer, beat n of the stream in slot n mod 4
