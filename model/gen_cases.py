@@ -2366,29 +2366,138 @@ def walk_under_misses():
     return case
 
 
+# a waiting read among full-rate hits, claims of lines behind a pending line of their ID, and reads behind writes
+# that are not decoded until their data is in
+
+def reads_waiting_beside_hits(case=None, part=1, hot=None):
+    """part: an active partition. hot: cached lines of part, bank changing every line, or None to cache 64 here."""
+    case, alone = begin(case, "reads_waiting_beside_hits", "read hits of their own ID that wait in their entry beside"
+                        " read hits at the full rate")
+    if alone:
+        case.activate(part, 0xFFFF)
+    if hot is None:
+        hot = [spread(index, 0xB80) for index in range(64)]
+        warm(case, 64, 0xB80, part=part)
+    probes = [line(0xB81, 40 + bank, bank) for bank in range(8)]
+    for bank, address in enumerate(probes):
+        case.read(bank, address, part=part)
+    case.emit("memsync")
+    case.wait(64)
+
+    # Two-beat hits in bank rotation take every R slot, so each new hit
+    # waits in its entry until its slots come free. Every 37 hits a read of
+    # its own ID to a set that the stream never uses comes next on AR, to
+    # the bank of the hit before it. It waits in its entry too and must get
+    # its turn while the hits go on. The spacing matters: at 37 hits a retry
+    # order that skips an entry whose bank was just issued to passes the
+    # second of these reads over until the stream ends.
+    for index in range(4 * 37 + 32):
+        case.read(index % 16, hot[index % len(hot)], part=part, flags=["hit"])
+        if index % 37 == 36 and index < 4 * 37:
+            case.read(0x40 + index // 37, probes[index % 8], part=part, flags=["hit", "first=40"])
+    case.sync()
+    return case
+
+
+def younger_line_claims(case=None, part=0, hot=None):
+    """part: an active partition. hot: cached lines of part, bank changing every line, or None to cache 64 here."""
+    case, alone = begin(case, "younger_line_claims", "lines behind a pending line of their ID leave its R slots"
+                        " free")
+    if alone:
+        case.activate(part, 0xFFFF)
+    if hot is None:
+        hot = [spread(index, 0xB90) for index in range(64)]
+        warm(case, 64, 0xB90, part=part)
+
+    # Five misses of ID 0x20 are held by the memory while hits of other IDs
+    # take every R slot. The memory then returns the four younger lines with
+    # their beats taking turns, and the oldest line right after them. Only
+    # the oldest line may claim slots, and its last beat must leave within
+    # 13 cycles of the memory port's. The second round moves the release
+    # against the hits by a cycle.
+    case.emit("memdelay", 8, 8)
+    case.emit("memalternate", 1)
+    for round_number in range(2):
+        oldest, *younger = [line(0xB91 + round_number, 20 + bank, bank) for bank in range(5)]
+        for address in [oldest] + younger:
+            case.emit("memhold", f"{address:x}")
+        case.read(0x20, oldest, part=part, flags=["miss", "fill=13"])
+        for address in younger:
+            case.read(0x20, address, part=part, flags=["miss"])
+        for index in range(64):
+            case.read(index % 16, hot[index % len(hot)], part=part, flags=["hit"])
+        case.wait(48 + round_number)
+        for address in younger:
+            case.emit("memrelease", f"{address:x}")
+        case.wait(6)
+        case.emit("memrelease", f"{oldest:x}")
+        case.sync()
+    case.emit("memalternate", 0)
+    case.emit("memdelay", 4, 24)
+    return case
+
+
+def reads_behind_late_w(case=None, part=1, hot=None):
+    """part: an active partition. hot: cached lines of part, or None to cache 8 here."""
+    case, alone = begin(case, "reads_behind_late_w", "read hits behind a command and errored writes whose W beats"
+                        " come late")
+    if alone:
+        case.activate(part, 0xFFFF)
+    if hot is None:
+        hot = [spread(index, 0xBA0) for index in range(8)]
+        warm(case, 8, 0xBA0, part=part)
+
+    # A set-priority command, a one-beat write of a reserved opcode and a
+    # write burst too long for a line, each with its W beats 100 cycles
+    # behind its AW. Each waits in its entry for its beats like any write,
+    # and the read hits that follow it must keep their latency.
+    writes = ((1, 0, 5), (2, 0, 5), (0, 191, 4))
+    for opcode, length, size in writes:
+        case.emit("wlag", 100)
+        if opcode == 1:
+            case.write(0x32, make_address(0, 0, 0, SLICE), length=0, opcode=1,
+                       word=command_word(PRIORITY, p=2, priority=2))
+        else:
+            case.write(0x32, line(0xBA1, 9, 0), length=length, size=size, part=part, opcode=opcode)
+        case.emit("wlag", 0)
+        case.wait(1)
+        for index in range(8):
+            case.read(0x40 + index, hot[index], part=part, flags=["hit", "first=12"])
+            case.wait(4)
+        case.sync()
+    return case
+
+
 # suites: the cases of a run that can share one slice
 
 def suite_latency():
     # the lines that r1_misses_under_writes leaves cached, in bank rotation
     cached = [line(0x3A0 if index % 8 < 4 else 0x3A1, index // 8, index % 8) for index in range(64)]
     return suite("suite_latency", "hit latency, hits that hold the west side while bank 0 writes to memory, misses"
-                 " while write data holds a side, other reads beside hits and mixed write hits",
+                 " while write data holds a side, other reads beside hits, mixed write hits, hits that wait beside"
+                 " hits and hits behind writes with late data",
                  side_starvation_setup, r15_latency, review2_4_side_starvation, r1_misses_under_writes,
                  lambda case: reads_beside_hits(case, part=0, hot=cached),
-                 lambda case: mixed_write_hits(case, part=0, hot=cached))
+                 lambda case: mixed_write_hits(case, part=0, hot=cached),
+                 lambda case: reads_waiting_beside_hits(case, part=0, hot=cached),
+                 lambda case: reads_behind_late_w(case, part=0, hot=cached))
 
 
 def suite_misses():
     def setup(case):
         case.activate(0, 0xFFFC, 1, 0xE, (1, 0x0003))
 
-    return suite("suite_misses", "misses among hits, misses to one bank, R buffer order, misses of one ID and a"
-                 " low-priority line read and write, with partitions 3 to 5 passing through", setup,
+    # the lines that r1_hits_with_misses leaves cached, in bank rotation
+    cached = [spread(index, 0x50) for index in range(64)]
+    return suite("suite_misses", "misses among hits, misses to one bank, R buffer order, misses of one ID, a"
+                 " low-priority line read and write and lines behind a held line of their ID, with partitions 3 to 5"
+                 " passing through", setup,
                  r1_hits_with_misses,
                  lambda case: r8_misses_one_bank(case, through=3),
                  lambda case: review2_2_rbuffer_order(case, through=3, cached=0),
                  lambda case: miss_last_beat(case, through=3), lambda case: low_priority_read(case, high=4, low=5),
-                 lambda case: low_priority_write(case, high=4, low=5))
+                 lambda case: low_priority_write(case, high=4, low=5),
+                 lambda case: younger_line_claims(case, hot=cached))
 
 
 def suite_ordering():
@@ -2461,7 +2570,7 @@ CASE_BUILDERS = [
     review2_1_install_gap, review2_2_rbuffer_order, review2_3_walk_entries, review2_4_side_starvation,
     review2_5_activate_more, review2_6_walk_w_buffer, error_beat_once, config_reads_one_id, reads_beside_hits,
     walks_other_sets, low_priority_read, miss_last_beat, mixed_write_hits,
-    low_priority_write, walk_under_misses,
+    low_priority_write, walk_under_misses, reads_waiting_beside_hits, younger_line_claims, reads_behind_late_w,
 ] + SUITE_BUILDERS
 
 

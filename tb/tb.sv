@@ -500,6 +500,8 @@ module tb;
         u_memory.held_lines[30'(hex256(words[1]) >> 6)] = 1;
       end else if (op == "memrelease") begin
         u_memory.held_lines.delete(30'(hex256(words[1]) >> 6));
+      end else if (op == "memalternate") begin
+        u_memory.alternate = words[1] == "1";
       end else if (op == "memready") begin
         u_memory.ready_percent = words[1].atoi();
       end else if (op == "memdelay") begin
@@ -534,6 +536,7 @@ module tb;
     u_memory.stop_w = 0;
     u_memory.qos_expected.delete();
     u_memory.held_lines.delete();
+    u_memory.alternate = 0;
     set_pressure(0);
     u_memory.delay_min = 4;
     u_memory.delay_max = 24;

@@ -71,6 +71,7 @@ module tb_memory
   int delay_max = 24;
   int gap_percent = 0;
   bit interleave = 1;
+  bit alternate = 0;
   bit verbose = 0;
 
   initial verbose = $test$plusargs("verbose");
@@ -89,6 +90,7 @@ module tb_memory
   int unsigned write_count;
   int unsigned faults_hit;
   int        read_current;
+  int        read_turn;
   int        response_current;
 
   // Both arms of a ?: are evaluated in the simulator, which adds a missing key on the read, so these
@@ -148,6 +150,12 @@ module tb_memory
       if (!older && list[i].due <= cycle) candidates.push_back(i);
     end
     if (candidates.size() == 0) return -1;
+    // With alternate set the eligible lines take turns beat by beat in AR order, so a case can place
+    // the last beats of several lines in a known order.
+    if (reads && alternate) begin
+      foreach (candidates[k]) if (candidates[k] > read_turn) return candidates[k];
+      return candidates[0];
+    end
     return candidates[$urandom_range(candidates.size() - 1)];
   endfunction
 
@@ -218,6 +226,7 @@ module tb_memory
       busy.delete();
       read_id_busy.delete();
       read_current <= -1;
+      read_turn = -1;
       response_current <= -1;
       dn_arready <= 0;
       dn_awready <= 0;
@@ -307,11 +316,13 @@ module tb_memory
       // read data
       if (dn_rvalid && dn_rready === 1'b1) begin
         reads[current_read].sent++;
+        read_turn = current_read;
         if (reads[current_read].sent == 2) begin
           read_done[reads[current_read].line] = cycle;
           release_line(reads[current_read].line);
           read_id_busy.delete(reads[current_read].id);
           reads.delete(current_read);
+          read_turn = current_read - 1;
           current_read = -1;
         end
       end
