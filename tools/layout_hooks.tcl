@@ -53,3 +53,9 @@ proc will_route {report} {
 proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# Estimates from the kit's extraction rules, which price a long clock trunk as it will route. The
+# flow's own wire values come back with the next set_wire_rc or set_layer_rc (setRC.tcl).
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
