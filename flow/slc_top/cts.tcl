@@ -223,6 +223,12 @@ estimate_parasitics -placement
 # the bank's own insertion delay. The bank's Liberty view gives that delay as the early and late clock
 # tree paths of its clock pin, tables over the pin's slew, and the mean of the two is taken at the slew
 # that the pin sees.
+# Targets and pads are measured on estimates from the extraction rules. The platform's wire values
+# price the trunk from the root to the junctions some 55 ps slower than it routes, but the hub's head
+# at the root hardly at all, so the hub was padded to banks that came 60 ps earlier after routing and
+# stood 40 ps behind them (top-route-17). The rules came within 12 ps of the extracted trunk.
+estimate_from_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -placement
 proc bank_insertion {slew} {
     set lib [lsearch -inline -glob $::env(SLOW_LIBS) *slc_bank*]
     set file [open $lib]
@@ -383,6 +389,7 @@ dict for {net arrival} $leaf_arrival {
 puts $report [format "hub leaves  mean of all %7.1f  padded %d leaves with %d pads  mean now %7.1f" \
     $all_mean $padded_leaves $leaf_pads [leaf_mean $leaf_arrival $leaf_count]]
 close $report
+set_wire_parasitics
 
 foreach inst [$block getInsts] {
     if {[string match clk_pad_* [$inst getName]]} { lappend trunk_cells $inst }

@@ -1,4 +1,4 @@
-# slc_top ECO on the routed design: clock pads for port registers that the routed tree leaves early
+# slc_top ECO on the routed design: clock pads for the heads and for early port registers
 
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
@@ -25,6 +25,9 @@ proc extract_both {spef} {
 }
 extract_both $build/5_eco_before.spef
 
+# Port budgets count from the register nearest the mean on the extracted wires, as in sign-off.
+read_constraints $::env(SDC_FILE)
+
 # port registers
 # The port budgets count from the mean clock arrival at the registers on port paths. The tree is
 # balanced on placement estimates, and after routing the spine stages' leaves come some 40 ps ahead of
@@ -50,9 +53,9 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[dict exists $register_clock $cell]} { dict set port_registers $cell 1 }
 }
 
-# mean of early and late arrival of the rising clock at the slow corner
-proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+# mean of early and late arrival of the rising clock, at the slow corner unless named
+proc clock_arrival {pin {scene slow}} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock at $pin"
     }
@@ -71,14 +74,138 @@ proc mean_of {arrivals} {
     expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
 }
 
+# heads against the banks
+# The clock tree stage pads each head to the banks on estimates, at the slow corner alone. Its pads are
+# SLVT cells and the trunk to the banks is mostly wire, so from FF to SS the hub's registers slow down
+# some 20 ps more than the banks' do. Padded at SS to within 15 ps short of the banks, the hub came
+# 20 ps before them at SS and 42 ps at FF, and missed hold at the dn_ outputs in flat timing. Each head
+# now gets the whole pads that bring its registers' mean nearest to the banks' on the average of both
+# corners, measured on the extracted wires. A bank's registers take the clock at its pin's arrival
+# plus the insertion delay of its view.
+proc bank_insertion {libs slew} {
+    set file [open [lsearch -inline -glob $libs *slc_bank*]]
+    set text [read $file]
+    close $file
+    set delays {}
+    foreach kind {min max} {
+        set pattern [format {timing_type\s*:\s*"?%s_clock_tree_path"?\s*;\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\("([^"]*)"\)} $kind]
+        if {![regexp $pattern $text -> template values]} { error "no $kind clock tree path in the bank's view" }
+        regexp [format {lu_table_template\s*\(%s\)\s*\{[^\}]*index_1\s*\("([^"]*)"\)} $template] $text -> index
+        set index [split [string map {" " ""} $index] ,]
+        set values [split [string map {" " ""} $values] ,]
+        set delay [lindex $values end]
+        for {set point 1} {$point < [llength $index]} {incr point} {
+            set low [lindex $index $point-1]
+            set high [lindex $index $point]
+            if {$slew <= $high} {
+                set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+                set delay [expr {[lindex $values $point-1] + $share * ([lindex $values $point] - [lindex $values $point-1])}]
+                break
+            }
+        }
+        lappend delays $delay
+    }
+    expr {([lindex $delays 0] + [lindex $delays 1]) / 2}
+}
+
+proc head_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match clk_head_* [$inst getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set banks [get_cells -filter "ref_name == slc_bank" *]
+set bank_slew [get_property [get_pins [get_full_name [lindex $banks 0]]/clk] slew_max_rise]
+foreach scene {slow fast} libs [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+    set insertion [bank_insertion $libs $bank_slew]
+    set side_arrivals(west,$scene) {}
+    set side_arrivals(east,$scene) {}
+    foreach bank $banks {
+        set x [ord::dbu_to_microns [lindex [[$block findInst [get_full_name $bank]] getLocation] 0]]
+        lappend side_arrivals([expr {$x < $middle ? "west" : "east"}],$scene) \
+            [expr {[clock_arrival [get_full_name $bank]/clk $scene] + $insertion}]
+    }
+    foreach side {west east} {
+        set times $side_arrivals($side,$scene)
+        set bank_mean($side,$scene) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set bank_mean(both,$scene) [expr {($bank_mean(west,$scene) + $bank_mean(east,$scene)) / 2}]
+}
+
+# Registers are sampled, one in ten.
+set register_head [dict create]
+set samples [dict create]
+set count 0
+dict for {cell pin} $register_clock {
+    set inst [$block findInst $cell]
+    set head [head_of [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]]
+    if {$head eq ""} continue
+    dict set register_head $cell $head
+    if {[incr count] % 10 == 0} { dict lappend samples $head $pin }
+}
+
+set port_base [port_arrivals]
+set report [open $build/eco_clock.rpt w]
+set head_shift [dict create]
+foreach head [lsort [dict keys $samples]] {
+    set side [expr {[string match *west $head] ? "west" : ([string match *east $head] ? "east" : "both")}]
+    set gaps {}
+    set delays {}
+    set feed [get_nets -of_objects [get_pins $head/A]]
+    set pad [get_full_name [get_cells -of_objects [get_pins -of_objects $feed -filter "direction == output"]]]
+    foreach scene {slow fast} {
+        set sum 0.0
+        foreach pin [dict get $samples $head] { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+        set mean [expr {$sum / [llength [dict get $samples $head]]}]
+        lappend gaps [expr {$bank_mean($side,$scene) - $mean}]
+        if {[string match clk_pad_* $pad]} {
+            lappend delays [expr {[clock_arrival $head/A $scene] - [clock_arrival $pad/A $scene]}]
+        } else {
+            lappend delays $CLOCK_PAD_DELAY
+        }
+        puts $report [format "%-20s %-4s registers %7.1f  banks %7.1f ps" $head $scene $mean \
+            $bank_mean($side,$scene)]
+    }
+    set gap [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2}]
+    set delay [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+    set pads [expr {max(0, int(round($gap / $delay)))}]
+    set location [lmap value [lrange [[$block findInst $head] getLocation] 0 1] { ord::dbu_to_microns $value }]
+    for {set index 0} {$index < $pads} {incr index} {
+        set feed [get_full_name [get_nets -of_objects [get_pins $head/A]]]
+        unset_dont_touch [list $head $feed]
+        insert_buffer -load_pins [list $head/A] -buffer_cell $CLOCK_PAD_CELL -location $location \
+            -buffer_name clk_pad_head
+        set_dont_touch [list $head $feed]
+    }
+    dict set head_shift $head [expr {$pads * [lindex $delays 0]}]
+    puts $report [format "%-20s gap %.1f ps on the mean of both corners, pads of %.1f ps: %d" \
+        $head $gap $delay $pads]
+}
+
 # pads
 # A register more than the tolerance ahead of the mean gets pads in front of its clock pin, enough to
-# bring it within the tolerance. A pad at its own pin moves no other register.
+# bring it within the tolerance. A pad at its own pin moves no other register. The arrivals count the
+# head pads above at their slow corner delay.
 set tolerance 30.0
-set arrivals [port_arrivals]
+set arrivals [dict map {cell arrival} $port_base {
+    if {[dict exists $register_head $cell]} {
+        expr {$arrival + [dict get $head_shift [dict get $register_head $cell]]}
+    } else {
+        set arrival
+    }
+}]
 set mean [mean_of $arrivals]
-set report [open $build/eco_clock.rpt w]
-puts $report [format "port registers %d, mean clock arrival %.1f ps at the slow corner (extracted)" \
+puts $report [format "port registers %d, mean clock arrival %.1f ps at the slow corner (extracted, head pads counted)" \
     [dict size $arrivals] $mean]
 set padded {}
 dict for {cell arrival} $arrivals {
@@ -95,7 +222,7 @@ dict for {cell arrival} $arrivals {
     lappend padded $cell $arrival $pads
 }
 foreach inst [$block getInsts] {
-    if {[string match clk_pad_port* [$inst getName]]} {
+    if {[string match clk_pad_port* [$inst getName]] || [string match clk_pad_head* [$inst getName]]} {
         set_dont_touch [list [$inst getName] [[[$inst findITerm Y] getNet] getName]]
     }
 }
@@ -111,12 +238,15 @@ set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 if {$markers} { error "$markers markers after the ECO route, see $build/eco_drc.rpt" }
 
-# hold behind the pads
+# timing behind the pads
 # A pad delays the capture clock of its register, so a short path into it can lose hold at the fast
-# corner. Such paths are mended on the extracted wires, as after routing.
+# corner, and a head pad moves paths between a head's registers and the others. Such paths are mended
+# on the extracted wires, as after routing.
 extract_both $build/5_eco_padded.spef
-if {[worst_slack -min -corner fast] < $HOLD_MARGIN} {
-    puts $report [format "hold behind the pads %.1f ps (fast), mended" [worst_slack -min -corner fast]]
+read_constraints $::env(SDC_FILE)
+if {[worst_slack -min -corner fast] < $HOLD_MARGIN || [worst_slack -max -corner slow] < 0} {
+    puts $report [format "behind the pads setup %.1f ps (slow), hold %.1f ps (fast), mended" \
+        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
     repair_routed $rules $SETUP_MARGIN $HOLD_MARGIN
     mend_route_markers
     check_route_markers $build/eco_drc.rpt
@@ -135,6 +265,7 @@ check_slvt_share $SLVT_SHARE_MAX
 
 # result
 extract_both $build/5_eco_after.spef
+read_constraints $::env(SDC_FILE)
 set after [port_arrivals]
 set mean_after [mean_of $after]
 foreach {cell arrival pads} $padded {
@@ -146,6 +277,15 @@ dict for {cell arrival} $after {
     set worst_early [expr {max($worst_early, $mean_after - $arrival)}]
 }
 puts $report [format "earliest port register now %.1f ps ahead of the mean" $worst_early]
+foreach head [lsort [dict keys $samples]] {
+    set side [expr {[string match *west $head] ? "west" : ([string match *east $head] ? "east" : "both")}]
+    foreach scene {slow fast} {
+        set sum 0.0
+        foreach pin [dict get $samples $head] { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+        puts $report [format "%-20s %-4s registers now %7.1f  banks %7.1f ps" $head $scene \
+            [expr {$sum / [llength [dict get $samples $head]]}] $bank_mean($side,$scene)]
+    }
+}
 foreach corner {slow fast} {
     puts $report [format "%-5s setup worst %8.1f   hold worst %8.1f" $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

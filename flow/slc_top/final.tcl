@@ -28,6 +28,7 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
+read_constraints $::env(SDC_FILE)
 
 # reports
 set report [open $build/final_timing.rpt w]

@@ -48,6 +48,12 @@ if {$overflow && ![will_route $build/route_routability.rpt]} {
 }
 write_guides $build/route.guide
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it
+# is read. Read above, with no wires yet, it took a register 19 ps ahead of the mean on the extracted
+# wires at SS (14 ps at FF), so that repair saw the inputs' setup that much better than sign-off does
+# and padded their hold that much more. It is read again on the routes.
+read_constraints $::env(SDC_FILE)
 set report [open $build/route_timing.rpt w]
 puts $report "global route: $overflow gcells over the reserve"
 puts $report [format "global route, before repair: setup %.1f (slow), hold %.1f (fast)" \
