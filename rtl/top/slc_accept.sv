@@ -31,6 +31,7 @@ module slc_accept
   input  logic                   new_first_beat,
   input  logic                   new_two_beats,
   input  logic [3:0]             new_wseq,
+  input  logic [3:0]             new_awnum,
   input  logic                   new_w_complete,
   output logic                   new_take,
   input  logic                   w_done,
@@ -1820,6 +1821,7 @@ module slc_accept
   logic [TAG_BITS-1:0]  alloc_tag;
   logic [PART_BITS-1:0] alloc_part;
   logic [SET_BITS-1:0]  alloc_set;
+  logic [3:0]           alloc_wseq;
   logic [ID_BITS-1:0]   c_id;
   logic [N-1:0]         entry_load;
 
@@ -1830,8 +1832,15 @@ module slc_accept
     alloc_tag = new_tag;
     alloc_part = new_part;
     alloc_set = new_set;
+    alloc_wseq = c_wseq;
     if (new_error) begin
       alloc_tag = TAG_BITS'(new_len);
+    end
+
+    // An errored write stores no beats, so its entry keeps its AW number to match the
+    // upstream port's report of its last beat.
+    if (cand_new_q && new_error && new_write) begin
+      alloc_wseq = new_awnum;
     end
     if (new_config && new_write) begin
       alloc_part = PART_BITS'(command_taken_q);
@@ -1877,7 +1886,7 @@ module slc_accept
       part <= alloc_part;
       first_beat <= c_first_beat;
       two_beats <= c_two_beats;
-      wseq <= c_wseq;
+      wseq <= alloc_wseq;
       id_pred <= c_id_pred;
       set_pred <= c_set_pred;
     end

@@ -132,6 +132,7 @@ module slc_top
   logic                  new_first_beat;
   logic                  new_two_beats;
   logic [3:0]            new_wseq;
+  logic [3:0]            new_awnum;
   logic                  new_w_complete;
   logic                  new_take;
   logic                  w_done;
@@ -353,6 +354,7 @@ module slc_top
     .new_first_beat   (new_first_beat),
     .new_two_beats    (new_two_beats),
     .new_wseq         (new_wseq),
+    .new_awnum        (new_awnum),
     .new_w_complete   (new_w_complete),
     .new_take         (new_take),
     .w_done           (w_done),
@@ -436,6 +438,7 @@ module slc_top
     .new_first_beat    (new_first_beat),
     .new_two_beats     (new_two_beats),
     .new_wseq          (new_wseq),
+    .new_awnum         (new_awnum),
     .new_w_complete    (new_w_complete),
     .new_take          (new_take),
     .w_done            (w_done),

@@ -68,6 +68,7 @@ module slc_upstream
   output logic                     new_first_beat,
   output logic                     new_two_beats,
   output logic [3:0]               new_wseq,
+  output logic [3:0]               new_awnum,
   output logic                     new_w_complete,
   input  logic                     new_take,
   output logic                     w_done,
@@ -220,8 +221,7 @@ module slc_upstream
 
   always_comb begin
     aw_request = check_request(1'b1, up_awid, up_awaddr, up_awlen, up_awsize, up_awburst, up_awuser, slice_id);
-    // an errored write stores no beats, so it carries its AW number to match w_done_number
-    aw_request.wseq = aw_request.error ? awnum_q : wseq_alloc_q;
+    aw_request.wseq = wseq_alloc_q;
     aw_request.awnum = awnum_q;
     ar_request = check_request(1'b0, up_arid, up_araddr, up_arlen, up_arsize, up_arburst, up_aruser, slice_id);
   end
@@ -300,6 +300,7 @@ module slc_upstream
   assign new_first_beat = queue[0].first_beat;
   assign new_two_beats = queue[0].two_beats;
   assign new_wseq = queue[0].wseq;
+  assign new_awnum = queue[0].awnum;
 
   // ------------------------------------------------------------------
   // W stream: one record for each AW whose beats are still due
