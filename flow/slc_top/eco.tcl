@@ -256,6 +256,64 @@ if {[worst_slack -min -corner fast] < $HOLD_MARGIN || [worst_slack -max -corner 
     if {$markers} { error "$markers markers after the hold repair, see $build/eco_drc.rpt" }
 }
 
+# registers that repair leaves short
+# Input paths count from the mean clock arrival, so a register early in the hub's tree that ends a
+# long AW check keeps its setup miss through repair (up_awlen to u_upstream/wseq_alloc_q, -3.9 ps at
+# SS on top-route-18). A register short of the margin below gets the pads that bring it there, as
+# long as the paths that it starts keep the margin after the pads.
+set skew_margin 10.0
+set skewed {}
+extract_both $build/5_eco_repaired.spef
+read_constraints $::env(SDC_FILE)
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $skew_margin -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {![dict exists $register_clock $cell]} continue
+    set slack [get_property $path slack]
+    set launch_slack 1e9
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+        set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
+    }
+    set pads [expr {int(ceil(($skew_margin - $slack) / $CLOCK_PAD_DELAY))}]
+    if {$launch_slack - 1.05 * $pads * $CLOCK_PAD_DELAY < $skew_margin} continue
+    lappend skewed $cell $pads
+    puts $report [format "%-60s setup %6.1f ps, paths it starts %6.1f ps: %d pads" $cell $slack \
+        $launch_slack $pads]
+}
+if {[llength $skewed]} {
+    open_routed_edits
+    foreach {cell pads} $skewed {
+        set pin [dict get $register_clock $cell]
+        set location [lmap value [lrange [[$block findInst $cell] getLocation] 0 1] { ord::dbu_to_microns $value }]
+        for {set pad 0} {$pad < $pads} {incr pad} {
+            unset_dont_touch [list [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+            insert_buffer -load_pins [list $pin] -buffer_cell $CLOCK_PAD_CELL -location $location \
+                -buffer_name clk_pad_skew
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clk_pad_skew* [$inst getName]]} {
+            set_dont_touch [list [$inst getName] [[[$inst findITerm Y] getNet] getName]]
+        }
+    }
+    set result [route_edits [list -droute_end_iter $ROUTE_ITERATIONS] [list -ext_model_file $rules]]
+    global_route -end_incremental
+    puts $report "routed skew pads: $result"
+    extract_both $build/5_eco_skewed.spef
+    read_constraints $::env(SDC_FILE)
+    if {[worst_slack -min -corner fast] < $HOLD_MARGIN} {
+        # Hold alone is mended here, since a setup margin would spend SLVT cells all over the hub.
+        puts $report [format "behind the skew pads hold %.1f ps (fast), mended" [worst_slack -min -corner fast]]
+        repair_routed $rules 0.0 $HOLD_MARGIN
+    }
+    mend_route_markers
+    check_route_markers $build/eco_drc.rpt
+    set file [open $build/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$markers} { error "$markers markers after the skew pads, see $build/eco_drc.rpt" }
+}
+
 # The fill goes back into the gaps that the pads opened.
 filler_placement $FILL_CELLS
 global_connect
