@@ -8,7 +8,7 @@ slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
 slc_bank,hold_slack_ns,0.012515
 slc_bank,period_ns,0.938
-slc_bank,power_mw,126.005
+slc_bank,power_mw,126.008
 slc_bank,setup_slack_ns,0.033666
 slc_bank,synth_cells,27923
 slc_bank,timed_endpoints,33834
