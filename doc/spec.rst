@@ -197,12 +197,12 @@ Each cycle the accept stage takes one registered candidate. A walk step goes
 first once every bank has a free fill and evict entry for it. Otherwise the
 candidate is a waiting entry whose blocker has cleared, taken round robin over
 the entry numbers, or else the older of the requests at the heads of the AR
-and AW queues, and a new request that was passed over goes next. An entry
-that the round robin reaches while a new request or a walk step has the
-turn is kept, and goes at the next retry turn in which it may issue. New requests enter the table in handshake
-order, and an AW is older than an AR that completed its handshake in the same
-cycle. In that cycle the stage decides whether the candidate issues. It
-issues unless one of these rules holds:
+and AW queues, and a new request that was passed over goes next. An entry that
+the round robin reaches while a new request or a walk step has the turn is
+kept, and goes at the next retry turn in which it may issue. New requests
+enter the table in handshake order, and an AW is older than an AR that
+completed its handshake in the same cycle. In that cycle the stage decides
+whether the candidate issues. It issues unless one of these rules holds:
 
 1. An older entry, issued or waiting, has the same bank and set. An entry
    whose last response is already buffered does not count.
@@ -266,25 +266,25 @@ port's R handshake. A memory beat waits for the R buffer's write port only
 in a cycle in which a hit or configuration beat is written there, and the
 slot of a read that missed brings no beat. A configuration read, and a
 two-beat response started from the R buffer, keep off slot 2 when memory
-data claims it in the same cycle. The line claims its R slots in the cycle after that
-handshake if no older response of its ID is pending. Otherwise it claims
-once that response has left, if its last beat is still in the memory port's
-R queue then, and else it leaves from the R buffer like any other beat. It takes the earliest free pair (one slot for a one-beat read)
-from slot 2 if its last beat moves in that cycle, and from slot 4
-otherwise. Reads hold slots up to slot 10, and the read decided in the same
-cycle keeps off the claim, so the pair starts at slot 11 at the latest. With
+data claims it in the same cycle. The line claims its R slots in the cycle
+after that handshake if no older response of its ID is pending. Otherwise it
+claims once that response has left, if its last beat is still in the memory
+port's R queue then, and else it leaves from the R buffer like any other
+beat. It takes the earliest free pair (one slot for a one-beat read) from
+slot 2 if its last beat moves in that cycle, and from slot 4 otherwise.
+Reads hold slots up to slot 10, and the read decided in the same cycle keeps
+off the claim, so the pair starts at slot 11 at the latest. With
 ``up_rready`` high and no older response of its ID pending, the last beat of
 a miss therefore leaves the R port at most 13 cycles after the memory port's
 R handshake of that beat. The bound counts from the memory port's R
-handshake of the line's last beat, also for a one-beat read. Claims stack, so a
-line leaves within 13 cycles of its handshake or right after the latest
+handshake of the line's last beat, also for a one-beat read. Claims stack,
+so a line leaves within 13 cycles of its handshake or right after the latest
 slot allowed to the line that claimed before it, whichever is later. For
 last beats in consecutive cycles this gives 13 + n cycles for the n-th line
-of the run, counting from 0. Two cases lengthen the bound.
-If hit beats held by a low ``up_rready`` take the R buffer's single write
-port until after a line's slot, the line claims again, up to 13 more cycles
-each time. A multi-beat error response holds the output register for its
-whole length.
+of the run, counting from 0. Two cases lengthen the bound. If hit beats held
+by a low ``up_rready`` take the R buffer's single write port until after a
+line's slot, the line claims again, up to 13 more cycles each time. A
+multi-beat error response holds the output register for its whole length.
 
 Two-beat hits issued every two cycles take every R slot, so without a rule a
 configuration read would never find slot 2 free, and a response waiting in
