@@ -116,6 +116,12 @@ top-route-15    slc_top   480c725,         GDS, sign-off  -29.9 / -271        +1
 top-route-16    slc_top   480c725,         ECO, GDS,      +34.2 / 0;          +11.3;     0 edges in the    1,740 x 359.1, 82%   0
                           flow of 56a2015  sign-off       +30.0 at sign-off   +8.5 at    ECO's route
                                                                               sign-off
+top-route-17    slc_top   75ad6a4,         ECO, GDS,      -23.5 at global     +12.4;     11 gcells over    1,740 x 359.1, 82%   0
+                          flow of c8be488  sign-off       route; +18.4 / 0;   +12.0 at   the reserve
+                                                          +22.7 at sign-off   sign-off
+top-route-18    slc_top   cf21167,         ECO, GDS,      -50.2 at global     +12.1;     45 gcells over    1,740 x 359.1, 82%   0
+                          flow of 27ffb85  sign-off       route; +8.6 / 0;    +11.8 at   the reserve
+                                                          +5.2 at sign-off    sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank

@@ -78,3 +78,17 @@ top-route-17, 1,147 more than 54,601. The flow's count of that netlist is
 keep rule's last change) gave 55,166 by the flow's count, so synthesis
 spread covers much of the difference. The miss stays open for the reasons
 above.
+
+After the second hub mends
+--------------------------
+
+The RTL of cf21167 (the kept retry pick, the claim rule, commands and
+errored writes taken at once) adds 19 flops. Sign-off's size check of
+top-route-18 counts 58,985 cells, 3,237 more than top-route-17. Synthesis
+keeps its effort-2 build this time (5 ps to spare by its estimate, the
+effort-3 build rated 8.5% worse), while the effort-3 build of fffb075, the
+same RTL but for the AW number's path, counted 56,693 cells by the flow's
+count at 0 ps to spare. The area is nearly equal (272,341 against 272,240
+um2), so most of the difference is the build that synthesis chose. By the
+flow's count the accept stage has 18,373 cells and the upstream port
+18,060. The miss stays open for the reasons above.
