@@ -214,15 +214,23 @@ whether the candidate issues. It issues unless one of these rules holds:
    buffer. A write, a configuration write included, finds its beats not all
    in the W buffer.
 5. Its same-ID, same-direction predecessor is waiting, or is a read that is
-   known to have missed and has not yet returned its data.
+   known to have missed and has not yet returned its data, or is an error
+   read whose own predecessor holds it by this rule.
 
 Rule 5 holds for configuration reads too, since a register read that went
 ahead of an older read of its ID could only wait in the R buffer, and enough
-of them would take every line while the older read waits for one. A
+of them would take every line while the older read waits for one. An error
+read is answered from its entry and never issues, so it is done as soon as it
+is taken. It still holds the reads behind it for as long as its own
+predecessor would, and a chain of error reads passes the hold on one entry a
+cycle. Otherwise the reads behind an error read could take every line of the
+R buffer while an older read of their ID waits for one. An errored write needs
+no such rule, because the B buffer has a place for every entry. A
 configuration read also needs R slot 2 free, also of a memory claim made in
 the same cycle, and a free line of the R buffer.
 
-A waiting entry wakes on the event that clears its blocker. An access behind
+A waiting entry wakes on the event that clears its blocker, and one held by
+rule 5 wakes as soon as its predecessor no longer holds it. An access behind
 an older one of its set wakes when that one's hit is in or its line is done,
 not on every hit of its bank. A write that waits for its beats wakes when one
 of its own beats, or the beat just before its first, enters the W buffer, so

@@ -252,17 +252,31 @@ module slc_accept
   logic [N-1:0]            ent_r_started;
   logic [1:0]              ent_wake [N];
 
+  logic [N-1:0] ent_held;
+
   logic [N-1:0] ent_access;
   logic [N-1:0] ent_active;
   logic [N-1:0] ent_blocks;
   logic [N-1:0] ent_issued_access;
 
+  // An error read is done when it is taken, so it passes on the block of its own same-ID
+  // predecessor (ent_held). Otherwise the reads behind it would take R buffer lines ahead of an
+  // older read of their ID that has none.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       ent_access[i] = ent_valid[i] && !ent_config[i] && !ent_error[i];
       ent_active[i] = ent_access[i] && (ent_state[i] == TABLE_WAITING || ent_state[i] == TABLE_ISSUED);
-      ent_blocks[i] = ent_valid[i] && (ent_state[i] == TABLE_WAITING || (ent_state[i] == TABLE_ISSUED && ent_missed[i]));
+      ent_blocks[i] = ent_valid[i] && (ent_state[i] == TABLE_WAITING || (ent_state[i] == TABLE_ISSUED && ent_missed[i])
+                                       || ent_held[i]);
       ent_issued_access[i] = ent_access[i] && ent_state[i] == TABLE_ISSUED;
+    end
+  end
+
+  logic [N-1:0] pred_blocks;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      pred_blocks[i] = ent_id_pred_valid[i] && ent_blocks[ent_id_pred[i]];
     end
   end
 
@@ -1681,7 +1695,7 @@ module slc_accept
         WAKE_SET: woken[i] = bank_done_q[ent_bank[i]] || (hit_done_q && hit_done_index_q == ent_set_pred[i])
                              || !ent_set_pred_valid[i];
         WAKE_PRED: woken[i] = (issue_broadcast_q && issue_index_q == ent_id_pred[i])
-                              || (memory_done_q && memory_done_index_q == ent_id_pred[i]) || !ent_id_pred_valid[i];
+                              || (memory_done_q && memory_done_index_q == ent_id_pred[i]) || !pred_blocks[i];
         WAKE_WALKER: woken[i] = walk_release_q;
         default: woken[i] = wbuf_stored_q && (ent_wseq[i] == wbuf_next_q || ent_wseq[i] == stored_last
                                               || (ent_two_beats[i] && ent_wseq[i] == stored_pair));
@@ -1735,6 +1749,7 @@ module slc_accept
         ent_id_pred_valid[i] <= 1'b0;
         ent_set_pred_valid[i] <= 1'b0;
         ent_missed[i] <= 1'b0;
+        ent_held[i] <= 1'b0;
       end else begin
         // the chains of younger requests
         if (take_new && new_same_id[i]) begin
@@ -1747,6 +1762,9 @@ module slc_accept
         // predecessors that leave
         if (id_pred_clear[i]) begin
           ent_id_pred_valid[i] <= 1'b0;
+        end
+        if (ent_valid[i] && ent_error[i] && !ent_write[i]) begin
+          ent_held[i] <= pred_blocks[i] && !id_pred_clear[i];
         end
         if (set_pred_clear[i]) begin
           ent_set_pred_valid[i] <= 1'b0;
@@ -1804,6 +1822,7 @@ module slc_accept
           ent_set_tail[i] <= c_access;
           ent_id_pred_valid[i] <= new_id_pred_valid;
           ent_set_pred_valid[i] <= new_set_pred_valid;
+          ent_held[i] <= c_error && !c_write && new_id_pred_valid && pred_blocked;
         end
 
         // the response has left
@@ -1811,6 +1830,7 @@ module slc_accept
           ent_valid[i] <= 1'b0;
           ent_state[i] <= TABLE_WAITING;
           ent_sleep[i] <= 1'b0;
+          ent_held[i] <= 1'b0;
         end
       end
     end
