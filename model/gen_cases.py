@@ -2468,6 +2468,42 @@ def reads_behind_late_w(case=None, part=1, hot=None):
     return case
 
 
+def reads_behind_error_reads(case=None, part=1, hot=None):
+    """part: an active partition. hot: cached lines of part, bank changing every line, or None to cache 32 here."""
+    case, alone = begin(case, "reads_behind_error_reads", "reads of one ID behind error reads and a configuration"
+                        " read, the oldest waiting for a write whose W beat comes late")
+    if alone:
+        case.activate(part, 0xFFFF)
+    if hot is None:
+        hot = [spread(index, 0xBB0) for index in range(32)]
+        warm(case, 32, 0xBB0, part=part)
+    older = hot[24]
+    hits = hot[8:22]
+
+    # The read of line L waits in its entry behind the write to L, whose
+    # beat comes 200 cycles after its AW. Behind it come an SLVERR read, a
+    # DECERR read, a register read and 14 hits, all of ID 0x50. None of
+    # them may take an R buffer line before L has one, or the hits fill the
+    # buffer and L never issues. Two error reads in a row make that hold
+    # pass along a chain.
+    case.emit("wlag", 200)
+    case.write(0x31, older, length=0, part=part, strobes=(ALL, 0))
+    case.emit("wlag", 0)
+    case.wait(1)
+    case.read(0x50, older, part=part, flags=["hit", "bound=280"])
+    case.wait(2)
+    case.read(0x50, hot[0], length=0, part=part, opcode=2, flags=["bound=40"])
+    case.wait(2)
+    case.read(0x50, make_address(0xBB1, 3, 0, 0), length=0, part=part, flags=["bound=40"])
+    case.wait(2)
+    case.cread(0x50, part, flags=["bound=40"])
+    for address in hits:
+        case.wait(2)
+        case.read(0x50, address, part=part, flags=["hit", "bound=12"])
+    case.sync()
+    return case
+
+
 # suites: the cases of a run that can share one slice
 
 def suite_latency():
@@ -2475,12 +2511,13 @@ def suite_latency():
     cached = [line(0x3A0 if index % 8 < 4 else 0x3A1, index // 8, index % 8) for index in range(64)]
     return suite("suite_latency", "hit latency, hits that hold the west side while bank 0 writes to memory, misses"
                  " while write data holds a side, other reads beside hits, mixed write hits, hits that wait beside"
-                 " hits and hits behind writes with late data",
+                 " hits, hits behind writes with late data and reads behind error reads",
                  side_starvation_setup, r15_latency, review2_4_side_starvation, r1_misses_under_writes,
                  lambda case: reads_beside_hits(case, part=0, hot=cached),
                  lambda case: mixed_write_hits(case, part=0, hot=cached),
                  lambda case: reads_waiting_beside_hits(case, part=0, hot=cached),
-                 lambda case: reads_behind_late_w(case, part=0, hot=cached))
+                 lambda case: reads_behind_late_w(case, part=0, hot=cached),
+                 lambda case: reads_behind_error_reads(case, part=0, hot=cached))
 
 
 def suite_misses():
@@ -2571,6 +2608,7 @@ CASE_BUILDERS = [
     review2_5_activate_more, review2_6_walk_w_buffer, error_beat_once, config_reads_one_id, reads_beside_hits,
     walks_other_sets, low_priority_read, miss_last_beat, mixed_write_hits,
     low_priority_write, walk_under_misses, reads_waiting_beside_hits, younger_line_claims, reads_behind_late_w,
+    reads_behind_error_reads,
 ] + SUITE_BUILDERS
 
 
