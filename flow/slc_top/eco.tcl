@@ -260,7 +260,9 @@ if {[worst_slack -min -corner fast] < $HOLD_MARGIN || [worst_slack -max -corner 
 # Input paths count from the mean clock arrival, so a register early in the hub's tree that ends a
 # long AW check keeps its setup miss through repair (up_awlen to u_upstream/wseq_alloc_q, -3.9 ps at
 # SS on top-route-18). A register short of the margin below gets the pads that bring it there, as
-# long as the paths that it starts keep the margin after the pads.
+# long as the paths that it starts keep the margin after the pads. Where they have less room, the
+# pads split the two slacks evenly (u_accept/mq_pred_left, -23.8 ps in and 51.0 ps out on
+# top-route-19).
 set skew_margin 10.0
 set skewed {}
 extract_both $build/5_eco_repaired.spef
@@ -275,7 +277,11 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $skew_ma
         set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
     }
     set pads [expr {int(ceil(($skew_margin - $slack) / $CLOCK_PAD_DELAY))}]
-    if {$launch_slack - 1.05 * $pads * $CLOCK_PAD_DELAY < $skew_margin} continue
+    set room [expr {int(floor(($launch_slack - $skew_margin) / (1.05 * $CLOCK_PAD_DELAY)))}]
+    if {$pads > $room} {
+        set pads [expr {int(round(($launch_slack - $slack) / (2.1 * $CLOCK_PAD_DELAY)))}]
+    }
+    if {$pads < 1 || $launch_slack - 1.05 * $pads * $CLOCK_PAD_DELAY < 0} continue
     lappend skewed $cell $pads
     puts $report [format "%-60s setup %6.1f ps, paths it starts %6.1f ps: %d pads" $cell $slack \
         $launch_slack $pads]
@@ -301,9 +307,11 @@ if {[llength $skewed]} {
     puts $report "routed skew pads: $result"
     extract_both $build/5_eco_skewed.spef
     read_constraints $::env(SDC_FILE)
-    if {[worst_slack -min -corner fast] < $HOLD_MARGIN} {
-        # Hold alone is mended here, since a setup margin would spend SLVT cells all over the hub.
-        puts $report [format "behind the skew pads hold %.1f ps (fast), mended" [worst_slack -min -corner fast]]
+    if {[worst_slack -min -corner fast] < $HOLD_MARGIN || [worst_slack -max -corner slow] < 0} {
+        # Setup is mended here only where it misses, since a margin would spend SLVT cells all over
+        # the hub.
+        puts $report [format "behind the skew pads setup %.1f ps (slow), hold %.1f ps (fast), mended" \
+            [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
         repair_routed $rules 0.0 $HOLD_MARGIN
     }
     mend_route_markers
