@@ -322,6 +322,41 @@ if {[llength $skewed]} {
     if {$markers} { error "$markers markers after the skew pads, see $build/eco_drc.rpt" }
 }
 
+# delay cells on output paths
+# Repair takes delay cells as buffers where it sees slack. Output budgets count from the mean over the
+# hub's port registers here and in sign-off, but from the mean over the banks' registers too in the
+# flat timing of the whole hierarchy, up to 90 ps earlier at SS. A delay cell on a path to an output
+# (up_rdata[179] on top-route-19, 107 ps, -23.4 ps flat at SS) becomes a buffer of its Vt.
+set swaps {}
+foreach inst [get_fanin -to [all_outputs] -flat -only_cells] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^HB(\d)xp67_(ASAP7_75t_\w+)$} $master -> drive flavor]} continue
+    lappend swaps [get_full_name $inst] $master BUFx[expr {max(2, $drive)}]_$flavor
+}
+if {[llength $swaps]} {
+    open_routed_edits
+    foreach {inst from to} $swaps {
+        replace_cell $inst $to
+        puts $report [format "%-60s %s -> %s" $inst $from $to]
+    }
+    set result [route_edits [list -droute_end_iter $ROUTE_ITERATIONS] [list -ext_model_file $rules]]
+    global_route -end_incremental
+    puts $report "routed buffer swaps: $result"
+    extract_both $build/5_eco_swapped.spef
+    read_constraints $::env(SDC_FILE)
+    if {[worst_slack -min -corner fast] < $HOLD_MARGIN || [worst_slack -max -corner slow] < 0} {
+        puts $report [format "behind the swaps setup %.1f ps (slow), hold %.1f ps (fast), mended" \
+            [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+        repair_routed $rules 0.0 $HOLD_MARGIN
+    }
+    mend_route_markers
+    check_route_markers $build/eco_drc.rpt
+    set file [open $build/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$markers} { error "$markers markers after the buffer swaps, see $build/eco_drc.rpt" }
+}
+
 # The fill goes back into the gaps that the pads opened.
 filler_placement $FILL_CELLS
 global_connect
