@@ -221,8 +221,9 @@ Rule 5 holds for configuration reads too, since a register read that went
 ahead of an older read of its ID could only wait in the R buffer, and enough
 of them would take every line while the older read waits for one. An error
 read is answered from its entry and never issues, so it is done as soon as it
-is taken. It still holds the reads behind it for as long as its own
-predecessor would, and a chain of error reads passes the hold on one entry a
+is taken. It still holds the reads behind it if its own predecessor holds it
+by this rule when it is taken, and from then on it follows that predecessor
+one cycle late, so a chain of error reads passes the hold on one entry a
 cycle. Otherwise the reads behind an error read could take every line of the
 R buffer while an older read of their ID waits for one. An errored write needs
 no such rule, because the B buffer has a place for every entry. A
