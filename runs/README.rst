@@ -122,6 +122,9 @@ top-route-17    slc_top   75ad6a4,         ECO, GDS,      -23.5 at global     +1
 top-route-18    slc_top   cf21167,         ECO, GDS,      -50.2 at global     +12.1;     45 gcells over    1,740 x 359.1, 82%   0
                           flow of 27ffb85  sign-off       route; +8.6 / 0;    +11.8 at   the reserve
                                                           +5.2 at sign-off    sign-off
+top-route-19    slc_top   af4d25b,         ECO, GDS,      -133.9 at global    +12.1;     59 gcells over    1,740 x 359.1, 82%   0
+                          flow of 39acdcb  sign-off       route; +5.3 / 0;    +12.1 at   the reserve
+                                                          +9.4 at sign-off    sign-off
 =============== ========= ================ ============== =================== ========== ================= ==================== =======
 
 The top's place runs use the generated placeholder abstract of the bank

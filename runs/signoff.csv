@@ -15,16 +15,16 @@ slc_bank,timed_endpoints,33834
 slc_bank,wire_length_um,678512
 slc_top,bench_cycles_per_line,1.998
 slc_top,bench_hit_latency_cycles,10
-slc_top,cell_area_um2,14400.3
+slc_top,cell_area_um2,14224.4
 slc_top,core_area_um2,624830
 slc_top,die_area_um2,624830
 slc_top,excepted_endpoints,4
 slc_top,exceptions,6
-slc_top,hold_slack_ns,0.011834
+slc_top,hold_slack_ns,0.012087
 slc_top,max_delays_ns,10.938
 slc_top,period_ns,0.938
-slc_top,power_mw,1029.15
-slc_top,setup_slack_ns,0.005171
-slc_top,synth_cells,59138
-slc_top,timed_endpoints,83408
-slc_top,wire_length_um,2.64402e+06
+slc_top,power_mw,1028.58
+slc_top,setup_slack_ns,0.009398
+slc_top,synth_cells,57770
+slc_top,timed_endpoints,83536
+slc_top,wire_length_um,2.57621e+06

@@ -92,3 +92,13 @@ count at 0 ps to spare. The area is nearly equal (272,341 against 272,240
 um2), so most of the difference is the build that synthesis chose. By the
 flow's count the accept stage has 18,373 cells and the upstream port
 18,060. The miss stays open for the reasons above.
+
+After the error-read hold
+-------------------------
+
+The RTL of af4d25b adds 32 flops to the accept stage. Sign-off's size check
+of top-route-19 counts 57,633 cells, 1,352 fewer than top-route-18, since
+synthesis kept its effort-3 build this time (0 ps to spare by its estimate,
+the effort-2 build rated 6.6% worse). The area is 272,343 um2 against
+272,341. By the flow's count the accept stage has 18,878 cells and the
+upstream port 17,145. The miss stays open for the reasons above.
