@@ -363,6 +363,10 @@ def forms():
     case.note("refused and unknown commands change nothing")
     for command in (0, 5, 8, 15):
         case.config(11, command, p=2, mask=0x00F0)
+    # The other unknown codes. The low three bits of 9 to 12 name a command, so a decode that drops
+    # bit 3 answers them OKAY, activates partition 2 and sets its priority.
+    for command in (6, 7, 9, 10, 11, 12, 13, 14):
+        case.config(11, command, p=2, priority=3, mask=0x00F0)
     case.config(11, ACTIVATE, p=2, mask=0)
     case.config(11, DEACTIVATE, p=2)
     case.config(11, REASSIGN, p=2, q=3, mask=0x0001)
