@@ -211,7 +211,10 @@ an access to a set that a walker holds            waits, then sees the line afte
                                                   back and invalidated or retagged)
 accesses to other sets during a walk              served as usual, but a hit decided in the cycle after a
                                                   walk step waits for its bank, first beat up to 13 cycles
-                                                  after the AR handshake
+                                                  after the AR handshake. A write whose W beats follow those
+                                                  of a write waiting on the held set gets them into the W
+                                                  buffer only as that write issues, and while a walk's
+                                                  writeback is out, its bank has one entry left for accesses
 a configuration command and accesses of one ID    B responses in acceptance order
 command on ways or partitions with a walk         SLVERR, nothing changes
 in flight or queued

@@ -122,6 +122,14 @@ send edge w of a walk step:
    * - walk step answered at the hub, set released
      - w+8
 
+The RTL differs from this table in two places, and the model leaves both
+out ("Larissa-SLC specification", section Fill and evict credits). A credit
+given back at tag check lets the next request to that bank issue at a+9 at
+the earliest, where the model issues it at a+8. A write hit keeps its fill
+and evict entries until its line is written: with full beats they are in
+the hub's register at a+15 and a+16, with partial beats four cycles later,
+where the model gives them back for the decision at a+8.
+
 A walk step takes the bank's issue slot and one fill and one evict entry,
 like a request. Memory data goes into the R buffer and takes the earliest
 free pair of R slots in the 13 cycles ahead, before the accept stage

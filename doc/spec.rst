@@ -343,7 +343,10 @@ back when the step answers, and its evict entry when the copied line's write
 response arrives, or with the answer if nothing was copied. A bank therefore sees no more
 misses than it has entries, and its fixed-slot pipeline does not have to wait
 or replay. A credit given back at tag check is in the hub's register at a+7,
-so it can serve the next request issued at a+8.
+and the next request to that bank can issue at a+9 at the earliest. A write
+hit keeps both entries until its line is written. With full beats they are
+back in the hub's register at a+15 and a+16, with partial beats four cycles
+later.
 
 Walkers
 ~~~~~~~
@@ -460,17 +463,19 @@ hit that first waited in its entry returns its first beat nine cycles after
 it issues. The testbench's run ``latency`` measures it as
 ``FIGURE hit_latency_cycles``.
 
-Throughput. A bank's data pair is busy for two cycles per line, one per beat,
-so a bank takes one request every two cycles. A bank also takes at most
-``FILL_EVICT_ENTRIES`` requests in any eight cycles, because a credit comes
-back eight cycles after issue. Even at one entry, eight banks accept one
-request a cycle. The accept stage issues one request a cycle. The R port
-returns one beat a cycle, which is one two-beat line every two cycles. The R
-port is the narrowest of these, so hits spread over the banks return one line
-every two cycles. The testbench's run ``workload`` measures this as
-``FIGURE cycles_per_line``. Write hits spread over the banks, full and
-partial lines in any mix, also run at one line every two cycles, the W
-port's rate.
+Throughput. A bank's data pair is busy for two cycles per line, one per
+beat, so a bank takes one request every two cycles. A bank also takes at
+most ``FILL_EVICT_ENTRIES`` reads in any nine cycles, and fewer write hits
+(section Fill and evict credits). At two entries eight banks accept one read
+a cycle, and write hits faster than the W port brings them. At one entry a
+bank takes at most one read in nine cycles and one full-line write hit in
+about 18, so neither rate would hold. The accept stage issues one request a
+cycle. The R port returns one beat a cycle, which is one two-beat line every
+two cycles. The R port is the narrowest of these, so hits spread over the
+banks return one line every two cycles. The testbench's run ``workload``
+measures this as ``FIGURE cycles_per_line``. Write hits spread over the
+banks, full and partial lines in any mix, also run at one line every two
+cycles, the W port's rate.
 
 SRAM slots. The fixed slots of issued requests own the SRAMs, the tag SRAMs
 at a+3 and one data pair at a+5 and a+6. Since a bank takes a request at most
@@ -1016,8 +1021,8 @@ Implementation decisions
 
 ``FILL_EVICT_ENTRIES`` is 2. The first synthesis of the bank with its units
 kept as modules gave 20,903 cells at one entry, 26,527 at two and 33,027 at
-four, so two comes nearest the planned 26,000. Hit throughput does not
-depend on it.
+four, so two comes nearest the planned 26,000. The throughput figures of
+section Pipeline and latency hold at two entries and would not at one.
 
 The R output register has a skid register behind it. The accept stage
 pushes a beat whenever the skid register is empty, so no decision of the
